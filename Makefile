@@ -5,7 +5,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 THREADS   ?= 8
 DESIGNS   := rast_tile rast_engine
-STAGES    := synth floorplan pdn global place views clean
+STAGES    := synth floorplan pdn global place views scan cts groute route eco final final-views clean
 
 export FLOW_HOME THREADS
 
@@ -18,10 +18,11 @@ ifndef DESIGN
 # ----------------------------------------------------------------------------
 
 $(foreach design,$(DESIGNS),$(addprefix $(design)-,$(STAGES))):
-	@$(MAKE) --no-print-directory DESIGN=$(firstword $(subst -, ,$@)) $(lastword $(subst -, ,$@))
+	@$(MAKE) --no-print-directory DESIGN=$(firstword $(subst -, ,$@)) $(patsubst $(firstword $(subst -, ,$@))-%,%,$@)
 
-# The engine's floorplan and placement take the tile's abstract and timing views
-$(addprefix rast_engine-,floorplan pdn global place views): rast_tile-views
+# The engine's floorplan and everything after it take the routed tile's
+# abstract and timing views
+$(addprefix rast_engine-,floorplan pdn global place views scan cts groute route eco final final-views): rast_tile-final-views
 
 # The tile through global placement, then its constraint, macro and supply
 # checks

@@ -232,7 +232,11 @@ forward to an active one.
 Both resets are synchronous and active low. The flops that face the ports
 take the reset as it arrives. The rest of the engine takes a registered copy,
 which the port flops cover, so the ports behave as the interface description
-states.
+states. Of the output stage only ``cov_valid`` takes the pins, so that no
+pin has to reach the output FIFO's pointers across the die in one cycle.
+Each tile has its own reset register beside it, loaded from the engine's
+copy, so the tiles enter and leave reset one cycle after the rest of the
+engine, while no footprint can reach them.
 
 6.4 Scan
 --------

@@ -2,68 +2,85 @@
 # backend.mk : scan, clock tree, routing and final views of a design
 # ============================================================================
 
-.PHONY: scan cts groute route final final-views
+.PHONY: scan cts groute route eco final final-views
+
+# A design's own stage script, where it has one, stands in for the shared one
+stage_script = $(or $(wildcard flow/$(DESIGN)/$(1).tcl),flow/$(1).tcl)
+
+# Settings that only a design's own scripts read, listed by stage in its
+# settings as <STAGE>_SETTINGS, enter that stage's stamp too
+own_settings = $(if $(strip $($(1)_SETTINGS)), $(foreach name,$($(1)_SETTINGS),$(name)=$($(name))))
 
 # Scan chains, stitched along the placement
 scan: $(BUILD)/5_1_scan.odb
 
 $(BUILD)/5_1_scan.hash: $(BUILD)/4_place.odb FORCE
-	$(call stamp,$< flow/scan_stitch.tcl $(SDC) $(COMMON),$(SCAN_CHAINS) $(SCAN_COLUMN) $(SCAN_BUFFER))
+	$(call stamp,$< $(call stage_script,scan_stitch) $(SDC) $(COMMON),$(SCAN_CHAINS) $(SCAN_COLUMN) $(SCAN_BUFFER)$(call own_settings,SCAN))
 
 $(BUILD)/5_1_scan.odb: $(BUILD)/5_1_scan.hash
-	$(call run,$(OPENROAD) flow/scan_stitch.tcl,5_1_scan)
+	$(call run,$(OPENROAD) $(call stage_script,scan_stitch),5_1_scan)
 
 # Clock tree, then setup and hold repair against the built tree
 cts: $(BUILD)/5_cts.odb
 
 $(BUILD)/5_cts.hash: $(BUILD)/5_1_scan.odb FORCE
-	$(call stamp,$< flow/cts.tcl $(SDC) $(COMMON),$(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_WIRE_LAYER) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_MAX_SLEW) $(SETUP_MARGIN) $(HOLD_MARGIN))
+	$(call stamp,$< $(call stage_script,cts) $(SDC) $(COMMON),$(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_WIRE_LAYER) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_MAX_SLEW) $(SETUP_MARGIN) $(HOLD_MARGIN)$(call own_settings,CTS))
 
 $(BUILD)/5_cts.odb: $(BUILD)/5_cts.hash
-	$(call run,$(OPENROAD) flow/cts.tcl,5_cts)
+	$(call run,$(OPENROAD) $(call stage_script,cts),5_cts)
 
 # Global route with timing repair
 groute: $(BUILD)/6_1_groute.odb
 
 $(BUILD)/6_1_groute.hash: $(BUILD)/5_cts.odb FORCE
-	$(call stamp,$< flow/route.tcl $(SDC) $(COMMON),$(CTS_WIRE_LAYER) $(ROUTE_ADJUSTMENT) $(SETUP_MARGIN) $(HOLD_MARGIN))
+	$(call stamp,$< $(call stage_script,route) $(SDC) $(COMMON),$(ROUTE_ADJUSTMENT) $(SETUP_MARGIN) $(HOLD_MARGIN)$(call own_settings,GROUTE))
 
 $(BUILD)/6_1_groute.odb: $(BUILD)/6_1_groute.hash
-	$(call run,env ROUTE_STEP=global $(OPENROAD) flow/route.tcl,6_1_groute)
+	$(call run,env ROUTE_STEP=global $(OPENROAD) $(call stage_script,route),6_1_groute)
 
 # Detailed route
 route: $(BUILD)/6_route.odb
 
 $(BUILD)/6_route.hash: $(BUILD)/6_1_groute.odb FORCE
-	$(call stamp,$< flow/route.tcl $(SDC) $(COMMON),$(ROUTE_END_ITERATION))
+	$(call stamp,$< $(call stage_script,route) $(SDC) $(COMMON),$(ROUTE_END_ITERATION)$(call own_settings,ROUTE))
 
 $(BUILD)/6_route.odb: $(BUILD)/6_route.hash
-	$(call run,env ROUTE_STEP=detail $(OPENROAD) flow/route.tcl,6_route)
+	$(call run,env ROUTE_STEP=detail $(OPENROAD) $(call stage_script,route),6_route)
+
+# Timing repair on the routed database, with its extracted parasitics
+eco: $(BUILD)/6_2_eco.odb
+
+$(BUILD)/6_2_eco.hash: $(BUILD)/6_route.odb FORCE
+	$(call stamp,$< $(call stage_script,eco) $(SDC) $(COMMON),$(ECO_EARLY_REGISTERS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ROUTE_END_ITERATION)$(call own_settings,ECO))
+
+$(BUILD)/6_2_eco.odb: $(BUILD)/6_2_eco.hash
+	$(call run,env ECO_STEP=extract $(OPENROAD) $(call stage_script,eco),6_2_eco_extract)
+	$(call run,env ECO_STEP=repair $(OPENROAD) $(call stage_script,eco),6_2_eco)
 
 # Fill, final database, GDS, DEF and netlist
 final: $(BUILD)/6_final.odb
 
-$(BUILD)/6_final.hash: $(BUILD)/6_route.odb FORCE
-	$(call stamp,$< flow/final.tcl $(SDC) $(COMMON),$(FILL_CELLS))
+$(BUILD)/6_final.hash: $(BUILD)/6_2_eco.odb FORCE
+	$(call stamp,$< $(call stage_script,final) $(SDC) $(COMMON),$(FILL_CELLS)$(call own_settings,FINAL))
 
 $(BUILD)/6_final.odb: $(BUILD)/6_final.hash
-	$(call run,env FINAL_SOURCE=6_route $(OPENROAD) flow/final.tcl,6_final)
+	$(call run,env FINAL_SOURCE=6_2_eco $(OPENROAD) $(call stage_script,final),6_final)
 
 # Abstract and timing views of the routed block, one corner a session
 FINAL_VIEWS := $(BUILD)/6_views/$(TOP).lef $(foreach corner,SS TT FF,$(BUILD)/6_views/$(TOP)_$(corner).lib)
 final-views: $(FINAL_VIEWS)
 
 $(BUILD)/6_views.hash: $(BUILD)/6_final.odb FORCE
-	$(call stamp,$< flow/final_views.tcl $(SDC) $(COMMON),$(TOP))
+	$(call stamp,$< $(call stage_script,final_views) $(SDC) $(COMMON),$(TOP)$(call own_settings,VIEWS))
 
 $(BUILD)/6_views/$(TOP).lef: $(BUILD)/6_views.hash
-	$(call run,env VIEW=lef $(OPENROAD) flow/final_views.tcl,6_views_lef)
+	$(call run,env VIEW=lef $(OPENROAD) $(call stage_script,final_views),6_views_lef)
 
 $(BUILD)/6_views/$(TOP)_SS.lib: $(BUILD)/6_views.hash
-	$(call run,env VIEW=slow $(OPENROAD) flow/final_views.tcl,6_views_SS)
+	$(call run,env VIEW=slow $(OPENROAD) $(call stage_script,final_views),6_views_SS)
 
 $(BUILD)/6_views/$(TOP)_TT.lib: $(BUILD)/6_views.hash
-	$(call run,env VIEW=typical $(OPENROAD) flow/final_views.tcl,6_views_TT)
+	$(call run,env VIEW=typical $(OPENROAD) $(call stage_script,final_views),6_views_TT)
 
 $(BUILD)/6_views/$(TOP)_FF.lib: $(BUILD)/6_views.hash
-	$(call run,env VIEW=fast $(OPENROAD) flow/final_views.tcl,6_views_FF)
+	$(call run,env VIEW=fast $(OPENROAD) $(call stage_script,final_views),6_views_FF)

@@ -41,18 +41,6 @@ set clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
-proc report_clock_tree {file} {
-  set channel [open $file w]
-  foreach corner {slow fast} {
-    puts $channel [format "%-24s %.1f ps" "mean_latency_$corner" [mean_clock_arrival clk $corner]]
-  }
-  close $channel
-  report_clock_latency -scenes slow >> $file
-  report_clock_latency -scenes fast >> $file
-  report_clock_skew -setup -scenes slow >> $file
-  report_clock_skew -hold  -scenes fast >> $file
-}
-
 report_cts -out_file $::env(BUILD)/5_cts_tree.rpt
 report_stage $::env(BUILD)/5_cts_before_repair.rpt
 
@@ -83,7 +71,17 @@ global_connect
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -placement
-report_clock_tree $::env(BUILD)/5_cts_clock.rpt
+set report  $::env(BUILD)/5_cts_clock.rpt
+set channel [open $report w]
+foreach corner {slow fast} {
+  puts $channel [format "%-24s %.1f ps" "mean_latency_$corner" [mean_clock_arrival clk $corner]]
+}
+close $channel
+report_clock_latency -scenes slow >> $report
+report_clock_latency -scenes fast >> $report
+report_clock_skew -setup -scenes slow >> $report
+report_clock_skew -hold  -scenes fast >> $report
+
 report_stage $::env(BUILD)/5_cts.rpt
 report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} \
   > $::env(BUILD)/5_cts_setup.rpt

@@ -5,7 +5,6 @@
 source flow/common.tcl
 
 open_stage $::env(BUILD)/$::env(FINAL_SOURCE).odb
-set block [ord::get_db_block]
 set final $::env(BUILD)/6_final
 
 # ----------------------------------------------------------------------------

@@ -2,8 +2,8 @@
 # rast_engine.mk : engine flow settings
 # ============================================================================
 
-# Hardened tile and SRAM views
-TILE_BUILD         = build/rast_tile
+# Hardened tile and SRAM views, the tile's from its routed database
+TILE_BUILD         = build/rast_tile/6_views
 KIT_MACROS         = $(FLOW_HOME)/platforms/asap7
 MACRO_LEFS         = $(KIT_MACROS)/lef/fakeram_256x128.lef \
                      $(KIT_MACROS)/lef/fakeregfile_128x64.lef \

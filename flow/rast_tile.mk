@@ -45,5 +45,12 @@ HOLD_MARGIN          = 15
 ROUTE_ADJUSTMENT     = M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25
 ROUTE_END_ITERATION  = 64
 
-# Fill
-FILL_CELLS           = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+# Routed-database repair: registers clocked one buffer early, margins in ps
+ECO_EARLY_REGISTERS  = u_coverage.g_step[0].u_coverage_gate.enable_reg
+ECO_SETUP_MARGIN     = 10
+ECO_HOLD_MARGIN      = 8
+
+# Fill, in each flavour, since a gap takes the filler of its neighbours' flavour
+FILL_CELLS           = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
+                       FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R \
+                       FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL

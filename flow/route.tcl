@@ -36,6 +36,8 @@ if {$::env(ROUTE_STEP) eq "global"} {
   estimate_parasitics -global_routing
 
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose
+
+  # Shift paths too, with the enables free
   unset_case_analysis [get_ports {scan_en test_mode}]
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
   set_case_analysis 0 [get_ports {scan_en test_mode}]

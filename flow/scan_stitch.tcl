@@ -28,8 +28,7 @@ proc pin_centre {bterm} {
 proc columns {flops first_direction westward} {
   set by_column {}
   foreach flop $flops {
-    lassign $flop name x y
-    dict lappend by_column [expr {$x / $::column}] $flop
+    dict lappend by_column [expr {[lindex $flop 1] / $::column}] $flop
   }
   set order [lsort -integer [dict keys $by_column]]
   if {$westward} {
@@ -75,8 +74,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set band  [lrange $flops $first [expr {$first + $count - 1}]]
   incr first $count
 
-  lassign [pin_centre [$block findBTerm "scan_in\[$chain\]"]]  in_x  in_y
-  lassign [pin_centre [$block findBTerm "scan_out\[$chain\]"]] out_x out_y
+  set in_y [lindex [pin_centre [$block findBTerm "scan_in\[$chain\]"]] 1]
   set middle [expr {[llength $band] / 2}]
   set lower  [lrange $band 0 [expr {$middle - 1}]]
   set upper  [lrange $band $middle end]

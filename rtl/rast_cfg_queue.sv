@@ -196,20 +196,28 @@ module rast_cfg_queue
   // ==========================================================================
 
 `ifndef SYNTHESIS
+  // Registers power up with any value, so the checks start once a reset
+  // has reached them
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!reset_n)
+      reset_seen <= 1'b1;
+
   // The registered hold agrees with the present state
-  hold_in_step : assert property (@(posedge clk) disable iff (!reset_n)
+  hold_in_step : assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
     packet_valid && !packet_hold |-> !hold);
 
   // Tags arrive in stream order, so a packet at or before the head finds no
   // packet in the second place
-  packet_order : assert property (@(posedge clk) disable iff (!reset_n)
+  packet_order : assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
     accept && at_or_before_head |-> !next_valid_after);
 
   // A broadcast never reads a slot that is being rewritten
-  broadcast_stable : assert property (@(posedge clk) disable iff (!reset_n)
+  broadcast_stable : assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
     broadcast_start |-> !slot_write[needed_slot]);
 
-  broadcast_kept : assert property (@(posedge clk) disable iff (!reset_n)
+  broadcast_kept : assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
     slot_write[broadcast_slot] |->
       !$past(broadcast_start, 1) && !$past(broadcast_start, 2) && !$past(broadcast_start, 3));
 `endif

@@ -420,12 +420,20 @@ module rast_collector
   // ==========================================================================
 
 `ifndef SYNTHESIS
+  // Registers power up with any value, so the checks start once a reset
+  // has reached them
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
   // The feeder's count code agrees with the table taken from its beats
-  count_in_step : assert property (@(posedge clk) disable iff (!rst_n)
+  count_in_step : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     line_footprint[NORTH_CYCLE] |-> line_count == table_count);
 
   // Every tile below the sample count returns coverage in step
-  tiles_in_step : assert property (@(posedge clk) disable iff (!rst_n)
+  tiles_in_step : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     gather_footprint |-> &(gather_valid | ~gather_active));
 `endif
 

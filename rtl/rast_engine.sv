@@ -56,19 +56,21 @@ module rast_engine
     engine_reset_n <= rst_n & str_rst_n;
   end
 
-  // One reset register per tile, placed beside it. Synthesis would merge
-  // equal registers into one flop that drives all eight tiles across the die.
+  // One reset register per tile, placed beside it and fed from the engine's
+  // copy, so that no pin drives a register across the die. The tiles enter
+  // and leave reset one cycle after the rest, when nothing reaches them.
+  // Synthesis would merge equal registers into one flop for all eight tiles.
   for (genvar t = 0; t < TILES; t++) begin : g_tile_reset
     (* keep *) logic reset_n;
 
     always_ff @(posedge clk)
-      reset_n <= rst_n & str_rst_n;
+      reset_n <= engine_reset_n;
 
     assign tile_reset_n[t] = reset_n;
   end
 
-  // The output stage is held in reset one cycle past the pin, so that nothing
-  // left in the collector during the first reset cycle reaches it
+  // The coverage valid is held low one cycle past the pin, so that nothing
+  // left in the collector during the first reset cycle reaches the port
   assign output_reset_n = port_reset_n & engine_reset_n;
 
   // Scan chains are stitched after placement
@@ -526,15 +528,16 @@ module rast_engine
   );
 
   rast_out_fifo u_out_fifo (
-    .clk         (clk),
-    .rst_n       (output_reset_n),
-    .test_enable (test_enable),
-    .col_valid   (col_valid),
-    .col_data    (col_data),
-    .cov_valid   (cov_valid),
-    .cov_data    (cov_data),
-    .cov_ready   (cov_ready),
-    .released    (cov_release)
+    .clk           (clk),
+    .rst_n         (engine_reset_n),
+    .valid_reset_n (output_reset_n),
+    .test_enable   (test_enable),
+    .col_valid     (col_valid),
+    .col_data      (col_data),
+    .cov_valid     (cov_valid),
+    .cov_data      (cov_data),
+    .cov_ready     (cov_ready),
+    .released      (cov_release)
   );
 
 endmodule

@@ -316,27 +316,35 @@ module rast_fp_input
   // ==========================================================================
 
 `ifndef SYNTHESIS
+  // Registers power up with any value, so the checks start once a reset
+  // has reached them
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!engine_reset_n)
+      reset_seen <= 1'b1;
+
   // Never a write while 256 primitives are unretired
-  ring_not_full : assert property (@(posedge clk) disable iff (!engine_reset_n)
+  ring_not_full : assert property (@(posedge clk) disable iff (!engine_reset_n || !reset_seen)
     ring_write |-> later(retire, prim_number) || unretired < 16'(UNRETIRED_LIMIT));
 
   // Never a skip of a primitive that is not retired
-  skip_retired : assert property (@(posedge clk) disable iff (!engine_reset_n)
+  skip_retired : assert property (@(posedge clk) disable iff (!engine_reset_n || !reset_seen)
     prim_done && !ring_write |-> later(retire, prim_number));
 
   // The write grant above relies on this
-  lost_requests : assert property (@(posedge clk) disable iff (!engine_reset_n)
+  lost_requests : assert property (@(posedge clk) disable iff (!engine_reset_n || !reset_seen)
     lost |-> read_request);
 
   // A held footprint is never overwritten
-  input_kept : assert property (@(posedge clk) disable iff (!engine_reset_n)
+  input_kept : assert property (@(posedge clk) disable iff (!engine_reset_n || !reset_seen)
     fp_ready && input_valid |-> consume || move);
 
   // The read register takes one beat per cycle
-  one_beat : assert property (@(posedge clk) disable iff (!engine_reset_n)
+  one_beat : assert property (@(posedge clk) disable iff (!engine_reset_n || !reset_seen)
     !(config_load && read_issued));
 
-  reservation_bounded : assert property (@(posedge clk) disable iff (!engine_reset_n)
+  reservation_bounded : assert property (@(posedge clk) disable iff (!engine_reset_n || !reset_seen)
     reserved <= 8'(OUTPUT_CAPACITY) && reserved + 8'(read_issued) >= 8'(col_empty) + 8'(cov_release));
 `endif
 

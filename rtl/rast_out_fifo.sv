@@ -7,6 +7,7 @@ module rast_out_fifo
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      valid_reset_n,
   input  logic                      test_enable,
 
   input  logic                      col_valid,
@@ -124,14 +125,21 @@ module rast_out_fifo
 
   assign output_load = cov_ready || !cov_valid;
 
+  // Only cov_valid sees the reset pins, since it must fall in the first
+  // reset cycle. The rest is cleared from the next cycle on, before any
+  // beat could leave.
+  always_ff @(posedge clk) begin
+    if (!valid_reset_n)
+      cov_valid <= 1'b0;
+    else if (output_load)
+      cov_valid <= skid_valid || push;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cov_valid  <= 1'b0;
       skid_valid <= 1'b0;
       released   <= 1'b0;
     end else begin
-      if (output_load)
-        cov_valid <= skid_valid || push;
       skid_valid <= !output_load && (skid_valid || push);
       released   <= cov_valid && cov_ready;
     end
@@ -162,17 +170,25 @@ module rast_out_fifo
   // ==========================================================================
 
 `ifndef SYNTHESIS
+  // Registers power up with any value, so the checks start once a reset
+  // has reached them
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
   // The unit holds DEPTH + 3 beats, and the front end reserves a place for
   // every footprint in flight
-  no_overflow : assert property (@(posedge clk) disable iff (!rst_n)
+  no_overflow : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     write_request |-> stored < (ADDRESS_BITS+1)'(DEPTH) || read_request);
 
   // The skid register is filled only behind a full output register
-  skid_behind_output : assert property (@(posedge clk) disable iff (!rst_n)
+  skid_behind_output : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     skid_valid |-> cov_valid);
 
   // A beat on offer stays until taken
-  beat_held : assert property (@(posedge clk) disable iff (!rst_n)
+  beat_held : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     cov_valid && !cov_ready |=> cov_valid && $stable(cov_data));
 `endif
 

@@ -158,8 +158,13 @@ module rast_stream
   logic                   middle_clk;
   logic                   output_clk;
 
-  always_ff @(posedge clk)
-    credit_return <= str_out_credit;
+  // A credit seen in reset is ignored
+  always_ff @(posedge clk) begin
+    if (!port_reset_n)
+      credit_return <= 1'b0;
+    else
+      credit_return <= str_out_credit;
+  end
 
   assign forward_index = wrap(4'(oldest) + 4'(forward_done));
   assign forward       = (forward_done < filled) && (east_credits != 3'd0 || credit_return);
@@ -389,14 +394,22 @@ module rast_stream
   // ==========================================================================
 
 `ifndef SYNTHESIS
+  // Registers power up with any value, so the checks start once a reset
+  // has reached them
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!stream_reset_n)
+      reset_seen <= 1'b1;
+
   // The west sender never overruns the five entries
-  no_overflow : assert property (@(posedge clk) disable iff (!stream_reset_n)
+  no_overflow : assert property (@(posedge clk) disable iff (!stream_reset_n || !reset_seen)
     arrival |-> capture_enabled);
 
-  credits_bounded : assert property (@(posedge clk) disable iff (!stream_reset_n)
+  credits_bounded : assert property (@(posedge clk) disable iff (!stream_reset_n || !reset_seen)
     east_credits <= 3'(CREDITS));
 
-  occupancy_bounded : assert property (@(posedge clk) disable iff (!stream_reset_n)
+  occupancy_bounded : assert property (@(posedge clk) disable iff (!stream_reset_n || !reset_seen)
     filled <= 3'(DEPTH) && forward_done <= filled && local_done <= filled);
 `endif
 

@@ -74,7 +74,8 @@ module rast_tile_row
     for (int k = 0; k < 3; k++) begin
       edge_a[k] <= edges[100*k      +: 25];
       edge_b[k] <= edges[100*k + 25 +: 25];
-      base[k]   <= base_next[k];
+      for (int s = 0; s < STEPS; s++)
+        base[k][s] <= base_next[k][s];
     end
   end
 

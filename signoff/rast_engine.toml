@@ -37,9 +37,9 @@ model = ["rtl/macro_models/fakeregfile_128x64.v"]
 
 [[macro]]
 name = "rast_tile"
-lef  = "build/rast_tile/rast_tile.lef"
+lef  = "build/rast_tile/6_views/rast_tile.lef"
 gds  = "build/rast_tile/6_final.gds"
-lib  = { slow = "build/rast_tile/rast_tile_SS.lib", typical = "build/rast_tile/rast_tile_TT.lib", fast = "build/rast_tile/rast_tile_FF.lib" }
+lib  = { slow = "build/rast_tile/6_views/rast_tile_SS.lib", typical = "build/rast_tile/6_views/rast_tile_TT.lib", fast = "build/rast_tile/6_views/rast_tile_FF.lib" }
 
 # ----------------------------------------------------------------------------
 # Scan
