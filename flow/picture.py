@@ -28,7 +28,8 @@ for layer in view.each_layer():
     if "VDD" in name or "VSS" in name:
         layer.visible = False
 
-box = view.box()
+box = view.active_cellview().cell.dbbox()
 height = max(1, int(size * box.height() / max(box.width(), 1)))
+view.zoom_box(box)
 view.save_image(png, size, height)
 print(f"wrote {png} ({size} x {height})")

@@ -83,3 +83,13 @@ the last development run, with the same fixes, reached -16.5 ps.
 
 Not checked: the committed run's legal placement, its early sign-off and the
 floorplan check on it, hold, clock trees and everything after.
+
+Committed flow, end of repair
+-----------------------------
+
+The repair stage of the committed run (the clone was at commit cc93e34,
+which differs from d18fe46 only in how synthesis calls Yosys's ``proc``)
+finished 34 minutes after it started. It ended at -148.9 ps (TNS -3,583.4
+ps, hold -11.5 ps), with 51,031 logic cells and 7.5% SLVT. Every failing
+endpoint was in the output stage, reached from the ``str_rst_n`` pin. Run
+05 gives the cause and the fix.

@@ -115,17 +115,44 @@ foreach name $coverage_pins {
 }
 
 # ----------------------------------------------------------------------------
-# Test, south, west of the coverage pins
+# Test, south
 # ----------------------------------------------------------------------------
 
-set test_pins [concat scan_en test_mode]
-foreach scan_input [lreverse [bus_bits scan_in]] scan_output [lreverse [bus_bits scan_out]] {
-  lappend test_pins $scan_input $scan_output
+# The chains through a tile leave from its west edge, so their pins stand
+# under the west edge of its column, or just west of the coverage pins
+# where those take that place. In functional mode they keep the budget of
+# any other port, which a pin at the far end of the die would break.
+set test_pitch    0.96
+set coverage_west [expr {[fifo_middle] - [llength $coverage_pins] * $pitch / 2}]
+set coverage_east [expr {$coverage_west + [llength $coverage_pins] * $pitch}]
+
+for {set column 0} {$column < 4} {incr column} {
+  set names {}
+  foreach tile [list $column [expr {$column + 4}]] {
+    foreach bit [list [expr {2 * $tile}] [expr {2 * $tile + 1}]] {
+      lappend names "scan_in\[$bit\]" "scan_out\[$bit\]"
+    }
+  }
+  set width [expr {[llength $names] * $test_pitch}]
+  set x [expr {[lindex $column_x $column] + $test_pitch}]
+  if {$x + $width > $coverage_west - $test_pitch && $x < $coverage_east + $test_pitch} {
+    set x [expr {$coverage_west - $width - $test_pitch}]
+  }
+  foreach name $names {
+    edge_pin $name south M5 $x
+    set x [expr {$x + $test_pitch}]
+  }
 }
-set x 62.0
+
+# The top's own chains and the test enables east of the first column's
+set test_pins [list scan_en test_mode]
+for {set bit 16} {$bit < [llength [get_ports scan_in*]]} {incr bit} {
+  lappend test_pins "scan_in\[$bit\]" "scan_out\[$bit\]"
+}
+set x [expr {[lindex $column_x 0] + 10 * $test_pitch}]
 foreach name $test_pins {
   edge_pin $name south M5 $x
-  set x [expr {$x + 0.96}]
+  set x [expr {$x + $test_pitch}]
 }
 
 # ----------------------------------------------------------------------------
