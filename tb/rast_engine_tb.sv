@@ -58,6 +58,8 @@ module rast_engine_tb;
   localparam int CREDIT_CYCLES  = 2;
   localparam int READ_SETTLE    = 32;
   localparam int RING_MARGIN    = 250;
+  localparam int  LATENCY_LIMIT = 28;
+  localparam real RATE_LIMIT    = 97.0;
 
   typedef struct packed {
     logic [15:0]  extra_copies;
@@ -597,6 +599,11 @@ module rast_engine_tb;
         timed_footprints++;
         if (int'(cycle - expected.taken) > longest_footprint_latency)
           longest_footprint_latency = int'(cycle - expected.taken);
+
+        // The bound holds with cov_ready high and east credits returned as an engine returns them
+        if (ready_mode == READY_ALWAYS && east_mode != EAST_SLOW && cycle - expected.taken > LATENCY_LIMIT)
+          fail($sformatf("coverage of footprint line %0d taken %0d cycles after the footprint, over the limit of %0d",
+                         expected.footprint_line, cycle - expected.taken, LATENCY_LIMIT));
       end
       coverage_seen++;
       progress = 1'b1;
@@ -824,6 +831,8 @@ module rast_engine_tb;
                rate_end_footprints - rate_start_footprints, rate_end_cycle - rate_start_cycle,
                rate_end_primitives - rate_start_primitives);
       $display("FIGURE footprint_rate_pct %0.2f", rate);
+      if (rate < RATE_LIMIT)
+        fail($sformatf("footprint rate %0.2f%% is below the limit of %0.1f%%", rate, RATE_LIMIT));
     end
     if (!failed) $display("BENCH PASS");
     $finish;
