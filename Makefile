@@ -9,7 +9,7 @@ STAGES    := synth floorplan pdn global place views scan cts groute route eco fi
 
 export FLOW_HOME THREADS
 
-.PHONY: check ci ci-place check-floorplan-tile check-floorplan-engine check-floorplan-selftest rast_tile-ci-place synth floorplan pdn global place views clean FORCE $(foreach design,$(DESIGNS),$(addprefix $(design)-,$(STAGES)))
+.PHONY: check ci signoff ci-place check-floorplan-tile check-floorplan-engine check-floorplan-selftest rast_tile-ci-place synth floorplan pdn global place views clean FORCE $(foreach design,$(DESIGNS),$(addprefix $(design)-,$(STAGES)))
 
 ifndef DESIGN
 
@@ -31,6 +31,14 @@ check rast_tile-ci-place:
 
 ci:
 	tests/ci.sh
+
+# Every level from a clean checkout to GDS, the sign-off command on each and
+# the project's own checks. It takes hours and runs outside CI.
+signoff:
+	tests/signoff.sh
+
+# The project's checks of what the sign-off command does not measure
+include $(wildcard flow/checks/*.mk)
 
 # Floorplan and scan targets of the placed levels, and the check's own test
 check-floorplan-tile:
