@@ -161,9 +161,11 @@ module rast_engine_tb;
   int     drain_left = DRAIN_CYCLES;
   logic [31:0] random_state = 32'h1;
 
-  // Resets: status of the cycle that ends at this edge
-  bit     row_in_reset    = 1'b0;
-  bit     engine_in_reset = 1'b0;
+  // Resets: status of the cycle that ends at this edge. The cycle before the
+  // first edge counts as a reset cycle, since no reset has yet reached the
+  // port registers and they hold their power-up values.
+  bit     row_in_reset    = 1'b1;
+  bit     engine_in_reset = 1'b1;
   int     reset_number    = 0;
   int     reset_phase     = PHASE_IDLE;
   longint reset_asserted  = 0;
