@@ -11,10 +11,11 @@ Cahors-RAST Engine: Design Review Findings
 
 The plan was reviewed twice before design work, each time by reviewers who
 had only the requirements and the plan. They worked concrete cases through
-it and reported the faults they could show. The table below lists each
-fault with its severity, the fix that the specification now carries, and
-the testbench run that shows the fix working. Run names are those of the
-engine testbench (``+test=NAME``).
+it and reported the faults they could show. Rows V1 onward are faults found
+later, in verification of the RTL. The table below lists each fault with
+its severity, the fix that the specification now carries, and the testbench
+run that shows the fix working. Run names are those of the engine testbench
+(``+test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -141,3 +142,20 @@ engine testbench (``+test=NAME``).
        the worst case with two broadcasts is 27 cycles (28 at 8 pixels).
      - ``latency``: 60 rounds of two packets needed by footprints taken in
        consecutive cycles, with write bursts (longest 21 cycles).
+   * - V1
+     - The ring is full and five primitives wait in the input buffer when a
+       marker names the primitive 2^15 - 1 beyond the last one sent, as the
+       lead bound of the Interface Description allows. Four of the waiting
+       primitives then lie 2^15 to 2^15 + 3 before the retire point,
+       outside the window compare (1 to 2^15 - 1), so they were neither
+       skipped nor written and the row stopped.
+       The same lead defeated the drop after ``rst_n``, the collapse of
+       queued packets and the wait of a footprint for its primitive.
+     - High
+     - One-sided compares, because no primitive or tag that the engine
+       holds lies more than 256 after a footprint's number. A number is
+       after it when it lies 1 to 2^14 - 1 beyond it. After ``rst_n`` a
+       number 1 to 28,671 behind the arrival count is dropped.
+     - ``window``: a full ring with a packet queued, then a marker and,
+       after ``rst_n``, a footprint 2^15 - 1 beyond the last primitive
+       sent, and a packet after each.

@@ -154,13 +154,18 @@ packet has no effect and is still forwarded.
 Every primitive beat takes the next 16-bit primitive number, counting from 0
 after ``str_rst_n`` and wrapping at 2^16. Configuration beats take no number.
 A complete packet is tagged with the number that the next primitive will
-take, and it applies to every footprint whose primitive number is equal to
-or later than its tag, up to the tag of a newer packet. A footprint evaluated
-with no packet since the last reset uses the reset configuration. Setup and
-every coarse rasterizer count primitives in the same way.
+take, and it applies to every footprint whose primitive number is at or
+after its tag, up to the tag of a newer packet. A footprint evaluated with
+no packet since the last reset uses the reset configuration. Setup and every
+coarse rasterizer count primitives in the same way.
 
-Numbers are compared modulo 2^16: number a is later than b when
-``(a - b) mod 2^16`` lies between 1 and 2^15 - 1.
+Numbers are compared modulo 2^16, always between the number S of a
+footprint or marker and the number n of a primitive or packet tag. Because
+at most 256 primitives are unretired (5.3), n never lies more than 256 after
+S, while the lead bound of 5.2 lets S lie 2^15 or more after n. The compare
+is therefore one-sided. A number n is after S when ``(n - S) mod 2^16``
+lies between 1 and 2^14 - 1, and before S when it lies between 2^14 and
+2^16 - 1. Before and after have this meaning throughout the document.
 
 4.3 Credits and forwarding
 --------------------------
@@ -239,6 +244,13 @@ unretired. A footprint waits at the head until primitive S has been
 written, so it may arrive before its primitive. A primitive that arrives
 after a later footprint or marker has retired it is forwarded but not
 written. At most 256 primitives are unretired.
+
+Such a primitive can lie more than 2^15 before the retire point. With 256
+primitives unretired and five beats waiting in the input buffer, a marker
+that names the primitive 2^15 - 1 beyond the last one to enter the stream
+lies 2^15 + 3 beyond the oldest waiting primitive, and more when beats are
+still on their way from the west. The compare of 4.2 takes every such
+primitive as before S.
 
 5.4 Ring port arbitration
 -------------------------
@@ -368,6 +380,13 @@ After it ends:
 * Every primitive whose beat arrived before the end is dropped. A footprint
   naming one of them is taken and produces no coverage, and a marker naming
   one has no effect.
+* A footprint or marker with number S names such a primitive when
+  ``(R - S) mod 2^16`` lies between 1 and 28,671, where R is the number of
+  the first primitive to arrive after the end. Every other S counts as at or
+  after R. This keeps a lead over R of up to 2^15 + 4,096, enough for the
+  lead bound of 5.2 with a full ring and beats in flight from the west. The
+  coarse rasterizer must therefore not present after the end a footprint or
+  marker that lags R by more than 28,671.
 * A primitive whose beat arrives in the first cycle after the end, or later,
   is written as usual.
 * The configuration is the reset one until the next complete packet.

@@ -696,7 +696,7 @@ def corner_values(rng):
 
 
 def window():
-    """A retire marker 2^15 numbers beyond the retire pointer, which an engine reset has set."""
+    """Markers and footprints at the lead limit, beyond a pointer set by an engine reset or a full ring."""
     case = Case("window", 112)
     rng  = case.random
     case.settings["stall_limit"] = 40
@@ -727,7 +727,27 @@ def window():
 
     # Every primitive up to the far one is retired, forwarded and skipped
     filler, _ = triangle(rng, *center, 6)
-    tags = {far // 4, far - 300, far - 1}
+    skip_up_to(case, rng, filler, far, {far // 4, far - 300, far - 1})
+
+    # Footprints from the far primitive on, with the packet tagged just before it
+    for _ in range(12):
+        center = wander(rng, center)
+        draw(case, rng, center, rng.choice([4, 6, 8]), random_mask(rng), limit=6)
+    case.marker(case.number)
+
+    # The lead limit reached with a full ring, once in normal operation and once before the
+    # first footprint or marker that an engine reset keeps
+    center = lead_past_full_ring(case, rng, center)
+    case.engine_reset(minimum=6)
+    for gap in (200, 0, 0):
+        add_triangle(case, rng, center, 6, gap=gap)
+    case.engine_reset_end()
+    lead_past_full_ring(case, rng, center, footprint=True)
+    return case
+
+
+def skip_up_to(case, rng, filler, far, tags):
+    """Primitives up to far in groups of 128, each followed by a marker for far, packets at tags."""
     while case.number < far:
         if case.number in tags:
             case.packet(random_config(rng, rng.randrange(4)))
@@ -735,12 +755,56 @@ def window():
         case.primitive(filler, copies=min(128, upto - case.number))
         case.marker(far, wait=len(case.lines))
 
-    # Footprints from the far primitive on, with the packet tagged just before it
-    for _ in range(12):
+
+def lead_past_full_ring(case, rng, center, footprint=False):
+    """A coarse rasterizer that lags until the ring is full, then leads by 2^15 - 1.
+
+    Its markers name the number it has reached, so 256 primitives fill the ring and 5 wait in
+    the input buffer, with a packet queued after the retire point. Its next marker or footprint
+    names the primitive 2^15 - 1 beyond the last one sent, and so lies more than 2^15 beyond the
+    waiting ones. They and every primitive up to it must be forwarded and skipped, the queued
+    packet gives way to the newer ones, and a packet after it takes the second place. A
+    footprint there waits for its own primitive.
+    """
+    reached = case.entries[-1].number
+    filler, _ = triangle(rng, *center, 6)
+    case.primitive(filler, copies=128)
+    case.marker(reached, wait=len(case.lines))
+    case.primitive(filler, copies=72)
+    case.packet(random_config(rng, rng.randrange(4)))
+    case.primitive(filler, copies=56)
+    case.marker(reached, wait=len(case.lines))
+    case.primitive(filler, copies=5)
+
+    far = case.number - 1 + SEQ_MODULUS // 2 - 1
+    if footprint:
+        primitive, vertices = triangle(rng, *center, 6)
+        shape = footprints_of(primitive, vertices)
+        case.footprint(far, *shape[0], wait=len(case.lines))
+    else:
+        case.marker(far, wait=len(case.lines))
+    skip_up_to(case, rng, filler, far, {far - 700, far - 1})
+    if footprint:
+        case.primitive(primitive)
+        for fx, fy in shape[1:4]:
+            case.footprint(far, fx, fy)
+
+    for _ in range(6):
         center = wander(rng, center)
         draw(case, rng, center, rng.choice([4, 6, 8]), random_mask(rng), limit=6)
+
+    # A packet after the head's number takes the second place, so the stream runs on until its
+    # primitives have all been sent
+    case.packet(random_config(rng, rng.randrange(4)))
+    numbers = []
+    for _ in range(8):
+        center = wander(rng, center)
+        numbers.append(add_triangle(case, rng, center, rng.choice([4, 6, 8])))
+    for number in numbers:
+        for fx, fy in case.shapes[number][:4]:
+            case.footprint(number, fx, fy, wait=len(case.lines))
     case.marker(case.number)
-    return case
+    return center
 
 
 def row_reset():

@@ -14,6 +14,10 @@ INPUT_BEATS  = 5
 SAMPLES      = 8
 ENTRIES      = 16
 
+# Number compares: distances after a footprint's number, and before the count at the end of rst_n
+AFTER_SPAN = 16384
+DROP_SPAN  = 28672
+
 # Stream beat types
 PRIMITIVE     = 0
 CONFIGURATION = 1
@@ -34,12 +38,22 @@ def signed(value, width):
 # Sequence numbers
 # ----------------------------------------------------------------------------
 
-def later(a, b):
-    return 1 <= (a - b) % SEQ_MODULUS <= SEQ_MODULUS // 2 - 1
+# A footprint's number can lie 2^15 and more after a primitive or packet that the engine holds,
+# but never more than 256 before one, so the compare is one-sided
+def after(number, seq):
+    return 1 <= (number - seq) % SEQ_MODULUS < AFTER_SPAN
 
 
-def at_or_before(a, b):
-    return not later(a, b)
+def at_or_before(number, seq):
+    return not after(number, seq)
+
+
+def before(number, seq):
+    return number != seq and not after(number, seq)
+
+
+def left_behind(seq, count):
+    return 1 <= (count - seq) % SEQ_MODULUS < DROP_SPAN
 
 
 # ----------------------------------------------------------------------------
@@ -292,7 +306,7 @@ class Engine:
 
         # After rst_n, footprints naming a primitive from before its end are dropped
         if self.drop_before is not None:
-            if later(self.drop_before, footprint.seq):
+            if left_behind(footprint.seq, self.drop_before):
                 return
             self.drop_before = None
 
@@ -310,7 +324,7 @@ class Engine:
         while self.input:
             kind, number, item = self.input[0]
             if kind == PRIMITIVE:
-                if later(self.retire, number):
+                if before(number, self.retire):
                     pass                                    # already retired: skipped
                 elif (number - self.retire) % SEQ_MODULUS >= RING_ENTRIES:
                     break
@@ -336,7 +350,7 @@ class Engine:
         moved = False
         while self.reads:
             key, footprint = self.reads[0]
-            self.reach_head(footprint.seq)
+            moved |= self.reach_head(footprint.seq)
             if not footprint.retire:
                 entry = self.ring.get(footprint.seq % RING_ENTRIES)
                 if entry is None or entry[0] != footprint.seq:
@@ -351,14 +365,18 @@ class Engine:
     def reach_head(self, number):
         """Retires every primitive before number and collapses the packets due.
 
-        The retire pointer takes the head's number even when that number lies
-        exactly 2^15 beyond it, where neither number is later than the other.
+        The retire pointer takes the head's number however far beyond it that
+        number lies, also while a footprint there waits for its primitive.
+        Returns whether anything changed, which can let writes go on.
         """
-        if number != self.retire:
+        changed = number != self.retire
+        if changed:
             for entry, (written, _) in list(self.ring.items()):
-                if later(number, written):
+                if before(written, number):
                     del self.ring[entry]
             self.retire = number
         if self.pending is not None and at_or_before(self.pending[0], self.retire):
             self.current = self.pending[1]
             self.pending = None
+            changed      = True
+        return changed

@@ -28,12 +28,14 @@ module rast_cfg_queue
 
   localparam int SLOTS       = 2;
   localparam int SAMPLE_BITS = 256;
+  localparam int AFTER_SPAN  = 16384;
 
-  // a later than b in the window of 2^15 numbers
-  function automatic logic later(input logic [15:0] a, input logic [15:0] b);
+  // a lies 1 to 2^14 - 1 numbers after b. A footprint's number can lie 2^15
+  // and more after a packet's tag, but never 256 before one.
+  function automatic logic after(input logic [15:0] a, input logic [15:0] b);
     logic [15:0] difference;
     difference = a - b;
-    return difference != 16'd0 && !difference[15];
+    return a != b && difference < 16'(AFTER_SPAN);
   endfunction
 
   // ==========================================================================
@@ -93,7 +95,7 @@ module rast_cfg_queue
   // Both slots are compared before the pointer picks one
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      slot_after_retire[s] = later(slot_tag[s], retire_number);
+      slot_after_retire[s] = after(slot_tag[s], retire_number);
       slot_same_tag[s]     = slot_tag[s] == packet_tag;
     end
   end
@@ -103,7 +105,7 @@ module rast_cfg_queue
   assign current_after    = collapse ? !current : current;
   assign next_valid_after = next_valid && !collapse;
 
-  assign at_or_before_head = !later(packet_tag, retire_number);
+  assign at_or_before_head = !after(packet_tag, retire_number);
   assign same_as_next      = next_valid_after && slot_same_tag[!current];
   assign hold              = !at_or_before_head && next_valid_after && !same_as_next;
   assign accept            = packet_valid && !packet_hold;
@@ -155,7 +157,7 @@ module rast_cfg_queue
   // pointer pick one, and everything but the compares comes from flops.
   always_comb begin
     for (int s = 0; s < SLOTS; s++)
-      slot_after_head[s] = head_held ? later(slot_tag[s], hold_number) : later(slot_tag[s], input_number);
+      slot_after_head[s] = head_held ? after(slot_tag[s], hold_number) : after(slot_tag[s], input_number);
   end
 
   assign use_next          = next_valid && !slot_after_head[!current];

@@ -45,12 +45,23 @@ module rast_fp_input
   // SRAM words, read register, skid register and output register
   localparam int OUTPUT_CAPACITY = 128 + 3;
   localparam int UNRETIRED_LIMIT = 256;
+  localparam int AFTER_SPAN      = 16384;
+  localparam int DROP_SPAN       = 28672;
 
-  // a later than b in the window of 2^15 numbers
-  function automatic logic later(input logic [15:0] a, input logic [15:0] b);
+  // a lies 1 to 2^14 - 1 numbers after b. A footprint's number can lie 2^15
+  // and more after a primitive that the engine holds, but never 256 before one.
+  function automatic logic after(input logic [15:0] a, input logic [15:0] b);
     logic [15:0] difference;
     difference = a - b;
-    return difference != 16'd0 && !difference[15];
+    return a != b && difference < 16'(AFTER_SPAN);
+  endfunction
+
+  // a lies 1 to 28,671 numbers before b. The rest of the range keeps a
+  // footprint that leads the arrival count by up to 2^15 + 4,096 after rst_n.
+  function automatic logic left_behind(input logic [15:0] a, input logic [15:0] b);
+    logic [15:0] difference;
+    difference = b - a;
+    return a != b && difference < 16'(DROP_SPAN);
   endfunction
 
   // ==========================================================================
@@ -123,6 +134,7 @@ module rast_fp_input
   logic                      retired;
   logic                      room;
   logic [15:0]               unretired;
+  logic                      behind;
   logic                      grant_read;
   logic                      grant_write;
 
@@ -137,9 +149,10 @@ module rast_fp_input
   // Both entries are compared and the head picks the result, which keeps
   // the entry select out of the compares.
   // After rst_n, footprints before the first primitive kept are taken and lost.
-  assign dropped   = drop_window && (hold_valid ? later(retire, hold_number) : later(retire, input_number));
+  assign dropped   = drop_window && (hold_valid ? left_behind(hold_number, retire)
+                                                : left_behind(input_number, retire));
   assign footprint = head_valid && !head_marker && !dropped;
-  assign written   = hold_valid ? later(prim_number, hold_number) : later(prim_number, input_number);
+  assign written   = hold_valid ? after(prim_number, hold_number) : after(prim_number, input_number);
 
   // Configuration beats ahead of the footprint. The decision is registered
   // and the four beats follow from the next cycle; the read may go with
@@ -239,8 +252,9 @@ module rast_fp_input
   end
 
   // Numbers at the head never decrease, and one left behind by rst_n is
-  // dropped before it gets here, so any other number is later. A compare
-  // would miss a marker 2^15 beyond the pointer, which the lead bound allows.
+  // dropped before it gets here, so any other number lies after the pointer.
+  // A compare would miss a marker 2^15 or more beyond it, which the lead
+  // bound allows.
   always_ff @(posedge clk) begin
     if (load_retire)
       retire <= arrival_next;
@@ -252,18 +266,21 @@ module rast_fp_input
 
   // Room and retirement are taken from the numbers of the cycle before, as
   // the local number grows by at most one and the retire pointer only grows
-  // between its loads. A primitive one short of the retire pointer counts as
-  // live and is written, which disturbs no unretired entry. A load can lower
-  // the pointer, so the flags restart from it.
+  // between its loads. The local number is never more than 256 past the
+  // pointer, so a distance of 2^14 or more puts it before the pointer. A
+  // primitive one short of the pointer (distance all ones) counts as live and
+  // is written, which disturbs no unretired entry. A load can lower the
+  // pointer, so the flags restart from it.
   assign unretired = prim_number - retire;
+  assign behind    = unretired >= 16'(AFTER_SPAN);
 
   always_ff @(posedge clk) begin
     if (load_retire) begin
       room    <= 1'b1;
       retired <= 1'b0;
     end else begin
-      room    <= unretired < 16'(UNRETIRED_LIMIT - 1) || later(retire, prim_number);
-      retired <= later(retire, prim_number + 16'd1);
+      room    <= unretired < 16'(UNRETIRED_LIMIT - 1) || behind;
+      retired <= behind && unretired != 16'hFFFF;
     end
   end
 
@@ -326,11 +343,11 @@ module rast_fp_input
 
   // Never a write while 256 primitives are unretired
   ring_not_full : assert property (@(posedge clk) disable iff (!engine_reset_n || !reset_seen)
-    ring_write |-> later(retire, prim_number) || unretired < 16'(UNRETIRED_LIMIT));
+    ring_write |-> behind || unretired < 16'(UNRETIRED_LIMIT));
 
   // Never a skip of a primitive that is not retired
   skip_retired : assert property (@(posedge clk) disable iff (!engine_reset_n || !reset_seen)
-    prim_done && !ring_write |-> later(retire, prim_number));
+    prim_done && !ring_write |-> behind);
 
   // The write grant above relies on this
   lost_requests : assert property (@(posedge clk) disable iff (!engine_reset_n || !reset_seen)
