@@ -34,10 +34,16 @@ set_case_analysis 1 [get_ports test_mode]
 # Drivers and loads
 # ----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 
-set_load 10 [get_ports {fp_ready cov_valid cov_data[*]}]
-set_load 4  [get_ports {str_in_credit str_out_valid str_out_type str_out_data[*] scan_out[*]}]
+# The timing views are written without a driver on the clock port and
+# without output loads, because write_timing_model would count both into
+# every arc, and the level above applies its own.
+if {![info exists ::timing_view]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
+  set_load 10 [get_ports {fp_ready cov_valid cov_data[*]}]
+  set_load 4  [get_ports {str_in_credit str_out_valid str_out_type str_out_data[*] scan_out[*]}]
+}
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]

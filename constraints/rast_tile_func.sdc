@@ -31,12 +31,13 @@ set_case_analysis 0 [get_ports test_mode]
 # ----------------------------------------------------------------------------
 
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
-set_load 4 [all_outputs]
 
-# The timing views are written without a driver on the clock port, because
-# write_timing_model would count it into every arc.
+# The timing views are written without a driver on the clock port and
+# without output loads, because write_timing_model would count both into
+# every arc, and the level above applies its own.
 if {![info exists ::timing_view]} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
+  set_load 4 [all_outputs]
 }
 
 # ----------------------------------------------------------------------------
