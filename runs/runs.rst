@@ -21,5 +21,6 @@ No.  Run                    Commit       Level     Stage        WNS       TNS   
 03a  Engine, development    (build)      engine    placement    -16.5     -209.2    -13.3     --     --     76,455 um2
 03b  Engine placement       cc93e34      engine    placement    -148.9    -3,583    -11.5     --     --     76,655 um2
 04   Tile to GDS            (build)      tile      final        +15.6     0         +6.9      0      0      4,593 um2
-05   Engine placement       see record   engine    placement    -20.5     -371.9    -13.3     --     --     76,375 um2
+05   Engine placement       2326f59      engine    placement    -20.5     -371.9    -13.3     --     --     76,375 um2
+06   Tile, committed flow   11bb248      tile      final        +12.0     0         +9.8      0      0      4,599 um2
 ===  =====================  ===========  ========  ===========  ========  ========  ========  =====  =====  ==========
