@@ -8,7 +8,7 @@ Runs
 Each run that decided something has a record beside this table. Slack is at
 SS for setup and at FF for hold, in ps. Overflow is global-route overflow,
 DRC the router's violation count. A dash means the stage was not reached.
-Runs 03a and 04 were made with development copies of the scripts, so their
+Runs 03a, 04 and 07 were made with development copies of the scripts, so their
 figures are not reproducible from one commit. Run 03b is the committed flow
 of record 03, whose repair stage finished after that record was written.
 Cell area includes macros at the engine and excludes fill at the tile.
@@ -23,4 +23,5 @@ No.  Run                    Commit       Level     Stage        WNS       TNS   
 04   Tile to GDS            (build)      tile      final        +15.6     0         +6.9      0      0      4,593 um2
 05   Engine placement       2326f59      engine    placement    -20.5     -371.9    -13.3     --     --     76,375 um2
 06   Tile, committed flow   11bb248      tile      final        +12.0     0         +9.8      0      0      4,599 um2
+07   Engine clock trees     (build)      engine    clock tree   -612.7    -168,101  -475.4    --     --     77,169 um2
 ===  =====================  ===========  ========  ===========  ========  ========  ========  =====  =====  ==========

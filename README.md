@@ -37,7 +37,7 @@ coverage and mutant figures come from `signoff run` on commit db34513.
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Clock at SS, tile | 888.9 ps, slack >= 0 | +12.0 ps setup at SS, +9.8 ps hold at FF, signed off with extracted parasitics | run 06 |
-| Clock at SS, engine | 888.9 ps, slack >= 0 | -20.5 ps at placement (within 5%); no clock tree yet | run 05 |
+| Clock at SS, engine | 888.9 ps, slack >= 0 | -20.5 ps at placement (within 5%); no clock tree meets the plan yet | runs 05, 07 |
 | Footprint rate | >= 97% | 101.07% (`TILE_PIXELS` = 8) | bench, workload |
 | Footprint to coverage | <= 28 cycles | 17 cycles in the workload, 21 worst over all runs | bench |
 | West to east | <= 3 cycles | 3 cycles in every run | bench |
@@ -51,7 +51,7 @@ coverage and mutant figures come from `signoff run` on commit db34513.
 | SLVT share | <= 35% each level | tile 0.5%, engine 5.7% at placement | runs 05, 06 |
 | Scan chains | <= 1,500 flops, flushed | tile 799 and 800, flushed; engine stitched (16 to 23 at 1,500), flushed on the placed netlist only | run 06 |
 | Static IR drop | 0.5% tile, 1.5% engine | tile 0.204% VDD, 0.184% VSS; engine not measured | run 06 |
-| Clock insertion, skew | <= 595 ps, <= 100 ps | tile mean 250 ps, port skew 33.3 ps; engine trees tried so far 870 to 1076 ps latest | run 06, pending |
+| Clock insertion, skew | <= 595 ps, <= 100 ps | tile mean 250 ps, port skew 33.3 ps; engine trees so far 455 to 1076 ps at the top's registers, spread 384 to 401 ps | runs 06, 07 |
 | Liberty against flat timing | within 10 ps | tile views off by up to 34.8 ps at SS; engine views not written | run 06, pending |
 | X after reset | no unknown control output | 5 of 5 Icarus runs pass | `make check-xcheck` |
 | Sign-off | SIGNOFF PASS at both levels | tile FAIL (electrical slew only); engine not run | run 06 |
@@ -70,11 +70,12 @@ the project's own checks, each with a self-test.
 Open, with their reasons (each stands in `signoff/pending` with its
 figure):
 
-- Engine clock tree. Every tree built so far is far slower than the plan's
-  290 ps to the tile pins: the stock tree with the SRAMs and tiles taken off
-  the clock reached the top's registers at 455 to 840 ps at SS, and a tree
-  balanced branch by branch put the latest register at over 1 ns with
-  setup misses on clock-gate enables. Routing, GDS and the engine's full
+- Engine clock tree (run 07). Every tree built so far is far slower than
+  the plan's 290 ps to the tile pins: the stock tree with the SRAMs and
+  tiles taken off the clock reached the top's registers at 455 to 840 ps at
+  SS, and trees balanced branch by branch put the latest register at over
+  1 ns with setup misses on clock-gate enables. The next tree needs a
+  planned trunk on the upper layers. Routing, GDS and the engine's full
   sign-off wait on it, and with them flat timing, the engine's views, its
   scan flush on the routed netlist and its layout check.
 - Tile slew: 14 scan-enable pins at up to 0.3496 ns against 0.32 ns after
