@@ -36,3 +36,12 @@ MAX_ROUTING_LAYER  = M7
 
 # Placement
 PLACE_DENSITY      = 0.60
+
+# Scan: the top's own chains from the first, their flop limit, row height
+# of the stitch order in um, pin buffer
+SCAN_FIRST_CHAIN       = 16
+SCAN_CHAINS            = 8
+SCAN_MAX_FLOPS         = 1500
+SCAN_ROW               = 4.32
+SCAN_BUFFER            = BUFx4_ASAP7_75t_L
+SCAN_SETTINGS          = SCAN_FIRST_CHAIN SCAN_MAX_FLOPS SCAN_ROW

@@ -8,10 +8,11 @@ Run 07: Engine clock trees
 The engine's placed database of run 05 was scan-stitched and given four
 clock trees, each judged at its checkpoint with placement parasitics and
 the clock wires estimated at the resistance of M5. None meets the plan, so
-the engine was not routed. The trees were built with development scripts
-(the engine's own stitch and tree scripts, not landed) and, for the fourth,
-with a plain ``clock_tree_synthesis`` call in a scratch session, so no
-figure here is reproducible from a commit.
+the engine was not routed. The chains were stitched by the engine's own stitch
+script, which landed with this record, on the placement of run 05. The
+trees were built with a development tree script, not landed, and for the
+fourth with a plain ``clock_tree_synthesis`` call in a scratch session, so
+no tree figure here is reproducible from a commit.
 
 Scan stitch
 -----------
