@@ -15,9 +15,9 @@ macro: eight `rast_tile` partitions, one per sample index, under the
 
 **Status: not signed off.** The tile is routed to GDS by the committed flow
 and passes 25 of its 26 sign-off checks; the one failure is a slew on 14
-scan-enable pins (run 06). The engine is placed within 5% of the period
-(run 05), but its clock tree, routing and GDS are not done, so it has not
-been signed off. Layout figures come from the runs named in the table;
+scan-enable pins (run 06). The engine is placed with positive setup slack
+at SS on the frozen RTL (run 08), but its clock tree, routing and GDS are
+not done, so it has not been signed off. Layout figures come from the runs named in the table;
 bench, coverage and mutant figures from commit db34513.
 
 The RTL is frozen at commit db34513. Later RTL changes need a reason
@@ -37,7 +37,7 @@ coverage and mutant figures come from `signoff run` on commit db34513.
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Clock at SS, tile | 888.9 ps, slack >= 0 | +12.0 ps setup at SS, +9.8 ps hold at FF, signed off with extracted parasitics | run 06 |
-| Clock at SS, engine | 888.9 ps, slack >= 0 | -20.5 ps at placement (within 5%); no clock tree meets the plan yet | runs 05, 07 |
+| Clock at SS, engine | 888.9 ps, slack >= 0 | +20.8 ps at placement on the frozen RTL; no clock tree meets the plan yet | runs 08, 07 |
 | Footprint rate | >= 97% | 101.07% (`TILE_PIXELS` = 8) | bench, workload |
 | Footprint to coverage | <= 28 cycles | 17 cycles in the workload, 21 worst over all runs | bench |
 | West to east | <= 3 cycles | 3 cycles in every run | bench |
