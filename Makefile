@@ -5,7 +5,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 THREADS   ?= 8
 DESIGNS   := rast_tile rast_engine
-STAGES    := synth floorplan pdn global place views scan cts groute route eco final final-views clean
+STAGES    := synth floorplan pdn global place views scan cts groute early-views route eco final final-views clean
 
 export FLOW_HOME THREADS
 
@@ -20,9 +20,11 @@ ifndef DESIGN
 $(foreach design,$(DESIGNS),$(addprefix $(design)-,$(STAGES))):
 	@$(MAKE) --no-print-directory DESIGN=$(firstword $(subst -, ,$@)) $(patsubst $(firstword $(subst -, ,$@))-%,%,$@)
 
-# The engine's floorplan and everything after it take the routed tile's
-# abstract and timing views
-$(addprefix rast_engine-,floorplan pdn global place views scan cts groute route eco final final-views): rast_tile-final-views
+# The engine's floorplan up to its detailed route takes the tile's early
+# views (after the tile's tree and global route); its ECO, final database
+# and views take the routed tile's views
+$(addprefix rast_engine-,floorplan pdn global place views scan cts groute early-views route): rast_tile-early-views
+$(addprefix rast_engine-,eco final final-views): rast_tile-final-views
 
 # The tile through global placement, then its constraint, macro and supply
 # checks
@@ -133,7 +135,7 @@ $(BUILD)/4_1_global.odb: $(BUILD)/4_1_global.hash
 	$(call run,env PLACE_STEP=global $(OPENROAD) flow/place.tcl,4_1_global)
 
 $(BUILD)/4_place.hash: $(BUILD)/4_1_global.odb FORCE
-	$(call stamp,$< flow/place.tcl $(SDC) $(COMMON) $(MACRO_LIBS_slow) $(MACRO_LIBS_fast),$(MIN_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(MAX_ROUTING_LAYER))
+	$(call stamp,$< flow/place.tcl $(SDC) $(COMMON) $(MACRO_LIBS_slow) $(MACRO_LIBS_fast),$(MIN_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(MAX_ROUTING_LAYER) $(SLEW_MARGIN) $(CAP_MARGIN))
 
 $(BUILD)/4_place.odb: $(BUILD)/4_place.hash
 	$(call run,env PLACE_STEP=repair $(OPENROAD) flow/place.tcl,4_place)
@@ -143,7 +145,7 @@ VIEWS := $(BUILD)/$(TOP).lef $(foreach corner,SS TT FF,$(BUILD)/$(TOP)_$(corner)
 views: $(VIEWS)
 
 $(BUILD)/views.hash: $(BUILD)/4_place.odb FORCE
-	$(call stamp,$< flow/views.tcl $(SDC) $(COMMON),$(TOP))
+	$(call stamp,$< flow/views.tcl flow/block_lef.tcl $(SDC) $(COMMON),$(TOP))
 
 $(BUILD)/$(TOP).lef: $(BUILD)/views.hash
 	$(call run,env VIEW=lef $(OPENROAD) flow/views.tcl,5_views_lef)

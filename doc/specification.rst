@@ -308,6 +308,58 @@ as 0.5% in the tile and 1.5% in the engine. The SRAMs are counted at 5 mW for
 each 256x128 and 3 mW for each 128x64. SLVT cells are at most 35% of each
 level's cells.
 
+7.4 Engine clock tree
+---------------------
+
+The tree builder's own trees could not meet the budget of 6.1 at the
+engine (run 07), so the engine's tree is planned by its own stage script
+and the tree builder builds only the small trees at its leaves:
+
+- Taps. The top's registers are grouped by 40 um squares, and a square
+  with fewer than 100 registers joins its nearest neighbour. Each group
+  takes a tap buffer at its centre, and the tree builder builds a tree
+  below each tap and nothing above it.
+- Clock gates. Each gate is copied for each group of at most 24 of its
+  sinks within one tap's region, at a size (``ICGx4``) that drives them
+  without a tree of its own, so that its clock pin leads its registers by
+  the gate's delay alone. The copies share the gate's enable and test
+  enable. The RTL keeps one ``ICGx1`` gate behind each wrapper; the copies
+  and the size are the layout's.
+- Trunk. Chains of buffers run from a root buffer at the clock pin along a
+  spine just north of the array, down the west region, and down the
+  channel nearest each south destination and along a spine south of the
+  array. No buffer stands over the array, its channels or a macro; a
+  chain places one on each side of such a keepout. The taps' chains share
+  their common start and leave it through a branch buffer. The tiles'
+  chains form a tree of their own without branch buffers, since the tile
+  pins set the earliest point of the tree: each tile's driver stands at
+  the head of the channel west of its column, or beside the pin in the
+  west region, and reaches the pin with one wire.
+- Balance, at SS with estimated wires: the tile pins are brought to the
+  latest of them by delay buffers and then by sizing each tile's driver;
+  the taps to the latest tap's mean register arrival; the taps together
+  or the tiles together until the top's mean meets the tile pins' mean
+  plus the tile's own mean latency; each gate's branch, outermost gates
+  first, ahead of the gate's clock pin; and last each leaf below the
+  75th percentile of the leaves. The SRAM clock pins each take a buffer
+  on the leaf of their nearest free register.
+- Useful skew. A gate's enable reaches copies across the die and is
+  captured the gate's delay before its registers. A register that launches
+  a failing enable path is clocked from an earlier net of its own clock
+  path, by what the enable needs and at most what its own inputs can give
+  up, with a margin of 20 ps and at most 250 ps; a register below a gate
+  stays below it.
+
+7.5 Early views
+---------------
+
+The engine is placed, clocked and routed against the tile's early views,
+written after the tile's tree and global route with placement parasitics,
+and closes against the routed tile's views from its ECO stage on. The
+abstracts of both block M1 to M6 whole and leave out the threshold implant
+layers, so they are equal for one floorplan; the engine's ECO stage
+compares them and stops if they differ.
+
 8. Timing budgets
 =================
 

@@ -2,7 +2,7 @@
 # backend.mk : scan, clock tree, routing and final views of a design
 # ============================================================================
 
-.PHONY: scan cts groute route eco final final-views
+.PHONY: scan cts groute route early-views eco final final-views
 
 # A design's own stage script, where it has one, stands in for the shared one
 stage_script = $(or $(wildcard flow/$(DESIGN)/$(1).tcl),flow/$(1).tcl)
@@ -15,7 +15,7 @@ own_settings = $(if $(strip $($(1)_SETTINGS)), $(foreach name,$($(1)_SETTINGS),$
 scan: $(BUILD)/5_1_scan.odb
 
 $(BUILD)/5_1_scan.hash: $(BUILD)/4_place.odb FORCE
-	$(call stamp,$< $(call stage_script,scan_stitch) $(SDC) $(COMMON),$(SCAN_CHAINS) $(SCAN_COLUMN) $(SCAN_BUFFER)$(call own_settings,SCAN))
+	$(call stamp,$< $(call stage_script,scan_stitch) $(SDC) $(COMMON),$(SCAN_CHAINS) $(SCAN_COLUMN) $(SCAN_BUFFER) $(SLEW_MARGIN) $(CAP_MARGIN)$(call own_settings,SCAN))
 
 $(BUILD)/5_1_scan.odb: $(BUILD)/5_1_scan.hash
 	$(call run,$(OPENROAD) $(call stage_script,scan_stitch),5_1_scan)
@@ -24,7 +24,7 @@ $(BUILD)/5_1_scan.odb: $(BUILD)/5_1_scan.hash
 cts: $(BUILD)/5_cts.odb
 
 $(BUILD)/5_cts.hash: $(BUILD)/5_1_scan.odb FORCE
-	$(call stamp,$< $(call stage_script,cts) $(SDC) $(COMMON),$(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_WIRE_LAYER) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_MAX_SLEW) $(SETUP_MARGIN) $(HOLD_MARGIN)$(call own_settings,CTS))
+	$(call stamp,$< $(call stage_script,cts) $(wildcard flow/$(DESIGN)/useful_skew.tcl) $(SDC) $(COMMON),$(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_WIRE_LAYER) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_MAX_SLEW) $(SETUP_MARGIN) $(HOLD_MARGIN) $(SLEW_MARGIN) $(CAP_MARGIN)$(call own_settings,CTS))
 
 $(BUILD)/5_cts.odb: $(BUILD)/5_cts.hash
 	$(call run,$(OPENROAD) $(call stage_script,cts),5_cts)
@@ -33,10 +33,30 @@ $(BUILD)/5_cts.odb: $(BUILD)/5_cts.hash
 groute: $(BUILD)/6_1_groute.odb
 
 $(BUILD)/6_1_groute.hash: $(BUILD)/5_cts.odb FORCE
-	$(call stamp,$< $(call stage_script,route) $(SDC) $(COMMON),$(ROUTE_ADJUSTMENT) $(SETUP_MARGIN) $(HOLD_MARGIN)$(call own_settings,GROUTE))
+	$(call stamp,$< $(call stage_script,route) $(SDC) $(COMMON),$(ROUTE_ADJUSTMENT) $(SETUP_MARGIN) $(HOLD_MARGIN) $(SLEW_MARGIN) $(CAP_MARGIN)$(call own_settings,GROUTE))
 
 $(BUILD)/6_1_groute.odb: $(BUILD)/6_1_groute.hash
 	$(call run,env ROUTE_STEP=global $(OPENROAD) $(call stage_script,route),6_1_groute)
+
+# Early abstract and timing views after the tree and global route, one
+# corner a session, for a top to start from before the block is routed
+EARLY_VIEWS := $(BUILD)/6_1_views/$(TOP).lef $(foreach corner,SS TT FF,$(BUILD)/6_1_views/$(TOP)_$(corner).lib)
+early-views: $(EARLY_VIEWS)
+
+$(BUILD)/6_1_views.hash: $(BUILD)/6_1_groute.odb FORCE
+	$(call stamp,$< flow/final_views.tcl flow/block_lef.tcl $(SDC) $(COMMON),$(TOP) $(CTS_WIRE_LAYER))
+
+$(BUILD)/6_1_views/$(TOP).lef: $(BUILD)/6_1_views.hash
+	$(call run,env VIEW=lef VIEW_STAGE=groute $(OPENROAD) flow/final_views.tcl,6_1_views_lef)
+
+$(BUILD)/6_1_views/$(TOP)_SS.lib: $(BUILD)/6_1_views.hash
+	$(call run,env VIEW=slow VIEW_STAGE=groute $(OPENROAD) flow/final_views.tcl,6_1_views_SS)
+
+$(BUILD)/6_1_views/$(TOP)_TT.lib: $(BUILD)/6_1_views.hash
+	$(call run,env VIEW=typical VIEW_STAGE=groute $(OPENROAD) flow/final_views.tcl,6_1_views_TT)
+
+$(BUILD)/6_1_views/$(TOP)_FF.lib: $(BUILD)/6_1_views.hash
+	$(call run,env VIEW=fast VIEW_STAGE=groute $(OPENROAD) flow/final_views.tcl,6_1_views_FF)
 
 # Detailed route
 route: $(BUILD)/6_route.odb
@@ -51,9 +71,12 @@ $(BUILD)/6_route.odb: $(BUILD)/6_route.hash
 eco: $(BUILD)/6_2_eco.odb
 
 $(BUILD)/6_2_eco.hash: $(BUILD)/6_route.odb FORCE
-	$(call stamp,$< $(call stage_script,eco) $(SDC) $(COMMON),$(ECO_EARLY_REGISTERS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ROUTE_END_ITERATION)$(call own_settings,ECO))
+	$(call stamp,$< $(call stage_script,eco) $(SDC) $(COMMON) $(CLOSING_INPUTS),$(ECO_EARLY_REGISTERS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ROUTE_END_ITERATION)$(call own_settings,ECO))
 
 $(BUILD)/6_2_eco.odb: $(BUILD)/6_2_eco.hash
+	@for pair in $(MACRO_LEF_PAIRS); do \
+	  cmp -s $${pair%%:*} $${pair##*:} || { echo "$(DESIGN): early and final abstracts differ: $$pair"; exit 1; }; \
+	done
 	$(call run,env ECO_STEP=extract $(OPENROAD) $(call stage_script,eco),6_2_eco_extract)
 	$(call run,env ECO_STEP=repair $(OPENROAD) $(call stage_script,eco),6_2_eco)
 
@@ -61,7 +84,7 @@ $(BUILD)/6_2_eco.odb: $(BUILD)/6_2_eco.hash
 final: $(BUILD)/6_final.odb
 
 $(BUILD)/6_final.hash: $(BUILD)/6_2_eco.odb FORCE
-	$(call stamp,$< $(call stage_script,final) $(SDC) $(COMMON),$(FILL_CELLS)$(call own_settings,FINAL))
+	$(call stamp,$< $(call stage_script,final) $(SDC) $(COMMON) $(CLOSING_INPUTS),$(FILL_CELLS)$(call own_settings,FINAL))
 
 $(BUILD)/6_final.odb: $(BUILD)/6_final.hash
 	$(call run,env FINAL_SOURCE=6_2_eco $(OPENROAD) $(call stage_script,final),6_final)
@@ -71,7 +94,7 @@ FINAL_VIEWS := $(BUILD)/6_views/$(TOP).lef $(foreach corner,SS TT FF,$(BUILD)/6_
 final-views: $(FINAL_VIEWS)
 
 $(BUILD)/6_views.hash: $(BUILD)/6_final.odb FORCE
-	$(call stamp,$< $(call stage_script,final_views) $(SDC) $(COMMON),$(TOP)$(call own_settings,VIEWS))
+	$(call stamp,$< $(call stage_script,final_views) flow/block_lef.tcl $(SDC) $(COMMON) $(CLOSING_INPUTS),$(TOP)$(call own_settings,VIEWS))
 
 $(BUILD)/6_views/$(TOP).lef: $(BUILD)/6_views.hash
 	$(call run,env VIEW=lef $(OPENROAD) $(call stage_script,final_views),6_views_lef)
@@ -84,3 +107,16 @@ $(BUILD)/6_views/$(TOP)_TT.lib: $(BUILD)/6_views.hash
 
 $(BUILD)/6_views/$(TOP)_FF.lib: $(BUILD)/6_views.hash
 	$(call run,env VIEW=fast $(OPENROAD) $(call stage_script,final_views),6_views_FF)
+
+# A level whose hardened blocks have early views up to routing closes
+# against their final views from its ECO on: each early abstract must equal
+# its final one (MACRO_LEF_PAIRS, early:final), and the timing views are
+# swapped for the final ones in the ECO, the final database and the views.
+CLOSING_INPUTS :=
+ifneq ($(strip $(MACRO_LIBS_FINAL_slow)),)
+CLOSING_INPUTS := $(foreach pair,$(MACRO_LEF_PAIRS),$(lastword $(subst :, ,$(pair)))) \
+                  $(MACRO_LIBS_FINAL_slow) $(MACRO_LIBS_FINAL_typical) $(MACRO_LIBS_FINAL_fast)
+$(BUILD)/6_2_eco.odb $(BUILD)/6_final.odb $(FINAL_VIEWS): private MACRO_LIBS_slow    = $(MACRO_LIBS_FINAL_slow)
+$(BUILD)/6_2_eco.odb $(BUILD)/6_final.odb $(FINAL_VIEWS): private MACRO_LIBS_typical = $(MACRO_LIBS_FINAL_typical)
+$(BUILD)/6_2_eco.odb $(BUILD)/6_final.odb $(FINAL_VIEWS): private MACRO_LIBS_fast    = $(MACRO_LIBS_FINAL_fast)
+endif

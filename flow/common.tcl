@@ -105,6 +105,18 @@ proc read_constraints {} {
   }
 }
 
+# Slew, capacitance and fanout repair with the scan enable and test mode
+# free. The functional constraints hold both at 0, and a constant net has no
+# transition in the timer, so their trees would go unrepaired; sign-off
+# judges their slews (run 06 failed on 14 scan-enable pins at 0.3496 ns).
+# The margins, in percent, leave room for the routed wires.
+proc repair_design_free {} {
+  set held [get_ports {scan_en test_mode}]
+  unset_case_analysis $held
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  set_case_analysis 0 $held
+}
+
 proc flavour_counts {} {
   set counts {L 0 SL 0 R 0}
   set total 0

@@ -48,8 +48,7 @@ report_stage $::env(BUILD)/5_cts_before_repair.rpt
 # Repair
 # ----------------------------------------------------------------------------
 
-repair_design
-
+repair_design_free
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose
 
 # Shift paths (each flop's scan input from the flop before it) are timed

@@ -38,7 +38,7 @@ open_stage $::env(BUILD)/4_1_global.odb
 read_constraints
 estimate_parasitics -placement
 
-repair_design
+repair_design_free
 repair_timing -setup -repair_tns 100
 
 # ----------------------------------------------------------------------------
@@ -50,7 +50,7 @@ detailed_placement
 # Legalization moves cells out of the channels and halos, some by tens of
 # microns, so the design is repaired once more on legal positions
 estimate_parasitics -placement
-repair_design
+repair_design_free
 repair_timing -setup -repair_tns 100
 detailed_placement
 

@@ -2,17 +2,25 @@
 # rast_engine.mk : engine flow settings
 # ============================================================================
 
-# Hardened tile and SRAM views, the tile's from its routed database
-TILE_BUILD         = build/rast_tile/6_views
+# Hardened tile and SRAM views. The engine is placed, clocked and routed
+# against the tile's early views (after its tree and global route) and
+# closes against the routed tile's views from its ECO on; the two
+# abstracts must be equal.
+TILE_EARLY         = build/rast_tile/6_1_views
+TILE_FINAL         = build/rast_tile/6_views
 KIT_MACROS         = $(FLOW_HOME)/platforms/asap7
 MACRO_LEFS         = $(KIT_MACROS)/lef/fakeram_256x128.lef \
                      $(KIT_MACROS)/lef/fakeregfile_128x64.lef \
-                     $(TILE_BUILD)/rast_tile.lef
+                     $(TILE_EARLY)/rast_tile.lef
+MACRO_LEF_PAIRS    = $(TILE_EARLY)/rast_tile.lef:$(TILE_FINAL)/rast_tile.lef
 SRAM_LIBS          = $(KIT_MACROS)/lib/NLDM/fakeram_256x128.lib \
                      $(KIT_MACROS)/lib/NLDM/fakeregfile_128x64.lib
-MACRO_LIBS_slow    = $(SRAM_LIBS) $(TILE_BUILD)/rast_tile_SS.lib
-MACRO_LIBS_typical = $(SRAM_LIBS) $(TILE_BUILD)/rast_tile_TT.lib
-MACRO_LIBS_fast    = $(SRAM_LIBS) $(TILE_BUILD)/rast_tile_FF.lib
+MACRO_LIBS_slow    = $(SRAM_LIBS) $(TILE_EARLY)/rast_tile_SS.lib
+MACRO_LIBS_typical = $(SRAM_LIBS) $(TILE_EARLY)/rast_tile_TT.lib
+MACRO_LIBS_fast    = $(SRAM_LIBS) $(TILE_EARLY)/rast_tile_FF.lib
+MACRO_LIBS_FINAL_slow    = $(SRAM_LIBS) $(TILE_FINAL)/rast_tile_SS.lib
+MACRO_LIBS_FINAL_typical = $(SRAM_LIBS) $(TILE_FINAL)/rast_tile_TT.lib
+MACRO_LIBS_FINAL_fast    = $(SRAM_LIBS) $(TILE_FINAL)/rast_tile_FF.lib
 
 # Synthesis, with the SRAMs read from their models as black boxes
 SYNTH_FLAVOURS     = L SL
@@ -45,3 +53,88 @@ SCAN_MAX_FLOPS         = 1500
 SCAN_ROW               = 4.32
 SCAN_BUFFER            = BUFx4_ASAP7_75t_L
 SCAN_SETTINGS          = SCAN_FIRST_CHAIN SCAN_MAX_FLOPS SCAN_ROW
+
+# Clock tree: buffers, wire layer for its estimate, sink clusters (sinks,
+# um) and slew in ps
+CTS_BUFFERS            = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+CTS_ROOT_BUFFER        = BUFx16f_ASAP7_75t_L
+CTS_WIRE_LAYER         = M5
+CTS_CLUSTER_SIZE       = 30
+CTS_CLUSTER_DIAMETER   = 40
+CTS_MAX_SLEW           = 80
+
+# Planned trunk: the top's registers are grouped by square regions (um),
+# and a region with fewer registers joins its neighbour; each region takes a
+# tap buffer, fed by a chain of trunk buffers placed every so many um along
+# the bands and the channels. The tree builder builds below the taps and the
+# clock gates only, from a root buffer of its own.
+CTS_TAP_PITCH          = 40
+CTS_TAP_MIN_SINKS      = 100
+CTS_TRUNK_SPACING      = 80
+CTS_TRUNK_BUFFER       = BUFx16f_ASAP7_75t_L
+CTS_TAP_BUFFER         = BUFx16f_ASAP7_75t_L
+CTS_LOCAL_ROOT_BUFFER  = BUFx12f_ASAP7_75t_L
+
+# Clock gate copies: sinks of each copy, and its size
+CTS_GATE_SINKS         = 24
+CTS_GATE_MASTER        = ICGx4_ASAP7_75t_R
+
+# Balance, in ps at the slow corner: the tile's mean register arrival behind
+# its pin, the tile pin driver and the sizes it may take to trim its pin's
+# arrival, the delay buffer and a first estimate of its
+# stage delay, the rounds of each pass, and the share of the leaf nets that
+# every earlier leaf is brought up to
+CTS_TILE_LATENCY       = 250
+CTS_TILE_BUFFER        = BUFx16f_ASAP7_75t_L
+CTS_TRIM_BUFFERS       = BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L \
+                         BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+CTS_DELAY_BUFFER       = BUFx4_ASAP7_75t_L
+CTS_DELAY_ESTIMATE     = 24
+CTS_BALANCE_ROUNDS     = 4
+CTS_LEAF_SHARE         = 0.75
+CTS_SETTINGS           = CTS_TAP_PITCH CTS_TAP_MIN_SINKS CTS_TRUNK_SPACING CTS_TRUNK_BUFFER \
+                         CTS_GATE_SINKS CTS_GATE_MASTER \
+                         CTS_TAP_BUFFER CTS_LOCAL_ROOT_BUFFER CTS_TILE_LATENCY CTS_TILE_BUFFER \
+                         CTS_TRIM_BUFFERS \
+                         CTS_DELAY_BUFFER CTS_DELAY_ESTIMATE CTS_BALANCE_ROUNDS CTS_LEAF_SHARE \
+                         CTS_SKEW_MARGIN CTS_SKEW_LIMIT CTS_SETUP_ITERATIONS CTS_HOLD_ITERATIONS
+
+# Useful skew: a register that launches a failing clock-gate enable is
+# clocked earlier by what the enable needs plus the margin, within what its
+# own inputs give up with the margin and the limit, in ps
+CTS_SKEW_MARGIN        = 20
+CTS_SKEW_LIMIT         = 250
+
+# Slew and capacitance repair margins in percent, for the routed wires
+SLEW_MARGIN            = 20
+CAP_MARGIN             = 10
+
+# Timing repair margins in ps, and the hold repair's iterations after the
+# tree, since global route repairs again
+SETUP_MARGIN           = 10
+HOLD_MARGIN            = 15
+CTS_SETUP_ITERATIONS   = 600
+CTS_HOLD_ITERATIONS    = 8000
+
+# Routing: global-route capacity adjustment by layer, repair iterations at
+# global route, detailed-route passes
+ROUTE_ADJUSTMENT       = M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
+ROUTE_SETUP_ITERATIONS = 3000
+ROUTE_HOLD_ITERATIONS  = 8000
+ROUTE_END_ITERATION    = 64
+GROUTE_SETTINGS        = ROUTE_SETUP_ITERATIONS ROUTE_HOLD_ITERATIONS
+
+# Routed-database repair: registers clocked one buffer early, margins in ps
+ECO_EARLY_REGISTERS    =
+ECO_SETUP_MARGIN       = 10
+ECO_HOLD_MARGIN        = 8
+
+# Fill, in each flavour, since a gap takes the filler of its neighbours'
+# flavour. The kit's SRAM models have no layout, so their GDS cells stay
+# empty; the tile's routed GDS is merged in.
+FILL_CELLS             = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
+                         FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R \
+                         FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+MACRO_GDS              = build/rast_tile/6_final.gds
+GDS_ALLOW_EMPTY        = fake.*
+FINAL_SETTINGS         = MACRO_GDS GDS_ALLOW_EMPTY

@@ -37,6 +37,10 @@ CTS_CLUSTER_SIZE     = 30
 CTS_CLUSTER_DIAMETER = 40
 CTS_MAX_SLEW         = 80
 
+# Slew and capacitance repair margins in percent, for the routed wires
+SLEW_MARGIN          = 20
+CAP_MARGIN           = 10
+
 # Timing repair margins in ps
 SETUP_MARGIN         = 10
 HOLD_MARGIN          = 15

@@ -31,7 +31,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
   report_stage $::env(BUILD)/6_1_groute_before_repair.rpt
 
   # Repair with global-route parasitics
-  repair_design
+  repair_design_free
   global_route_incremental $::env(BUILD)/6_1_groute_congestion_design.rpt
   estimate_parasitics -global_routing
 

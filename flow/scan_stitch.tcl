@@ -171,7 +171,7 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 insert_buffer -net scan_en -buffer_cell $::env(SCAN_BUFFER) -buffer_name scan_en_buffer \
   -location [lmap value [pin_centre [$block findBTerm scan_en]] {expr {double($value) / $dbu}}]
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 
 detailed_placement
 optimize_mirroring

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/common.tcl
+source flow/block_lef.tcl
 
 # One corner a session, since a view written with several corners loaded
 # takes the slow corner's clock-to-output.
@@ -11,7 +12,7 @@ set view $::env(VIEW)
 if {$view eq "lef"} {
   set_thread_count $::env(THREADS)
   read_db $::env(BUILD)/4_place.odb
-  write_abstract_lef -bloat_occupied_layers $::env(BUILD)/$::env(TOP).lef
+  write_block_lef $::env(BUILD)/$::env(TOP).lef
   exit
 }
 

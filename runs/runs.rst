@@ -25,4 +25,5 @@ No.  Run                    Commit       Level     Stage        WNS       TNS   
 06   Tile, committed flow   11bb248      tile      final        +12.0     0         +9.8      0      0      4,599 um2
 07   Engine clock trees     (build)      engine    clock tree   -612.7    -168,101  -475.4    --     --     77,169 um2
 08   Engine, frozen RTL     fb9b5a6      engine    placement    +20.8     0         -12.9     --     --     76,481 um2
+09   Tile, slew repaired    COMMIT09     tile      final        +15.9     0         +9.2      0      0      4,651 um2
 ===  =====================  ===========  ========  ===========  ========  ========  ========  =====  =====  ==========

@@ -1,0 +1,98 @@
+# ============================================================================
+# final.tcl : engine fill, database, DEF, merged GDS, netlist, parasitics
+# ============================================================================
+
+source flow/common.tcl
+
+open_stage $::env(BUILD)/$::env(FINAL_SOURCE).odb
+set final $::env(BUILD)/6_final
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+# Plain fillers only: decap cells placed after routing can break spacing to
+# the wires already there.
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+
+# ----------------------------------------------------------------------------
+# Database, DEF and netlist
+# ----------------------------------------------------------------------------
+
+# The DEF and the database are written before extraction, which drops the
+# router's patches.
+write_db  $final.odb
+write_def $final.def
+
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] in {CORE_WELLTAP CORE_SPACER} || [string match FILLER* [$master getName]]} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $final.v
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+# The technology file names its LEFs relative to the DEF's folder, or the
+# stream loses its vias with only a warning. The tile's GDS is merged in;
+# the kit's SRAM models have no layout, so their cells stay empty.
+set gds_files {}
+foreach flavour $flavours {
+  lappend gds_files $platform_dir/gds/asap7sc7p5t_28_${flavour}_220121a.gds
+}
+lappend gds_files {*}$::env(MACRO_GDS)
+
+exec python3 $::env(FLOW_HOME)/util/generate_klayout_tech.py \
+  --template      $platform_dir/KLayout/asap7.lyt \
+  --output        $final.lyt \
+  --lef-files     $tech_lef {*}[cell_lefs] {*}$::env(MACRO_LEFS) \
+  --reference-dir $::env(BUILD) >@ stdout 2>@ stderr
+exec klayout -zz \
+  -rd design_name=$::env(TOP) \
+  -rd in_def=$final.def \
+  -rd in_files=[join $gds_files " "] \
+  -rd seal_file= \
+  -rd out_file=$final.gds \
+  -rd tech_file=$final.lyt \
+  -rd layer_map= \
+  -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
+
+# ----------------------------------------------------------------------------
+# Parasitics and timing
+# ----------------------------------------------------------------------------
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $final.spef
+}
+
+set clock_tree_built 1
+read_constraints
+
+report_stage $final.rpt
+report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} \
+  > ${final}_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 \
+  > ${final}_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+  > ${final}_electrical.rpt
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+
+exec klayout -zz \
+  -rd def=$final.def \
+  -rd lefs=[join [lmap lef [concat $tech_lef [cell_lefs] $::env(MACRO_LEFS)] {file normalize $lef}] " "] \
+  -rd png=$final.png \
+  -rd width=1600 \
+  -r flow/picture.py >@ stdout 2>@ stderr
