@@ -117,8 +117,10 @@ CTS_SETUP_ITERATIONS   = 600
 CTS_HOLD_ITERATIONS    = 8000
 
 # Routing: global-route capacity adjustment by layer, repair iterations at
-# global route, detailed-route passes
-ROUTE_ADJUSTMENT       = M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
+# global route, detailed-route passes. At 0.25 the engine after its tree
+# kept overflow in the south band east after 23 extra rounds; a probe at
+# 0.05 ended 50 rounds with 56 (run 10).
+ROUTE_ADJUSTMENT       = M2 0.05 M3 0.05 M4 0.05 M5 0.05 M6 0.05 M7 0.05
 ROUTE_SETUP_ITERATIONS = 3000
 ROUTE_HOLD_ITERATIONS  = 8000
 ROUTE_END_ITERATION    = 64

@@ -7,7 +7,7 @@ Run 09: Tile to GDS, slew repaired with the enables free
 
 The tile was rebuilt from its RTL to its views with
 ``make rast_tile-final-views THREADS=8`` on a new machine, from the
-working tree that became commit COMMIT, so every stage ran. Two changes
+working tree committed as f14fea9 (every stage's inputs hash alike there), so every stage ran. Two changes
 since run 06 reach the tile:
 
 - Slew repair with the scan enable free. The functional constraints hold

@@ -88,14 +88,15 @@ proc clock_input {inst} {
 }
 
 # A new clock buffer at a location in um, between an input net and a new
-# output net
+# output net. The net takes the buffer's name with _out, since a Verilog
+# netlist cannot give an instance and a wire one name.
 proc clock_buffer {name master_name input location} {
   set master [[ord::get_db] findMaster $master_name]
   set inst   [odb::dbInst_create $::block $master $name]
   lassign $location x y
   $inst setLocation [expr {[dbu $x] - [$master getWidth] / 2}] [expr {[dbu $y] - [$master getHeight] / 2}]
   $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create $::block $name]
+  set net [odb::dbNet_create $::block ${name}_out]
   $net setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $net
@@ -691,14 +692,13 @@ proc delay_pins {pins count} {
   for {set stage 0} {$stage < $count} {incr stage} {
     set sta_pins [lmap iterm $pins {sta::find_pin [iterm_name $iterm]}]
     lassign [iterm_location [lindex $pins 0]] x y
-    set name clk_delay_$delay_count
     insert_buffer \
       -net         [[lindex $sta_pins 0] net] \
       -load_pins   $sta_pins \
       -buffer_cell $::env(CTS_DELAY_BUFFER) \
       -location    [list [um $x] [um $y]] \
-      -buffer_name $name \
-      -net_name    $name
+      -buffer_name clk_delay_$delay_count \
+      -net_name    clk_delay_net_$delay_count
     [[lindex $pins 0] getNet] setSigType CLOCK
     incr delay_count
   }
@@ -772,8 +772,8 @@ proc trim_tile_drivers {} {
     set best_master [[$driver getMaster] getName]
     set best_gap [expr {abs([pin_arrival $pin slow] - $target)}]
     foreach master $::env(CTS_TRIM_BUFFERS) {
+      # A new size leaves the wires as they are, so the estimate stands
       $driver swapMaster [[ord::get_db] findMaster $master]
-      estimate_parasitics -placement
       set gap [expr {abs([pin_arrival $pin slow] - $target)}]
       if {$gap < $best_gap} {
         set best_gap $gap

@@ -11,14 +11,19 @@ macro: eight `rast_tile` partitions, one per sample index, under the
 
 <img src="runs/img/tile_final.png" width="240" alt="routed rast_tile">
 
-*The routed `rast_tile` (run 06).*
+*The routed `rast_tile` (run 09).*
 
-**Status: not signed off.** The tile is routed to GDS by the committed flow
-and passes 25 of its 26 sign-off checks; the one failure is a slew on 14
-scan-enable pins (run 06). The engine is placed with positive setup slack
-at SS on the frozen RTL (run 08), but its clock tree, routing and GDS are
-not done, so it has not been signed off. Layout figures come from the runs named in the table;
-bench, coverage and mutant figures from commit db34513.
+**Status: the tile is signed off; the engine is not.** `rast_tile` is
+routed to GDS by the committed flow and `signoff run` ends
+`SIGNOFF PASS rast_tile: 26 passed` (run 09, commit f14fea9). The engine
+is placed against the tile's early views and carries the planned clock
+tree of the specification, section 7.4 (run 10), but misses setup by
+157.7 ps on clock-gate enables and hold by 75.9 ps after its tree, and its
+global route had not finished when this state was committed (a probe at the committed
+adjustment left 56 overflow in the south band east); it has not been
+routed in detail, so it has not been signed off. Layout figures come from the runs named in the
+table; bench, coverage and mutant figures from the tile's sign-off of run
+09 on the RTL of commit db34513.
 
 The RTL is frozen at commit db34513. Later RTL changes need a reason
 from a report, a review finding or a failing test. The outlines are:
@@ -31,30 +36,29 @@ from a report, a review finding or a failing test. The outlines are:
 ## Targets and results
 
 The table compares each target of the specification with the latest
-measurement and names the run that gave it (records in `runs/`). Bench,
-coverage and mutant figures come from `signoff run` on commit db34513.
+measurement and names the run that gave it (records in `runs/`).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock at SS, tile | 888.9 ps, slack >= 0 | +12.0 ps setup at SS, +9.8 ps hold at FF, signed off with extracted parasitics | run 06 |
-| Clock at SS, engine | 888.9 ps, slack >= 0 | +20.8 ps at placement on the frozen RTL; no clock tree meets the plan yet | runs 08, 07 |
+| Clock at SS, tile | 888.9 ps, slack >= 0 | +15.9 ps setup at SS, +9.2 ps hold at FF, signed off with extracted parasitics | run 09 |
+| Clock at SS, engine | 888.9 ps, slack >= 0 | -157.7 ps setup, -75.9 ps hold after the clock tree (estimated wires) | run 10 |
 | Footprint rate | >= 97% | 101.07% (`TILE_PIXELS` = 8) | bench, workload |
 | Footprint to coverage | <= 28 cycles | 17 cycles in the workload, 21 worst over all runs | bench |
 | West to east | <= 3 cycles | 3 cycles in every run | bench |
-| Coverage of the RTL | >= 90% lines and branches | 100% and 100% at both levels | CI |
-| Mutants caught | 85% of 30, 70% of 20 | tile 28/30 and 18/20, engine 28/30 and 16/20 | CI |
-| Tile utilization | 58%, square | 58.48% placed, 88.56 x 88.56 um | run 06 |
-| Engine outline | about 1.7:1 | 434.43 x 251.64 um (1.73:1) | run 05 |
+| Coverage of the RTL | >= 90% lines and branches | 100% and 100% at both levels | CI, run 09 |
+| Mutants caught | 85% of 30, 70% of 20 | tile 28/30 and 18/20, engine 28/30 and 16/20 | CI, run 09 |
+| Tile utilization | 58%, square | 58.90% placed in an 86.40 um square core (within the rounding band) | run 09 |
+| Engine outline | about 1.7:1 | 434.43 x 251.64 um (1.73:1) | runs 05, 10 |
 | Channels between tiles | <= 10 um | 6.048 um between columns, 6.000 between rows, 6.264 east | run 05 |
-| Identical pin offsets | stream west/east, broadcast south/north | 335 of 335 stream pairs, 313 of 313 broadcast pairs | runs 05, 06 |
+| Identical pin offsets | stream west/east, broadcast south/north | 335 of 335 stream pairs (run 05), 313 of 313 broadcast pairs | runs 05, 09 |
 | Free M7 tracks | >= 1/3 | 35.0% in corridors at placement; not measured routed | run 05 |
-| SLVT share | <= 35% each level | tile 0.5%, engine 5.7% at placement | runs 05, 06 |
-| Scan chains | <= 1,500 flops, flushed | tile 799 and 800, flushed; engine stitched (16 to 23 at 1,500), flushed on the placed netlist only | run 06 |
-| Static IR drop | 0.5% tile, 1.5% engine | tile 0.204% VDD, 0.184% VSS; engine not measured | run 06 |
-| Clock insertion, skew | <= 595 ps, <= 100 ps | tile mean 250 ps, port skew 33.3 ps; engine trees so far 455 to 1076 ps at the top's registers, spread 384 to 401 ps | runs 06, 07 |
-| Liberty against flat timing | within 10 ps | tile views off by up to 34.8 ps at SS; engine views not written | run 06, pending |
+| SLVT share | <= 35% each level | tile 0.4% routed, engine 5.9% after its tree | runs 09, 10 |
+| Scan chains | <= 1,500 flops, flushed | tile 799 and 800, flushed on the routed netlist; engine stitched (16 to 23 at 1,500), flushed on the placed netlist only | runs 09, 08 |
+| Static IR drop | 0.5% tile, 1.5% engine | tile 0.202% VDD, 0.184% VSS; engine not measured | run 09 |
+| Clock insertion, skew | <= 595 ps, <= 100 ps | tile mean 250.3 ps, port skew 32.7 ps; engine tree: tile pins 227 to 237 ps, the top's registers 464 to about 540 ps by estimate, but ten registers clocked up to 224 ps early on purpose; not measured routed | runs 09, 10 |
+| Liberty against flat timing | within 10 ps | tile views off by up to 25.7 ps at SS; engine views not written | run 09, pending |
 | X after reset | no unknown control output | 5 of 5 Icarus runs pass | `make check-xcheck` |
-| Sign-off | SIGNOFF PASS at both levels | tile FAIL (electrical slew only); engine not run | run 06 |
+| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS; engine not run | run 09 |
 
 ## Open and closed
 
@@ -63,27 +67,36 @@ description and review table (R1 to R9, S1 to S5 and V1); the reference
 model and the self-checking testbench (twelve runs, all passing at both
 levels, with coverage and mutants in CI); the RTL of both levels at
 `TILE_PIXELS` = 8, frozen at db34513; constraints for `func` and `shift`;
-the flow of both levels through placement, within 5% of the period at SS;
-the tile's flow to GDS, LEF and Liberty at three corners; `make signoff`;
-the project's own checks, each with a self-test.
+the tile from RTL to GDS, LEF and Liberty at three corners, signed off
+(run 09); the engine's flow through its clock tree; `make signoff`; the
+project's own checks, each with a self-test.
 
 Open, with their reasons (each stands in `signoff/pending` with its
 figure):
 
-- Engine clock tree (run 07). Every tree built so far is far slower than
-  the plan's 290 ps to the tile pins: the stock tree with the SRAMs and
-  tiles taken off the clock reached the top's registers at 455 to 840 ps at
-  SS, and trees balanced branch by branch put the latest register at over
-  1 ns with setup misses on clock-gate enables. The next tree needs a
-  planned trunk on the upper layers. Routing, GDS and the engine's full
-  sign-off wait on it, and with them flat timing, the engine's views, its
-  scan flush on the routed netlist and its layout check.
-- Tile slew: 14 scan-enable pins at up to 0.3496 ns against 0.32 ns after
-  routing (run 06); the next run repairs slew with a margin before routing.
-- Liberty views: the tile's views miss the 10 ps tolerance (34.8 ps at
-  SS), because the view writer gives early arcs the late value and the
-  views carry no 5% derate on setup and hold. The output-load part is fixed
-  in the constraints (e9fe2e4) but not yet rebuilt.
+- Engine timing after the tree (run 10). Clock-gate enables miss setup by
+  up to 157.7 ps: a gate's enable reaches copies of the gate across the die
+  (about 200 ps of buffered wire after about 710 ps of enable logic for the
+  configuration queue's slot gates), and the stream's arrival gate, which
+  sits above another gate, is clocked about 210 ps ahead of its registers.
+  Ten registers that launch failing enables are clocked earlier (useful
+  skew, up to 224 ps), at the cost of the skew limit for those registers;
+  the worst path was still -480.6 ps before repair. Hold repair in shift mode stopped at -109.1 ps on a scan
+  input after 7,800 buffers.
+- Engine routing. Global route overflows in the south band east of the
+  middle, around the output FIFO's third and fourth SRAMs, under the
+  `cov_*` pins and at the foot of the channel west of the last column:
+  1,155 overflow after 10 rounds at an adjustment of 0.10, 56 after 50
+  rounds at 0.05 (probes outside the flow, run 10). The flow's own global
+  route at 0.05 was started and had not ended. Detailed routing, the ECO against the
+  routed tile's views, fill, GDS, the engine's views and its full sign-off
+  wait on it, and with them flat timing of the hierarchy, the Liberty
+  views of the engine, the engine's scan flush on the routed netlist and its
+  layout check.
+- Liberty views: the tile's views miss the 10 ps tolerance by up to
+  25.7 ps at SS (34.8 ps in run 06, before the clock driver was taken out of
+  the view constraints); the view writer gives early arcs the late value and
+  the views carry no 5% derate on setup and hold arcs.
 - Flat shift-mode timing cannot run: OpenSTA passes no clock edge through a
   clock gate whose test enable is held at 1. Sign-off's own shift timing of
   each level stands in.
@@ -98,6 +111,10 @@ figure):
   ports cannot see.
 - After `rst_n`, a footprint may lag the arrival count by at most 28,671
   primitives (interface 7.2), a limit that the one-sided compares add.
+- The engine's route, final and view scripts and its clock-tree repair step
+  repeat much of the shared scripts (found by the duplicate check); they
+  were not merged, because merging them would change the shared scripts'
+  hashes and rebuild the signed-off tile.
 
 ## Using the repository
 
@@ -111,7 +128,8 @@ make and Python 3, with the ASAP7 platform of OpenROAD-flow-scripts in
 | `make ci` | The test command: testbench, coverage and mutants at both levels, the tile through global placement with its checks, early sign-off of both levels, floorplan checks |
 | `make signoff` | Every level from RTL to GDS and views, `signoff run` on each, then every check of the project with its self-test (hours; outside CI) |
 | `make rast_tile-final-views` | Tile from RTL to GDS, LEF and Liberty at SS, TT and FF in `build/rast_tile/` |
-| `make rast_engine-place` | Engine placement, after the tile's views |
+| `make rast_tile-early-views` | Tile to global route and its early views in `build/rast_tile/6_1_views/`, which the engine is placed, clocked and routed against |
+| `make rast_engine-place` | Engine placement, after the tile's early views |
 | `make check-xcheck` | Four-state reset simulation of both levels (Icarus) |
 | `make check-scan-flush-tile`, `check-scan-flush-engine` | Scan shift simulation through every chain of the routed netlists |
 | `make check-flat-timing`, `check-models`, `check-clock-tree` | Flat timing of the hierarchy, the Liberty views against it, insertion delay and skew |
