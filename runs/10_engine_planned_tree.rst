@@ -7,7 +7,7 @@ Run 10: Engine with the planned clock tree
 ==========================================
 
 The engine was built with ``make rast_engine-cts THREADS=8`` from the
-scripts of this record's commit, against the tile's early views of run 09:
+scripts of commit e859ee4, against the tile's early views of run 09:
 synthesis, floorplan, placement and the scan stitch (``THREADS=4``), then
 the planned clock tree of the specification, section 7.4, in its first
 full-size runs. The tree stage ran twice with the same result for timing;

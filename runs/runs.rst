@@ -28,5 +28,5 @@ No.  Run                    Commit       Level     Stage        WNS       TNS   
 07   Engine clock trees     (build)      engine    clock tree   -612.7    -168,101  -475.4    --     --     77,169 um2
 08   Engine, frozen RTL     fb9b5a6      engine    placement    +20.8     0         -12.9     --     --     76,481 um2
 09   Tile, slew repaired    f14fea9      tile      final        +15.9     0         +9.2      0      0      4,651 um2
-10   Engine, planned tree   COMMIT10     engine    clock tree   -157.7    -10,784   -75.9     56*    --     78,071 um2
+10   Engine, planned tree   e859ee4      engine    clock tree   -157.7    -10,784   -75.9     56*    --     78,071 um2
 ===  =====================  ===========  ========  ===========  ========  ========  ========  =====  =====  ==========

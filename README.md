@@ -21,9 +21,10 @@ tree of the specification, section 7.4 (run 10), but misses setup by
 157.7 ps on clock-gate enables and hold by 75.9 ps after its tree, and its
 global route had not finished when this state was committed (a probe at the committed
 adjustment left 56 overflow in the south band east); it has not been
-routed in detail, so it has not been signed off. Layout figures come from the runs named in the
-table; bench, coverage and mutant figures from the tile's sign-off of run
-09 on the RTL of commit db34513.
+routed in detail, so it has not been signed off. Layout figures come from
+the runs named in the table: the tile's from run 09 (commit f14fea9), the
+engine's from run 10 (commit e859ee4); bench, coverage and mutant figures
+from the tile's sign-off of run 09 on the RTL of commit db34513.
 
 The RTL is frozen at commit db34513. Later RTL changes need a reason
 from a report, a review finding or a failing test. The outlines are:
