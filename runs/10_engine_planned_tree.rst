@@ -92,9 +92,16 @@ The overflow lies in the south band east of the middle: around the output
 FIFO's third and fourth SRAMs, under the ``cov_*`` pins on the south edge,
 and at the foot of the channel west of the last column, where the coverage
 pins of tiles 2 and 6 come down to the collector. The committed adjustment
-is now 0.05. The flow's global route on the second tree's database was
-started with it and had not ended when this record was written; detailed
-routing, the ECO, fill and the engine's sign-off did not run.
+is now 0.05. The flow's global route on the second tree's database
+(``make rast_engine-groute THREADS=8``) then stopped after its 50 extra
+rounds, in 40.8 minutes, as the probe had:
+
+.. code-block:: text
+
+   Total          7525642       1626742           21.62%             6 /  3 / 56
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+Detailed routing, the ECO, fill and the engine's sign-off did not run.
 
 Own checks
 ----------

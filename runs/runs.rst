@@ -12,8 +12,8 @@ Runs 03a, 04 and 07 were made with development copies of the scripts, so their
 figures are not reproducible from one commit. Run 03b is the committed flow
 of record 03, whose repair stage finished after that record was written.
 Cell area includes macros at the engine and excludes fill at the tile.
-The overflow marked * comes from a global-route probe outside the flow on
-the run's database (record 10).
+Run 10's timing is that of its clock-tree stage; its global route stopped
+on its overflow (GRT-0116).
 
 ===  =====================  ===========  ========  ===========  ========  ========  ========  =====  =====  ==========
 No.  Run                    Commit       Level     Stage        WNS       TNS       Hold      Ovfl.  DRC    Cell area
@@ -28,5 +28,5 @@ No.  Run                    Commit       Level     Stage        WNS       TNS   
 07   Engine clock trees     (build)      engine    clock tree   -612.7    -168,101  -475.4    --     --     77,169 um2
 08   Engine, frozen RTL     fb9b5a6      engine    placement    +20.8     0         -12.9     --     --     76,481 um2
 09   Tile, slew repaired    f14fea9      tile      final        +15.9     0         +9.2      0      0      4,651 um2
-10   Engine, planned tree   e859ee4      engine    clock tree   -157.7    -10,784   -75.9     56*    --     78,071 um2
+10   Engine, planned tree   e859ee4      engine    global rt.   -157.7    -10,784   -75.9     56     --     78,071 um2
 ===  =====================  ===========  ========  ===========  ========  ========  ========  =====  =====  ==========

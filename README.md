@@ -19,9 +19,9 @@ routed to GDS by the committed flow and `signoff run` ends
 is placed against the tile's early views and carries the planned clock
 tree of the specification, section 7.4 (run 10), but misses setup by
 157.7 ps on clock-gate enables and hold by 75.9 ps after its tree, and its
-global route had not finished when this state was committed (a probe at the committed
-adjustment left 56 overflow in the south band east); it has not been
-routed in detail, so it has not been signed off. Layout figures come from
+global route stops with 56 overflow in the south band east (GRT-0116
+after 50 extra rounds); it has not been routed in detail, so it has not
+been signed off. Layout figures come from
 the runs named in the table: the tile's from run 09 (commit f14fea9), the
 engine's from run 10 (commit e859ee4); bench, coverage and mutant figures
 from the tile's sign-off of run 09 on the RTL of commit db34513.
@@ -88,8 +88,10 @@ figure):
   middle, around the output FIFO's third and fourth SRAMs, under the
   `cov_*` pins and at the foot of the channel west of the last column:
   1,155 overflow after 10 rounds at an adjustment of 0.10, 56 after 50
-  rounds at 0.05 (probes outside the flow, run 10). The flow's own global
-  route at 0.05 was started and had not ended. Detailed routing, the ECO against the
+  rounds at 0.05 (probes outside the flow, run 10), and the flow's own
+  global route at 0.05 stops the same way (GRT-0116, 56 overflow). The
+  likely fix is in the floorplan: the south band's height, the FIFO SRAMs'
+  places, or channels wider than 6 um within the 10 um limit. Detailed routing, the ECO against the
   routed tile's views, fill, GDS, the engine's views and its full sign-off
   wait on it, and with them flat timing of the hierarchy, the Liberty
   views of the engine, the engine's scan flush on the routed netlist and its
