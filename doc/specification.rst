@@ -117,8 +117,11 @@ cannot be full while it waits and its primitive can always be written.
 
 A complete packet is tagged with the number of the next primitive. The queue
 holds two packets in flops. Packets whose tag is at or before the head's
-number are reduced to the newest of them at once, because no later
-footprint can use an older one. Only a packet whose tag lies after the
+number are reduced to the newest of them, because no later footprint can
+use an older one. The queue compares tags with the head's number of the
+cycle before, from registers, so a reduction comes one cycle after the
+head passes a tag; the number only grows, so a late reduction can only
+hold the stream one cycle longer. Only a packet whose tag lies after the
 head's number takes the second place, and only a third such packet can hold
 the stream. It is released when the head reaches the second packet's tag,
 which the coarse rasterizer's retire markers guarantee.
@@ -272,9 +275,13 @@ four, all in R0, with 6 um channels that hold no cells, and a 6 um channel
 east of the last column for its coverage pins. With 88.56 um tiles the tile
 array is 4 x 88.56 + 4 x 6 = 378.2 um wide and 2 x 88.56 + 6 = 183.1 um
 tall. The west region for the primitive buffer SRAMs and the bands north and
-south of the array bring the die to 434.43 x 251.64 um (1.73:1), derived in
+south of the array bring the die to 441.13 x 259.47 um (1.70:1), derived in
 the floorplan script from the tile's abstract, the synthesized area and the
-aspect ratio.
+aspect ratio. The south band keeps 14 um between the output FIFO SRAMs'
+halos and the south row, for the broadcast wires to the tiles' input pins,
+and the four SRAMs move east or west as a group until none stands within
+4 um of a coverage channel's foot (run 10 overflowed above the fourth SRAM
+at the foot west of the last column, with 6 um there).
 The arrangement is drawn below.
 
 .. code-block:: text
@@ -349,6 +356,10 @@ and the tree builder builds only the small trees at its leaves:
   path, by what the enable needs and at most what its own inputs can give
   up, with a margin of 20 ps and at most 250 ps; a register below a gate
   stays below it.
+- Kept from repair. Once balanced, every net and cell of the clock network
+  is marked dont_touch for the tree stage's repairs and every later stage,
+  since repair had put long-wire buffers into trunk chains and moved trunk
+  buffers to SLVT (run 10).
 
 7.5 Early views
 ---------------

@@ -117,10 +117,11 @@ CTS_SETUP_ITERATIONS   = 600
 CTS_HOLD_ITERATIONS    = 8000
 
 # Routing: global-route capacity adjustment by layer, repair iterations at
-# global route, detailed-route passes. At 0.25 the engine after its tree
-# kept overflow in the south band east after 23 extra rounds; a probe at
-# 0.05 ended 50 rounds with 56 (run 10).
-ROUTE_ADJUSTMENT       = M2 0.05 M3 0.05 M4 0.05 M5 0.05 M6 0.05 M7 0.05
+# global route, detailed-route passes. In run 10 every overflow lay in the
+# south band east, at 0.25, 0.10 (1,155 after 10 rounds) and 0.05 (56 after
+# 50); the floorplan now clears that spot, and 0.10 keeps more room for the
+# detailed router than 0.05, where nothing else overflowed.
+ROUTE_ADJUSTMENT       = M2 0.10 M3 0.10 M4 0.10 M5 0.10 M6 0.10 M7 0.10
 ROUTE_SETUP_ITERATIONS = 3000
 ROUTE_HOLD_ITERATIONS  = 8000
 ROUTE_END_ITERATION    = 64

@@ -82,6 +82,9 @@ module rast_cfg_queue
   // ==========================================================================
 
   logic [SLOTS-1:0] slot_after_retire;
+  logic [SLOTS-1:0] slot_after_now;
+  logic             tag_after_retire;
+  logic             tag_after_now;
   logic [SLOTS-1:0] slot_same_tag;
   logic             collapse;
   logic             current_after;
@@ -92,12 +95,25 @@ module rast_cfg_queue
   logic             target;
   logic             accept;
 
-  // Both slots are compared before the pointer picks one
+  // The queue sees the retire pointer one cycle late, as registered compares:
+  // the compares ahead of the slot-gate enables took about 710 ps, and the
+  // enables missed setup at the gate copies by up to 138 ps at the tree stage
+  // (run 10). A later retirement only delays collapses, since the pointer
+  // only grows. Each slot's compare follows a write into it, and the tag
+  // compare holds for the present tag because a tag never changes in the
+  // two cycles before a packet is offered (tag_steady).
   always_comb begin
+    tag_after_now = after(packet_tag, retire_number);
     for (int s = 0; s < SLOTS; s++) begin
-      slot_after_retire[s] = after(slot_tag[s], retire_number);
-      slot_same_tag[s]     = slot_tag[s] == packet_tag;
+      slot_after_now[s] = after(slot_tag[s], retire_number);
+      slot_same_tag[s]  = slot_tag[s] == packet_tag;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    tag_after_retire <= tag_after_now;
+    for (int s = 0; s < SLOTS; s++)
+      slot_after_retire[s] <= slot_write[s] ? tag_after_now : slot_after_now[s];
   end
 
   // Packets at or before the head's number reduce to the newest
@@ -105,7 +121,7 @@ module rast_cfg_queue
   assign current_after    = collapse ? !current : current;
   assign next_valid_after = next_valid && !collapse;
 
-  assign at_or_before_head = !after(packet_tag, retire_number);
+  assign at_or_before_head = !tag_after_retire;
   assign same_as_next      = next_valid_after && slot_same_tag[!current];
   assign hold              = !at_or_before_head && next_valid_after && !same_as_next;
   assign accept            = packet_valid && !packet_hold;
@@ -214,6 +230,19 @@ module rast_cfg_queue
   // packet in the second place
   packet_order : assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
     accept && at_or_before_head |-> !next_valid_after);
+
+  // A tag changes only with a primitive, and a packet needs beats 0 to 2
+  // after it, so the registered tag compare always holds the present tag
+  // when a packet is offered or its hold is taken
+  logic [15:0] tag_before [2];
+
+  always_ff @(posedge clk) begin
+    tag_before[0] <= packet_tag;
+    tag_before[1] <= tag_before[0];
+  end
+
+  tag_steady : assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
+    packet_valid |-> packet_tag == tag_before[0] && packet_tag == tag_before[1]);
 
   // A broadcast never reads a slot that is being rewritten
   broadcast_stable : assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)

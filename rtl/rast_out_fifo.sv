@@ -27,7 +27,7 @@ module rast_out_fifo
 
   // Beats queue in the SRAMs, the SRAM read data, the skid register and the
   // output register, in that order. cov_ready arrives late, so it only
-  // enables the skid and output registers. The SRAM and bypass control uses
+  // enables the output register and sets the skid's valid flag. The SRAM and bypass control uses
   // registered state alone and hands on a beat only while the skid register
   // is empty, where it has a place whatever cov_ready does.
 
@@ -145,9 +145,13 @@ module rast_out_fifo
     end
   end
 
+  // The skid register takes every beat that is handed on: a push finds it
+  // empty, and a beat that goes straight to the output leaves it empty. Its
+  // enable so leaves out cov_ready, which came 145 ps late at the gate
+  // copies at the tree stage (run 10).
   rast_clock_gate u_skid_gate (
     .clk         (clk),
-    .enable      (push && !output_load),
+    .enable      (push),
     .test_enable (test_enable),
     .gated_clk   (skid_clk)
   );

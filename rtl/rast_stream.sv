@@ -98,24 +98,18 @@ module rast_stream
       capture_select[i] = (filled < 3'(DEPTH)) && (capture_index == 3'(i));
   end
 
-  // Entries written straight from the pins. The first gate opens on the
-  // valid pin, the second picks the free entry from registered state.
-  logic arrival_clk;
-
-  rast_clock_gate u_arrival_gate (
-    .clk         (clk),
-    .enable      (str_in_valid),
-    .test_enable (test_enable),
-    .gated_clk   (arrival_clk)
-  );
-
+  // Entries written straight from the pins. The gate picks the free entry
+  // from registered state alone: the valid pin arrives too late for a gate
+  // enable (run 10, 166 ps short at the tree stage). A free entry that is
+  // written without a beat stays free, since only arrival_valid_raw counts
+  // it in, and the next beat overwrites it.
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic                   entry_clk;
     logic                   beat_type;
     logic [STREAM_BITS-1:0] beat_data;
 
     rast_clock_gate u_gate (
-      .clk         (arrival_clk),
+      .clk         (clk),
       .enable      (capture_select[i]),
       .test_enable (test_enable),
       .gated_clk   (entry_clk)
@@ -303,8 +297,15 @@ module rast_stream
     end
   end
 
-  // Beats 0 to 2 held until beat 3
+  // Beats 0 to 2 held until beat 3. A held beat is written by any local
+  // configuration beat of its index, stored or not: a beat that is not
+  // stored ends the assembly, and the next packet writes beats 0 to 2 again
+  // before its beat 3. The enable so leaves out the freshness and reset
+  // terms, which came 41 ps late at the tree stage (run 10).
+  logic                   config_local;
   logic [SAMPLE_BITS-1:0] held_samples [3];
+
+  assign config_local = local_valid && local_type;
 
   for (genvar b = 0; b < 3; b++) begin : g_held
     logic                   held_clk;
@@ -312,7 +313,7 @@ module rast_stream
 
     rast_clock_gate u_gate (
       .clk         (clk),
-      .enable      (beat_store && beat_index == 2'(b)),
+      .enable      (config_local && beat_index == 2'(b)),
       .test_enable (test_enable),
       .gated_clk   (held_clk)
     );
@@ -327,7 +328,7 @@ module rast_stream
 
   rast_clock_gate u_count_gate (
     .clk         (clk),
-    .enable      (beat_store && beat_index == 2'd0),
+    .enable      (config_local && beat_index == 2'd0),
     .test_enable (test_enable),
     .gated_clk   (count_clk)
   );

@@ -772,8 +772,10 @@ proc trim_tile_drivers {} {
     set best_master [[$driver getMaster] getName]
     set best_gap [expr {abs([pin_arrival $pin slow] - $target)}]
     foreach master $::env(CTS_TRIM_BUFFERS) {
-      # A new size leaves the wires as they are, so the estimate stands
+      # A new size moves the driver's pins, so the wires are estimated
+      # again: without it the tile pins ended 26.5 ps apart (run 10)
       $driver swapMaster [[ord::get_db] findMaster $master]
+      estimate_parasitics -placement
       set gap [expr {abs([pin_arrival $pin slow] - $target)}]
       if {$gap < $best_gap} {
         set best_gap $gap
@@ -964,6 +966,39 @@ foreach iterm $sram_pins {
 
 detailed_placement
 global_connect
+
+# ----------------------------------------------------------------------------
+# The built tree is kept from repair
+# ----------------------------------------------------------------------------
+
+# Every net and cell of the clock network, from the port to the register,
+# tile and SRAM clock pins, is marked dont_touch, here and in every later
+# stage. In run 10 the repairs after the balance put long-wire buffers of
+# 70 to 79 ps into two trunk chains and moved the root and a trunk buffer to
+# SLVT, which left the top's registers 77 ps apart across taps.
+proc protect_clock_network {} {
+  set nets [list $::clock_net]
+  set net_count  0
+  set cell_count 0
+  while {[llength $nets]} {
+    set net  [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    $net setDoNotTouch 1
+    incr net_count
+    foreach iterm [loads_of $net] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock] || [is_register $inst] || [$inst isDoNotTouch]} continue
+      if {[[$iterm getMTerm] getName] ne [[clock_input $inst] getMTerm] getName]} {
+        utl::error FLW 65 "CTS: clock net [$net getName] reaches [iterm_name $iterm], not a clock input"
+      }
+      $inst setDoNotTouch 1
+      incr cell_count
+      lappend nets [output_net $inst]
+    }
+  }
+  utl::info FLW 66 "CTS: $net_count clock nets and $cell_count clock cells kept from repair"
+}
+protect_clock_network
 
 # ----------------------------------------------------------------------------
 # Useful skew for clock-gate enables

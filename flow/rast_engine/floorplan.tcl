@@ -71,8 +71,12 @@ set macro_step_y 0.048
 set stream_pins [llength [get_ports {str_in_* str_out_credit}]]
 set north_band  [snap_up [expr {$stream_pins * 0.064 + 2.0}] $row_height]
 
-# The south band holds the upright output FIFO SRAMs below the column heads
-set south_band  [snap_up [expr {$fifo_height + 2 * $halo + 4.0}] $row_height]
+# The south band holds the upright output FIFO SRAMs below the column heads.
+# The broadcast wires to the south row's input pins pass above them. With
+# 6 um between the SRAMs' halos and the tiles, global route overflowed above
+# the fourth SRAM (run 10); the band now keeps 14 um there.
+set fifo_headroom 14.0
+set south_band  [snap_up [expr {$fifo_height + $halo + $fifo_headroom}] $row_height]
 
 set core_height [snap_up [expr {$south_band + 2 * $tile_height + $channel + $north_band}] $row_height]
 set die_height  [expr {$core_height + 2 * $margin}]
@@ -185,11 +189,57 @@ if {[dict size $fifos] != 4} {
 set fifo_middle [expr {[tcl::mathop::+ {*}$column_x] / 4 + $tile_width + $channel / 2}]
 set inner_gap   24.0
 set outer_gap   24.0
-set fifo_places [list \
-  0 [list [expr {$fifo_middle - $inner_gap / 2 - 2 * $fifo_width - $outer_gap}] MY] \
-  1 [list [expr {$fifo_middle - $inner_gap / 2 - $fifo_width}]                  MY] \
-  2 [list [expr {$fifo_middle + $inner_gap / 2}]                                R0] \
-  3 [list [expr {$fifo_middle + $inner_gap / 2 + $fifo_width + $outer_gap}]     R0]]
+set fifo_offsets [list \
+  0 [list [expr {-$inner_gap / 2 - 2 * $fifo_width - $outer_gap}] MY] \
+  1 [list [expr {-$inner_gap / 2 - $fifo_width}]                  MY] \
+  2 [list [expr {$inner_gap / 2}]                                 R0] \
+  3 [list [expr {$inner_gap / 2 + $fifo_width + $outer_gap}]      R0]]
+
+# No SRAM stands below the foot of a coverage channel, where the channel's
+# wires turn into the band: the group moves east or west from its centre by
+# the least whole number of macro steps that keeps every SRAM, with its halo,
+# the foot clearance away from each channel. In run 10 the fourth SRAM stood
+# below the foot west of the last column, where global route overflowed.
+set foot_clearance 4.0
+set channel_feet {}
+for {set column 0} {$column < 4} {incr column} {
+  set left  [expr {[lindex $column_x $column] + $tile_width}]
+  set right [expr {$column < 3 ? [lindex $column_x [expr {$column + 1}]] : $core_right}]
+  lappend channel_feet [list [expr {$left - $foot_clearance}] [expr {$right + $foot_clearance}]]
+}
+
+proc fifo_clear {middle offsets feet width halo} {
+  foreach {lane place} $offsets {
+    set left  [expr {$middle + [lindex $place 0] - $halo}]
+    set right [expr {$middle + [lindex $place 0] + $width + $halo}]
+    foreach foot $feet {
+      lassign $foot foot_left foot_right
+      if {$right > $foot_left && $left < $foot_right} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+set fifo_shift {}
+for {set step 0} {$step * $macro_step_x <= $tile_width} {incr step} {
+  foreach sign {1 -1} {
+    set shift [expr {$sign * $step * $macro_step_x}]
+    if {[fifo_clear [expr {$fifo_middle + $shift}] $fifo_offsets $channel_feet $fifo_width $halo]} {
+      set fifo_shift $shift
+      break
+    }
+  }
+  if {$fifo_shift ne {}} break
+}
+if {$fifo_shift eq {}} {
+  utl::error FLW 27 "No place for the output FIFO SRAMs clear of the coverage channels"
+}
+set fifo_middle [expr {$fifo_middle + $fifo_shift}]
+set fifo_places [dict map {lane place} $fifo_offsets {
+  list [expr {$fifo_middle + [lindex $place 0]}] [lindex $place 1]
+}]
 
 dict for {lane inst} $fifos {
   lassign [dict get $fifo_places $lane] x orientation
@@ -348,6 +398,8 @@ utl::info FLW 24 [format "Tile %.3f x %.3f um, columns at %s, rows at %s, channe
   $tile_width $tile_height $column_x $row_y [expr {[lindex $column_x 1] - [lindex $column_x 0] - $tile_width}]]
 utl::info FLW 25 [format "North band %.2f um, south band %.2f um, west region %.2f um" \
   $north_band $south_band [expr {$array_left - $core_left}]]
+utl::info FLW 28 [format "Output FIFO SRAMs centred at %.3f um, %+.3f um from the channels' mean" \
+  $fifo_middle $fifo_shift]
 utl::info FLW 26 [format "Standard cells %.0f um2 in %.0f um2 of the top's own area, %.1f %%" \
   $cell_area $top_area [expr {100.0 * $cell_area / $top_area}]]
 
