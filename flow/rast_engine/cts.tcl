@@ -712,6 +712,11 @@ proc balance {label measure inputs target_of rounds} {
   for {set round 0} {$round < $rounds} {incr round} {
     estimate_parasitics -placement
     set values [{*}$measure]
+    # Gates below gates, for one, may be none
+    if {![dict size $values]} {
+      utl::info FLW 67 "CTS: $label: nothing to balance"
+      return
+    }
     set target [{*}$target_of $values]
     set moves {}
     dict for {item value} $values {
@@ -968,39 +973,6 @@ detailed_placement
 global_connect
 
 # ----------------------------------------------------------------------------
-# The built tree is kept from repair
-# ----------------------------------------------------------------------------
-
-# Every net and cell of the clock network, from the port to the register,
-# tile and SRAM clock pins, is marked dont_touch, here and in every later
-# stage. In run 10 the repairs after the balance put long-wire buffers of
-# 70 to 79 ps into two trunk chains and moved the root and a trunk buffer to
-# SLVT, which left the top's registers 77 ps apart across taps.
-proc protect_clock_network {} {
-  set nets [list $::clock_net]
-  set net_count  0
-  set cell_count 0
-  while {[llength $nets]} {
-    set net  [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    $net setDoNotTouch 1
-    incr net_count
-    foreach iterm [loads_of $net] {
-      set inst [$iterm getInst]
-      if {[[$inst getMaster] isBlock] || [is_register $inst] || [$inst isDoNotTouch]} continue
-      if {[[$iterm getMTerm] getName] ne [[clock_input $inst] getMTerm] getName]} {
-        utl::error FLW 65 "CTS: clock net [$net getName] reaches [iterm_name $iterm], not a clock input"
-      }
-      $inst setDoNotTouch 1
-      incr cell_count
-      lappend nets [output_net $inst]
-    }
-  }
-  utl::info FLW 66 "CTS: $net_count clock nets and $cell_count clock cells kept from repair"
-}
-protect_clock_network
-
-# ----------------------------------------------------------------------------
 # Useful skew for clock-gate enables
 # ----------------------------------------------------------------------------
 
@@ -1012,6 +984,47 @@ repair_design_free
 set moved [early_registers $::env(CTS_SKEW_MARGIN) $::env(CTS_SKEW_LIMIT)]
 utl::info FLW 64 "CTS: $moved registers clocked earlier for clock-gate enables"
 report_tree "after the useful skew"
+
+# ----------------------------------------------------------------------------
+# The built tree is kept from repair
+# ----------------------------------------------------------------------------
+
+# Every net of the clock network, from the port to the register, tile and
+# SRAM clock pins, and every clock buffer is marked dont_touch for the
+# repairs below and in every later stage, once the useful skew has moved
+# its registers (a pin cannot leave a dont_touch net, ODB-0372). In run 10
+# the repairs after the balance put long-wire buffers of 70 to 79 ps into
+# two trunk chains and moved the root and a trunk buffer to SLVT, which left
+# the top's registers 77 ps apart across taps. The clock gates stay free,
+# since their enables need buffers, and the resizer cannot buffer a net
+# whose loads include a dont_touch cell (RSZ-3006).
+proc protect_clock_network {} {
+  set nets [list $::clock_net]
+  set visited {}
+  set net_count  0
+  set cell_count 0
+  while {[llength $nets]} {
+    set net  [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    $net setDoNotTouch 1
+    incr net_count
+    foreach iterm [loads_of $net] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock] || [is_register $inst] || [dict exists $visited [$inst getName]]} continue
+      if {[[$iterm getMTerm] getName] ne [[[clock_input $inst] getMTerm] getName]} {
+        utl::error FLW 65 "CTS: clock net [$net getName] reaches [iterm_name $iterm], not a clock input"
+      }
+      dict set visited [$inst getName] 1
+      if {![is_gate $inst]} {
+        $inst setDoNotTouch 1
+        incr cell_count
+      }
+      lappend nets [output_net $inst]
+    }
+  }
+  utl::info FLW 66 "CTS: $net_count clock nets and $cell_count clock buffers kept from repair"
+}
+protect_clock_network
 
 # ----------------------------------------------------------------------------
 # Port budgets against the built tree
