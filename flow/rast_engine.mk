@@ -81,13 +81,15 @@ CTS_GATE_MASTER        = ICGx4_ASAP7_75t_R
 
 # Balance, in ps at the slow corner: the tile's mean register arrival behind
 # its pin, the tile pin driver and the sizes it may take to trim its pin's
-# arrival, the delay buffer and a first estimate of its
-# stage delay, the rounds of each pass, and the share of the leaf nets that
-# every earlier leaf is brought up to
+# arrival, the lead of each SRAM clock pin on its nearest register, the
+# delay buffer and a first estimate of its stage delay, the rounds of each
+# pass, and the share of the leaf nets that every earlier leaf is brought
+# up to
 CTS_TILE_LATENCY       = 250
 CTS_TILE_BUFFER        = BUFx16f_ASAP7_75t_L
 CTS_TRIM_BUFFERS       = BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L \
                          BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+CTS_SRAM_LEAD          = 30
 CTS_DELAY_BUFFER       = BUFx4_ASAP7_75t_L
 CTS_DELAY_ESTIMATE     = 24
 CTS_BALANCE_ROUNDS     = 4
@@ -95,7 +97,7 @@ CTS_LEAF_SHARE         = 0.75
 CTS_SETTINGS           = CTS_TAP_PITCH CTS_TAP_MIN_SINKS CTS_TRUNK_SPACING CTS_TRUNK_BUFFER \
                          CTS_GATE_SINKS CTS_GATE_MASTER \
                          CTS_TAP_BUFFER CTS_LOCAL_ROOT_BUFFER CTS_TILE_LATENCY CTS_TILE_BUFFER \
-                         CTS_TRIM_BUFFERS \
+                         CTS_TRIM_BUFFERS CTS_SRAM_LEAD \
                          CTS_DELAY_BUFFER CTS_DELAY_ESTIMATE CTS_BALANCE_ROUNDS CTS_LEAF_SHARE \
                          CTS_SKEW_MARGIN CTS_SKEW_LIMIT CTS_SETUP_ITERATIONS CTS_HOLD_ITERATIONS
 

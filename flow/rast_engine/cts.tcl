@@ -926,8 +926,12 @@ report_tree "after the leaves"
 # ----------------------------------------------------------------------------
 
 # Each SRAM clock pin takes a buffer of its own at the pin, fed from the
-# leaf net of the nearest free register, so that it is clocked with its
-# neighbours. A pin loads 25 fF, too much to share a leaf.
+# clock path of the nearest free register. A pin loads 25 fF, too much to
+# share a leaf. The SRAM models want 50 ps of hold at every corner, and a
+# buffer below a leaf clocked the SRAMs about 125 ps after their write-data
+# registers at FF (run 11), so each buffer moves up that register's clock
+# path, no higher than its tap, to the net that brings the SRAM pin nearest
+# the lead before the register that CTS_SRAM_LEAD sets.
 proc gated {net} {
   while {$net ne $::clock_net} {
     set driver [driver_of $net]
@@ -948,29 +952,60 @@ foreach inst [$block getInsts] {
   set clock_pin [$inst findITerm CLK]
   set net [$clock_pin getNet]
   if {[lindex [leaf_inputs [$net getName]] 0] ne [clock_input [driver_of $net]] || [gated $net]} continue
-  lappend free_pins [list [iterm_location $clock_pin] $net]
+  lappend free_pins [list [iterm_location $clock_pin] $net [iterm_name $clock_pin]]
 }
 foreach iterm $sram_pins {
   set location [iterm_location $iterm]
   set best {}
   set best_distance inf
   foreach entry $free_pins {
-    lassign $entry pin_location net
+    lassign $entry pin_location net register_pin
     set span [distance $pin_location $location]
     if {$span < $best_distance} {
       set best_distance $span
       set best $net
+      set best_register $register_pin
     }
   }
   set name clk_[string map {/ _ . _} [iterm_name $iterm]]
   set buffer [clock_buffer $name $::env(CTS_TILE_BUFFER) $best [list [um [lindex $location 0]] [um [lindex $location 1]]]]
   $iterm connect [output_net $buffer]
+  lappend sram_feeds [list $iterm $buffer $best_register]
   utl::info FLW 59 [format "CTS: %s fed from %s, %.1f um from its nearest register" \
     [iterm_name $iterm] [$best getName] [um $best_distance]]
 }
 
 detailed_placement
 global_connect
+
+foreach feed $sram_feeds {
+  lassign $feed iterm buffer register_pin
+  estimate_parasitics -placement
+  set target   [expr {[pin_arrival $register_pin slow] - $::env(CTS_SRAM_LEAD)}]
+  set input    [$buffer findITerm A]
+  set net      [$input getNet]
+  set best     $net
+  set best_gap [expr {[pin_arrival [iterm_name $iterm] slow] - $target}]
+  set gap      $best_gap
+  while {$gap > 0} {
+    set driver [driver_of $net]
+    if {$driver eq {} || [is_gate $driver] || [string match clk_tap* [$driver getName]]} break
+    set net [[clock_input $driver] getNet]
+    $input disconnect
+    $input connect $net
+    estimate_parasitics -placement
+    set gap [expr {[pin_arrival [iterm_name $iterm] slow] - $target}]
+    if {abs($gap) < abs($best_gap)} {
+      set best     $net
+      set best_gap $gap
+    }
+  }
+  $input disconnect
+  $input connect $best
+  utl::info FLW 68 [format "CTS: %s fed from %s, %.1f ps from %.1f ps before %s" \
+    [iterm_name $iterm] [$best getName] $best_gap $::env(CTS_SRAM_LEAD) $register_pin]
+}
+estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
 # Useful skew for clock-gate enables
