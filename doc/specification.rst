@@ -349,7 +349,11 @@ and the tree builder builds only the small trees at its leaves:
   plus the tile's own mean latency; each gate's branch, outermost gates
   first, ahead of the gate's clock pin; and last each leaf below the
   75th percentile of the leaves. The SRAM clock pins each take a buffer
-  on the leaf of their nearest free register.
+  fed from the clock path of their nearest free register, at the net,
+  no higher than the tap, that brings the SRAM pin nearest 30 ps ahead of
+  that register: the SRAM models ask 50 ps of hold, and buffers below a
+  leaf clocked the output FIFO's SRAMs 127 ps after their write-data
+  registers at FF (run 11).
 - Useful skew. A gate's enable reaches copies across the die and is
   captured the gate's delay before its registers. A register that launches
   a failing enable path is clocked from an earlier net of its own clock

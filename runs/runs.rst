@@ -13,7 +13,8 @@ figures are not reproducible from one commit. Run 03b is the committed flow
 of record 03, whose repair stage finished after that record was written.
 Cell area includes macros at the engine and excludes fill at the tile.
 Run 10's timing is that of its clock-tree stage; its global route stopped
-on its overflow (GRT-0116).
+on its overflow (GRT-0116). Run 11's timing is also that of its clock-tree
+stage; its global route had no overflow and was stopped during hold repair.
 
 ===  =====================  ===========  ========  ===========  ========  ========  ========  =====  =====  ==========
 No.  Run                    Commit       Level     Stage        WNS       TNS       Hold      Ovfl.  DRC    Cell area
@@ -29,4 +30,5 @@ No.  Run                    Commit       Level     Stage        WNS       TNS   
 08   Engine, frozen RTL     fb9b5a6      engine    placement    +20.8     0         -12.9     --     --     76,481 um2
 09   Tile, slew repaired    f14fea9      tile      final        +15.9     0         +9.2      0      0      4,651 um2
 10   Engine, planned tree   e859ee4      engine    global rt.   -157.7    -10,784   -75.9     56     --     78,071 um2
+11   Engine, enables fixed  f43560c      engine    global rt.   -10.3     -28.2     -99.4     0      --     78,009 um2
 ===  =====================  ===========  ========  ===========  ========  ========  ========  =====  =====  ==========

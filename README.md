@@ -16,23 +16,33 @@ macro: eight `rast_tile` partitions, one per sample index, under the
 **Status: the tile is signed off; the engine is not.** `rast_tile` is
 routed to GDS by the committed flow and `signoff run` ends
 `SIGNOFF PASS rast_tile: 26 passed` (run 09, commit f14fea9). The engine
-is placed against the tile's early views and carries the planned clock
-tree of the specification, section 7.4 (run 10), but misses setup by
-157.7 ps on clock-gate enables and hold by 75.9 ps after its tree, and its
-global route stops with 56 overflow in the south band east (GRT-0116
-after 50 extra rounds); it has not been routed in detail, so it has not
-been signed off. Layout figures come from
+is placed against the tile's early views, carries the planned clock tree
+of the specification, section 7.4, and passes global route with no
+overflow (run 11, commit f43560c). After its tree it misses setup by
+10.3 ps and hold by 99.4 ps, the hold miss at the SRAMs' data inputs,
+whose clock came after their registers; the tree of commit 169919e leads
+the SRAM clocks instead and has not finished a run yet. The engine has
+not been routed in detail, so it has not been signed off. Layout figures come from
 the runs named in the table: the tile's from run 09 (commit f14fea9), the
-engine's from run 10 (commit e859ee4); bench, coverage and mutant figures
-from the tile's sign-off of run 09 on the RTL of commit db34513.
+engine's from run 11 (commit f43560c); bench,
+coverage and mutant figures from the tile's sign-off of run 09 on the RTL
+of commit db34513 and, for the engine, from `signoff run --only
+lock,design,bench,coverage,mutants` on the RTL of commit 72ccd09.
 
-The RTL is frozen at commit db34513. Later RTL changes need a reason
-from a report, a review finding or a failing test. The outlines are:
+The RTL was frozen at commit db34513. Commit 72ccd09 changed the stream,
+the output FIFO and the configuration queue, each for a clock-gate enable
+that the tree-stage report of run 10 showed short (up to 166 ps): the
+stream's entry gates no longer take the valid pin, the held beats no
+longer take the freshness and reset terms, the FIFO's skid register no
+longer takes `cov_ready`, and the queue compares tags with the retire
+pointer of the cycle before, from registers. Later RTL changes need a
+reason from a report, a review finding or a failing test. The outlines
+are:
 
 | Level | Width | Height | Area |
 |---|---|---|---|
 | `rast_tile` | 88.56 um | 88.56 um | 7,842.9 um2 |
-| `rast_engine` | 434.43 um | 251.64 um | 109,320.0 um2 |
+| `rast_engine` | 441.126 um | 259.470 um | 114,459.0 um2 |
 
 ## Targets and results
 
@@ -42,21 +52,21 @@ measurement and names the run that gave it (records in `runs/`).
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Clock at SS, tile | 888.9 ps, slack >= 0 | +15.9 ps setup at SS, +9.2 ps hold at FF, signed off with extracted parasitics | run 09 |
-| Clock at SS, engine | 888.9 ps, slack >= 0 | -157.7 ps setup, -75.9 ps hold after the clock tree (estimated wires) | run 10 |
+| Clock at SS, engine | 888.9 ps, slack >= 0 | -10.3 ps setup, -99.4 ps hold after the clock tree (estimated wires); +10.0 ps setup after repair at global route | run 11 |
 | Footprint rate | >= 97% | 101.07% (`TILE_PIXELS` = 8) | bench, workload |
 | Footprint to coverage | <= 28 cycles | 17 cycles in the workload, 21 worst over all runs | bench |
 | West to east | <= 3 cycles | 3 cycles in every run | bench |
 | Coverage of the RTL | >= 90% lines and branches | 100% and 100% at both levels | CI, run 09 |
-| Mutants caught | 85% of 30, 70% of 20 | tile 28/30 and 18/20, engine 28/30 and 16/20 | CI, run 09 |
+| Mutants caught | 85% of 30, 70% of 20 | tile 28/30 and 18/20 (run 09); engine 28/30 and 17/20 (RTL of 72ccd09) | CI, run 09 |
 | Tile utilization | 58%, square | 58.90% placed in an 86.40 um square core (within the rounding band) | run 09 |
-| Engine outline | about 1.7:1 | 434.43 x 251.64 um (1.73:1) | runs 05, 10 |
-| Channels between tiles | <= 10 um | 6.048 um between columns, 6.000 between rows, 6.264 east | run 05 |
+| Engine outline | about 1.7:1 | 441.126 x 259.470 um (1.70:1) | run 11 |
+| Channels between tiles | <= 10 um | 6.048 um between columns, 6.000 between rows, 6.048 east (floorplan log) | run 11 |
 | Identical pin offsets | stream west/east, broadcast south/north | 335 of 335 stream pairs (run 05), 313 of 313 broadcast pairs | runs 05, 09 |
 | Free M7 tracks | >= 1/3 | 35.0% in corridors at placement; not measured routed | run 05 |
-| SLVT share | <= 35% each level | tile 0.4% routed, engine 5.9% after its tree | runs 09, 10 |
+| SLVT share | <= 35% each level | tile 0.4% routed, engine 6.4% after its tree | runs 09, 11 |
 | Scan chains | <= 1,500 flops, flushed | tile 799 and 800, flushed on the routed netlist; engine stitched (16 to 23 at 1,500), flushed on the placed netlist only | runs 09, 08 |
 | Static IR drop | 0.5% tile, 1.5% engine | tile 0.202% VDD, 0.184% VSS; engine not measured | run 09 |
-| Clock insertion, skew | <= 595 ps, <= 100 ps | tile mean 250.3 ps, port skew 32.7 ps; engine tree: tile pins 227 to 237 ps, the top's registers 464 to about 540 ps by estimate, but ten registers clocked up to 224 ps early on purpose; not measured routed | runs 09, 10 |
+| Clock insertion, skew | <= 595 ps, <= 100 ps | tile mean 250.3 ps, port skew 32.7 ps; engine tree: tile pins 247.0 to 258.1 ps, the top's registers 467.5 to 551.0 ps by estimate at SS (three clocked up to 50 ps early on purpose); not measured routed | runs 09, 11 |
 | Liberty against flat timing | within 10 ps | tile views off by up to 25.7 ps at SS; engine views not written | run 09, pending |
 | X after reset | no unknown control output | 5 of 5 Icarus runs pass | `make check-xcheck` |
 | Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS; engine not run | run 09 |
@@ -67,7 +77,8 @@ Closed in this state of the repository: the specification, interface
 description and review table (R1 to R9, S1 to S5 and V1); the reference
 model and the self-checking testbench (twelve runs, all passing at both
 levels, with coverage and mutants in CI); the RTL of both levels at
-`TILE_PIXELS` = 8, frozen at db34513; constraints for `func` and `shift`;
+`TILE_PIXELS` = 8, frozen at db34513 and changed at 72ccd09 for the
+reasons above; constraints for `func` and `shift`;
 the tile from RTL to GDS, LEF and Liberty at three corners, signed off
 (run 09); the engine's flow through its clock tree; `make signoff`; the
 project's own checks, each with a self-test.
@@ -75,27 +86,23 @@ project's own checks, each with a self-test.
 Open, with their reasons (each stands in `signoff/pending` with its
 figure):
 
-- Engine timing after the tree (run 10). Clock-gate enables miss setup by
-  up to 157.7 ps: a gate's enable reaches copies of the gate across the die
-  (about 200 ps of buffered wire after about 710 ps of enable logic for the
-  configuration queue's slot gates), and the stream's arrival gate, which
-  sits above another gate, is clocked about 210 ps ahead of its registers.
-  Ten registers that launch failing enables are clocked earlier (useful
-  skew, up to 224 ps), at the cost of the skew limit for those registers;
-  the worst path was still -480.6 ps before repair. Hold repair in shift mode stopped at -109.1 ps on a scan
-  input after 7,800 buffers.
-- Engine routing. Global route overflows in the south band east of the
-  middle, around the output FIFO's third and fourth SRAMs, under the
-  `cov_*` pins and at the foot of the channel west of the last column:
-  1,155 overflow after 10 rounds at an adjustment of 0.10, 56 after 50
-  rounds at 0.05 (probes outside the flow, run 10), and the flow's own
-  global route at 0.05 stops the same way (GRT-0116, 56 overflow). The
-  likely fix is in the floorplan: the south band's height, the FIFO SRAMs'
-  places, or channels wider than 6 um within the 10 um limit. Detailed routing, the ECO against the
-  routed tile's views, fill, GDS, the engine's views and its full sign-off
-  wait on it, and with them flat timing of the hierarchy, the Liberty
-  views of the engine, the engine's scan flush on the routed netlist and its
-  layout check.
+- Engine timing (run 11). After the tree, setup misses by 10.3 ps and
+  hold by 99.4 ps: the SRAMs' clock buffers hung below leaves, so the
+  output FIFO's SRAMs were clocked 127 ps after their write-data registers
+  at FF, and the models ask 50 ps of hold; hold repair stopped after 861
+  buffers. The tree of commit 169919e puts each SRAM clock pin about 30 ps
+  ahead of its nearest register; it has not finished a run yet. Setup repair at
+  global route reached +10.0 ps; that stage's hold repair, at about 4 s a
+  round against 1,710 endpoints, was stopped before it finished.
+- Engine routing. Global route passes with no overflow at an adjustment
+  of 0.10 (run 11), now that the output FIFO's SRAMs stand clear of the
+  coverage channels' feet under a taller south band. Detailed routing, the
+  ECO against the routed tile's views, fill, GDS, the engine's views and
+  its full sign-off have not run, and with them flat timing of the
+  hierarchy, the Liberty views of the engine, the engine's scan flush on
+  the routed netlist and its layout check.
+- Engine hold repair at global route ran 160 rounds in about 10 minutes
+  (run 11); at that pace it is the longest step of the engine's flow.
 - Liberty views: the tile's views miss the 10 ps tolerance by up to
   25.7 ps at SS (34.8 ps in run 06, before the clock driver was taken out of
   the view constraints); the view writer gives early arcs the late value and
