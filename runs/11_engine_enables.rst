@@ -127,7 +127,20 @@ nearest free register, no higher than the tap, to the net that brings the
 SRAM pin nearest 30 ps (``CTS_SRAM_LEAD``) before that register. Its tree
 stage was started in a clean clone of 169919e with the stamps of run 11's
 earlier stages, which the clone's make found equal, so that only the tree
-stage runs (``make rast_engine-cts THREADS=6``).
+stage runs (``make rast_engine-cts THREADS=6``). This is run 12 in the
+runs table. From its own reports (``5_cts.rpt``, ``5_cts_clock.rpt``):
+
+- SRAM clock pins 466.1 to 529.5 ps at SS, from 542.3 to 597.2 ps; the
+  buffers found nets within 17 ps of the 30 ps lead on their registers.
+- Setup -2.7 ps (-5.2 ps in all) and hold -46.5 ps (-3,852 ps in all,
+  from -18,994), with 537 hold buffers in place of 861; the worst hold is
+  still an output FIFO SRAM's write data (``u_ram1``, clocked 527.6 ps).
+- 69,215 instances, 77,961.2 um2, SLVT 6.5%; tile pins and the top's
+  registers as in run 11 (467.5 to 558.9 ps, mean 508.9 ps at SS).
+
+Its database and stamps were copied into the project's build folder,
+where the make of 169919e finds every stamp up to the tree equal, so the
+next run starts at global route.
 
 .. image:: img/engine_run11_cts.png
    :width: 600

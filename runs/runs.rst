@@ -15,6 +15,8 @@ Cell area includes macros at the engine and excludes fill at the tile.
 Run 10's timing is that of its clock-tree stage; its global route stopped
 on its overflow (GRT-0116). Run 11's timing is also that of its clock-tree
 stage; its global route had no overflow and was stopped during hold repair.
+Run 12 ran the tree stage alone in a clean clone of its commit, on run
+11's earlier stages (record 11).
 
 ===  =====================  ===========  ========  ===========  ========  ========  ========  =====  =====  ==========
 No.  Run                    Commit       Level     Stage        WNS       TNS       Hold      Ovfl.  DRC    Cell area
@@ -31,4 +33,5 @@ No.  Run                    Commit       Level     Stage        WNS       TNS   
 09   Tile, slew repaired    f14fea9      tile      final        +15.9     0         +9.2      0      0      4,651 um2
 10   Engine, planned tree   e859ee4      engine    global rt.   -157.7    -10,784   -75.9     56     --     78,071 um2
 11   Engine, enables fixed  f43560c      engine    global rt.   -10.3     -28.2     -99.4     0      --     78,009 um2
+12   Engine, SRAM lead      169919e      engine    clock tree   -2.7      -5.2      -46.5     --     --     77,961 um2
 ===  =====================  ===========  ========  ===========  ========  ========  ========  =====  =====  ==========

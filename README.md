@@ -20,11 +20,12 @@ is placed against the tile's early views, carries the planned clock tree
 of the specification, section 7.4, and passes global route with no
 overflow (run 11, commit f43560c). After its tree it misses setup by
 10.3 ps and hold by 99.4 ps, the hold miss at the SRAMs' data inputs,
-whose clock came after their registers; the tree of commit 169919e leads
-the SRAM clocks instead and has not finished a run yet. The engine has
+whose clock came after their registers. The tree of commit 169919e leads
+the SRAM clocks instead and leaves -2.7 ps setup and -46.5 ps hold (run
+12, tree stage only). The engine has
 not been routed in detail, so it has not been signed off. Layout figures come from
 the runs named in the table: the tile's from run 09 (commit f14fea9), the
-engine's from run 11 (commit f43560c); bench,
+engine's from runs 11 and 12 (commits f43560c and 169919e); bench,
 coverage and mutant figures from the tile's sign-off of run 09 on the RTL
 of commit db34513 and, for the engine, from `signoff run --only
 lock,design,bench,coverage,mutants` on the RTL of commit 72ccd09.
@@ -52,7 +53,7 @@ measurement and names the run that gave it (records in `runs/`).
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Clock at SS, tile | 888.9 ps, slack >= 0 | +15.9 ps setup at SS, +9.2 ps hold at FF, signed off with extracted parasitics | run 09 |
-| Clock at SS, engine | 888.9 ps, slack >= 0 | -10.3 ps setup, -99.4 ps hold after the clock tree (estimated wires); +10.0 ps setup after repair at global route | run 11 |
+| Clock at SS, engine | 888.9 ps, slack >= 0 | -2.7 ps setup, -46.5 ps hold after the clock tree (estimated wires, run 12); run 11: +10.0 ps setup after repair at global route | runs 11, 12 |
 | Footprint rate | >= 97% | 101.07% (`TILE_PIXELS` = 8) | bench, workload |
 | Footprint to coverage | <= 28 cycles | 17 cycles in the workload, 21 worst over all runs | bench |
 | West to east | <= 3 cycles | 3 cycles in every run | bench |
@@ -91,7 +92,9 @@ figure):
   output FIFO's SRAMs were clocked 127 ps after their write-data registers
   at FF, and the models ask 50 ps of hold; hold repair stopped after 861
   buffers. The tree of commit 169919e puts each SRAM clock pin about 30 ps
-  ahead of its nearest register; it has not finished a run yet. Setup repair at
+  ahead of its nearest register: -2.7 ps setup and -46.5 ps hold after
+  the tree, 537 hold buffers (run 12, tree stage only; its global route
+  has not run). Setup repair at
   global route reached +10.0 ps; that stage's hold repair, at about 4 s a
   round against 1,710 endpoints, was stopped before it finished.
 - Engine routing. Global route passes with no overflow at an adjustment
