@@ -35,11 +35,12 @@ run takes the fixes of commits 72ccd09 and f43560c:
 - Global route at an adjustment of 0.10 on M2 to M7 (72ccd09).
 
 The engine was built with ``make rast_engine-groute THREADS=8`` from
-commit f43560c, against the tile's early views of run 09. Three earlier
-starts of the tree stage stopped on faults of the new scripts (an empty
-balance, a Tcl bracket, and the resizer refusing to buffer a clock gate's
-test enable with the gate marked dont_touch, RSZ-3006); their fixes are in
-f43560c. Figures are at SS for setup and FF for hold, with placement
+commit f43560c, against the tile's early views of run 09. Four earlier
+starts of the tree stage stopped on faults of the new scripts: an empty
+balance, a Tcl bracket, the resizer refusing to buffer a clock gate's test
+enable with the gate marked dont_touch (RSZ-3006), and the useful skew
+refusing to move a register's clock pin off a dont_touch net (ODB-0372).
+Their fixes are in f43560c. Figures are at SS for setup and FF for hold, with placement
 parasitics and clock wires at the resistance of M5 up to the tree, and
 global-route parasitics after it.
 
