@@ -119,15 +119,22 @@ CTS_SETUP_ITERATIONS   = 600
 CTS_HOLD_ITERATIONS    = 8000
 
 # Routing: global-route capacity adjustment by layer, repair iterations at
-# global route, detailed-route passes. In run 10 every overflow lay in the
+# global route (hold: on placement parasitics, then a bounded pass on
+# global-route parasitics), detailed-route passes. In run 10 every overflow lay in the
 # south band east, at 0.25, 0.10 (1,155 after 10 rounds) and 0.05 (56 after
 # 50); the floorplan now clears that spot, and 0.10 keeps more room for the
 # detailed router than 0.05, where nothing else overflowed.
 ROUTE_ADJUSTMENT       = M2 0.10 M3 0.10 M4 0.10 M5 0.10 M6 0.10 M7 0.10
-ROUTE_SETUP_ITERATIONS = 3000
+# With global-route parasitics a setup move took about 15 s in run 13's
+# first start (WNS -93.6 to -46.8 ps in its first 40 moves, then a scan
+# path that sizing does not reach), so that pass is short and the routed
+# database's repair follows; the hold pass on placement parasitics is not
+# bounded in effect.
+ROUTE_SETUP_ITERATIONS = 40
 ROUTE_HOLD_ITERATIONS  = 8000
+ROUTE_HOLD_GR_ITERATIONS = 60
 ROUTE_END_ITERATION    = 64
-GROUTE_SETTINGS        = ROUTE_SETUP_ITERATIONS ROUTE_HOLD_ITERATIONS
+GROUTE_SETTINGS        = ROUTE_SETUP_ITERATIONS ROUTE_HOLD_ITERATIONS ROUTE_HOLD_GR_ITERATIONS CTS_WIRE_LAYER
 
 # Routed-database repair: registers clocked one buffer early, margins in ps
 ECO_EARLY_REGISTERS    =

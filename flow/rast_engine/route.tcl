@@ -41,10 +41,31 @@ if {$::env(ROUTE_STEP) eq "global"} {
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 \
     -max_iterations $::env(ROUTE_SETUP_ITERATIONS) -verbose
 
-  # Shift paths too, with the enables free
+  puts "setup repair ended [clock format [clock seconds] -format %T]"
+
+  # Hold repair, shift paths too with the enables free. With global-route
+  # parasitics each move reroutes its nets: in run 11 a round took about
+  # 4 s, and 1,710 endpoints would have taken two hours. The bulk therefore
+  # runs on placement parasitics, with the clock wires on the layer that the
+  # tree was built for, and a bounded pass on global-route parasitics
+  # follows.
+  # The router's incremental mode is open during that pass, so that it
+  # learns the new buffers' nets: legalising them outside it crashed in
+  # run 13's second start (signal 11 in GlobalRouter::addDirtyNet).
   unset_case_analysis [get_ports {scan_en test_mode}]
+  global_route -start_incremental
+  set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+  estimate_parasitics -placement
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) \
     -max_iterations $::env(ROUTE_HOLD_ITERATIONS) -verbose
+  puts "hold repair on placement parasitics ended [clock format [clock seconds] -format %T]"
+  detailed_placement
+  global_route -end_incremental \
+    -congestion_report_file $::env(BUILD)/6_1_groute_congestion_hold.rpt
+  estimate_parasitics -global_routing
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) \
+    -max_iterations $::env(ROUTE_HOLD_GR_ITERATIONS) -verbose
+  puts "hold repair on global-route parasitics ended [clock format [clock seconds] -format %T]"
   set_case_analysis 0 [get_ports {scan_en test_mode}]
   global_route_incremental $::env(BUILD)/6_1_groute_congestion_timing.rpt
 
