@@ -16,7 +16,8 @@ Run 10's timing is that of its clock-tree stage; its global route stopped
 on its overflow (GRT-0116). Run 11's timing is also that of its clock-tree
 stage; its global route had no overflow and was stopped during hold repair.
 Run 12 ran the tree stage alone in a clean clone of its commit, on run
-11's earlier stages (record 11).
+11's earlier stages (record 11). Run 13 took run 12's stages as they were
+and went on from global route.
 
 ===  =====================  ===========  ========  ===========  ========  ========  ========  =====  =====  ==========
 No.  Run                    Commit       Level     Stage        WNS       TNS       Hold      Ovfl.  DRC    Cell area
@@ -34,4 +35,5 @@ No.  Run                    Commit       Level     Stage        WNS       TNS   
 10   Engine, planned tree   e859ee4      engine    global rt.   -157.7    -10,784   -75.9     56     --     78,071 um2
 11   Engine, enables fixed  f43560c      engine    global rt.   -10.3     -28.2     -99.4     0      --     78,009 um2
 12   Engine, SRAM lead      169919e      engine    clock tree   -2.7      -5.2      -46.5     --     --     77,961 um2
+13   Engine, global route   dfb3f9e      engine    global rt.   -46.3     -242.1    +13.0     0      --     78,186 um2
 ===  =====================  ===========  ========  ===========  ========  ========  ========  =====  =====  ==========

@@ -16,19 +16,19 @@ macro: eight `rast_tile` partitions, one per sample index, under the
 **Status: the tile is signed off; the engine is not.** `rast_tile` is
 routed to GDS by the committed flow and `signoff run` ends
 `SIGNOFF PASS rast_tile: 26 passed` (run 09, commit f14fea9). The engine
-is placed against the tile's early views, carries the planned clock tree
-of the specification, section 7.4, and passes global route with no
-overflow (run 11, commit f43560c). After its tree it misses setup by
-10.3 ps and hold by 99.4 ps, the hold miss at the SRAMs' data inputs,
-whose clock came after their registers. The tree of commit 169919e leads
-the SRAM clocks instead and leaves -2.7 ps setup and -46.5 ps hold (run
-12, tree stage only). The engine has
-not been routed in detail, so it has not been signed off. Layout figures come from
-the runs named in the table: the tile's from run 09 (commit f14fea9), the
-engine's from runs 11 and 12 (commits f43560c and 169919e); bench,
+carries the planned clock tree of the specification, section 7.4, with
+its SRAM clocks leading their registers (run 12, commit 169919e), and
+passes global route with no overflow. Its repair there, on global-route
+parasitics, leaves -46.3 ps setup and +13.0 ps hold (run 13, commit
+dfb3f9e). Its detailed route went from 19,669 violations after the
+first pass to 2,613 after the second, and had not ended when this state
+was recorded. The engine has not been signed off. Layout figures come from the runs
+named in the table: the tile's from run 09 (commit f14fea9), the engine's
+from runs 11 to 13 (commits f43560c, 169919e and dfb3f9e); bench,
 coverage and mutant figures from the tile's sign-off of run 09 on the RTL
 of commit db34513 and, for the engine, from `signoff run --only
-lock,design,bench,coverage,mutants` on the RTL of commit 72ccd09.
+lock,design,bench,coverage,mutants` on the RTL of commit 72ccd09, run
+again in run 13 with the same figures.
 
 The RTL was frozen at commit db34513. Commit 72ccd09 changed the stream,
 the output FIFO and the configuration queue, each for a clock-gate enable
@@ -53,7 +53,7 @@ measurement and names the run that gave it (records in `runs/`).
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Clock at SS, tile | 888.9 ps, slack >= 0 | +15.9 ps setup at SS, +9.2 ps hold at FF, signed off with extracted parasitics | run 09 |
-| Clock at SS, engine | 888.9 ps, slack >= 0 | -2.7 ps setup, -46.5 ps hold after the clock tree (estimated wires, run 12); run 11: +10.0 ps setup after repair at global route | runs 11, 12 |
+| Clock at SS, engine | 888.9 ps, slack >= 0 | -46.3 ps setup, +13.0 ps hold after repair at global route (global-route parasitics); not measured routed | run 13 |
 | Footprint rate | >= 97% | 101.07% (`TILE_PIXELS` = 8) | bench, workload |
 | Footprint to coverage | <= 28 cycles | 17 cycles in the workload, 21 worst over all runs | bench |
 | West to east | <= 3 cycles | 3 cycles in every run | bench |
@@ -62,9 +62,9 @@ measurement and names the run that gave it (records in `runs/`).
 | Tile utilization | 58%, square | 58.90% placed in an 86.40 um square core (within the rounding band) | run 09 |
 | Engine outline | about 1.7:1 | 441.126 x 259.470 um (1.70:1) | run 11 |
 | Channels between tiles | <= 10 um | 6.048 um between columns, 6.000 between rows, 6.048 east (floorplan log) | run 11 |
-| Identical pin offsets | stream west/east, broadcast south/north | 335 of 335 stream pairs (run 05), 313 of 313 broadcast pairs | runs 05, 09 |
-| Free M7 tracks | >= 1/3 | 35.0% in corridors at placement; not measured routed | run 05 |
-| SLVT share | <= 35% each level | tile 0.4% routed, engine 6.4% after its tree | runs 09, 11 |
+| Identical pin offsets | stream west/east, broadcast south/north | 335 of 335 stream pairs, 313 of 313 broadcast pairs | runs 11, 09 |
+| Free M7 tracks | >= 1/3 | 35.1% in corridors at placement; not measured routed | run 11 |
+| SLVT share | <= 35% each level | tile 0.4% routed, engine 7.2% after global route | runs 09, 13 |
 | Scan chains | <= 1,500 flops, flushed | tile 799 and 800, flushed on the routed netlist; engine stitched (16 to 23 at 1,500), flushed on the placed netlist only | runs 09, 08 |
 | Static IR drop | 0.5% tile, 1.5% engine | tile 0.202% VDD, 0.184% VSS; engine not measured | run 09 |
 | Clock insertion, skew | <= 595 ps, <= 100 ps | tile mean 250.3 ps, port skew 32.7 ps; engine tree: tile pins 247.0 to 258.1 ps, the top's registers 467.5 to 551.0 ps by estimate at SS (three clocked up to 50 ps early on purpose); not measured routed | runs 09, 11 |
@@ -81,35 +81,39 @@ levels, with coverage and mutants in CI); the RTL of both levels at
 `TILE_PIXELS` = 8, frozen at db34513 and changed at 72ccd09 for the
 reasons above; constraints for `func` and `shift`;
 the tile from RTL to GDS, LEF and Liberty at three corners, signed off
-(run 09); the engine's flow through its clock tree; `make signoff`; the
+(run 09); the engine's flow through its global route; `make signoff`; the
 project's own checks, each with a self-test.
 
 Open, with their reasons (each stands in `signoff/pending` with its
 figure):
 
-- Engine timing (run 11). After the tree, setup misses by 10.3 ps and
-  hold by 99.4 ps: the SRAMs' clock buffers hung below leaves, so the
-  output FIFO's SRAMs were clocked 127 ps after their write-data registers
-  at FF, and the models ask 50 ps of hold; hold repair stopped after 861
-  buffers. The tree of commit 169919e puts each SRAM clock pin about 30 ps
-  ahead of its nearest register: -2.7 ps setup and -46.5 ps hold after
-  the tree, 537 hold buffers (run 12, tree stage only; its global route
-  has not run). Setup repair at
-  global route reached +10.0 ps; that stage's hold repair, at about 4 s a
-  round against 1,710 endpoints, was stopped before it finished.
-- Engine routing. Global route passes with no overflow at an adjustment
-  of 0.10 (run 11), now that the output FIFO's SRAMs stand clear of the
-  coverage channels' feet under a taller south band. Detailed routing, the
-  ECO against the routed tile's views, fill, GDS, the engine's views and
-  its full sign-off have not run, and with them flat timing of the
-  hierarchy, the Liberty views of the engine, the engine's scan flush on
-  the routed netlist and its layout check.
-- Engine hold repair at global route ran 160 rounds in about 10 minutes
-  (run 11); at that pace it is the longest step of the engine's flow.
+- Engine timing (run 13). Global route leaves -46.3 ps setup and +13.0 ps
+  hold on global-route parasitics. The worst path runs from the stream's
+  oldest-entry register through three placement buffers of 40 to 77 loads
+  and two hold buffers into a primitive-buffer SRAM's write data, and two
+  clock-gate enables from `cov_ready` miss by 20.4 ps. Repair on the
+  routed database (ECO) has not run on the engine yet.
+- Engine routing. The detailed route of run 13 had not ended when this
+  state was recorded. The ECO against the routed tile's
+  views, fill, GDS, the engine's views and its full sign-off have not run,
+  and with them flat timing of the hierarchy, the Liberty views of the
+  engine, the engine's scan flush on the routed netlist and its layout
+  check.
+- Repair at global route is slow at the engine's size, since each move
+  routes its nets again: 15 to 27 s a setup move, and the hold pass on
+  global-route parasitics kept buffering toward its 15 ps margin for 35
+  minutes after its slack was positive (run 13).
 - Liberty views: the tile's views miss the 10 ps tolerance by up to
-  25.7 ps at SS (34.8 ps in run 06, before the clock driver was taken out of
-  the view constraints); the view writer gives early arcs the late value and
-  the views carry no 5% derate on setup and hold arcs.
+  25.7 ps at SS (run 09). `write_timing_model` sets the derates aside, so
+  the setup and hold arcs lack their 5% share, and it writes each
+  clock-to-output arc at its max value. A trial writer outside the flow
+  folds the share into the check arcs and writes a second library with
+  the min clock-to-output for `read_liberty -min`; the model check then
+  measured 4.8, 3.0 and 2.2 ps at SS, TT and FF on the same routed
+  netlist. It changes the inputs of every stage of both levels, so it is
+  not in the flow yet. `signoff` times a top by one Liberty file a corner
+  and does not judge a block's views against its layout, so the project's
+  flat timing stands in for the hold of the tile's outputs at the top.
 - Flat shift-mode timing cannot run: OpenSTA passes no clock edge through a
   clock gate whose test enable is held at 1. Sign-off's own shift timing of
   each level stands in.
