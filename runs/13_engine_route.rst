@@ -66,19 +66,32 @@ of its own for that pass would end it sooner.
 Detailed route
 --------------
 
-The detailed route started at 20:28 with eight threads, after a pin
-access of nine minutes. The router's passes ran as follows.
+The detailed route took 2 h 3 min with eight threads (peak 23.6 GB) and
+ended with no violation. The router's passes ran as follows.
 
 =====  ==========  ==========
 Pass   Minutes     Violations
 =====  ==========  ==========
-0      35          19,669
-1      48          2,613
+0      39.7        19,669
+1      42.5        2,613
+2      18.6        1,614
+3      8.3         49
+4      0.7         11
+5      0.3         11
+6      5.3         0
 =====  ==========  ==========
 
-It had not ended when this record was written, and the stage writes its
-database only at its end, so nothing of it is kept. ECO, fill, GDS, the
-engine's views and its sign-off have not run.
+``check_antennas`` found no net or pin violation. Extracted from the
+routed wires, at the start of the ECO stage, the engine misses setup by
+91.2 ps (TNS -1,035.4 ps) and hold by 35.3 ps (TNS -3,092.3 ps), both
+worse than global route had estimated (-46.3 and +13.0 ps).
+
+.. image:: img/engine_run13_route.png
+   :width: 600
+   :alt: the routed rast_engine
+
+The ECO stage had started when this record was written and had not
+ended. Fill, GDS, the engine's views and its sign-off have not run.
 
 Not checked
 -----------

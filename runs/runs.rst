@@ -17,7 +17,8 @@ on its overflow (GRT-0116). Run 11's timing is also that of its clock-tree
 stage; its global route had no overflow and was stopped during hold repair.
 Run 12 ran the tree stage alone in a clean clone of its commit, on run
 11's earlier stages (record 11). Run 13 took run 12's stages as they were
-and went on from global route.
+and went on from global route; its timing is that of the routed database,
+extracted at the start of its ECO stage, before repair.
 
 ===  =====================  ===========  ========  ===========  ========  ========  ========  =====  =====  ==========
 No.  Run                    Commit       Level     Stage        WNS       TNS       Hold      Ovfl.  DRC    Cell area
@@ -35,5 +36,5 @@ No.  Run                    Commit       Level     Stage        WNS       TNS   
 10   Engine, planned tree   e859ee4      engine    global rt.   -157.7    -10,784   -75.9     56     --     78,071 um2
 11   Engine, enables fixed  f43560c      engine    global rt.   -10.3     -28.2     -99.4     0      --     78,009 um2
 12   Engine, SRAM lead      169919e      engine    clock tree   -2.7      -5.2      -46.5     --     --     77,961 um2
-13   Engine, global route   dfb3f9e      engine    global rt.   -46.3     -242.1    +13.0     0      --     78,186 um2
+13   Engine, routed         dfb3f9e      engine    det. route   -91.2     -1,035    -35.3     0      0      78,186 um2
 ===  =====================  ===========  ========  ===========  ========  ========  ========  =====  =====  ==========

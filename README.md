@@ -20,9 +20,10 @@ carries the planned clock tree of the specification, section 7.4, with
 its SRAM clocks leading their registers (run 12, commit 169919e), and
 passes global route with no overflow. Its repair there, on global-route
 parasitics, leaves -46.3 ps setup and +13.0 ps hold (run 13, commit
-dfb3f9e). Its detailed route went from 19,669 violations after the
-first pass to 2,613 after the second, and had not ended when this state
-was recorded. The engine has not been signed off. Layout figures come from the runs
+dfb3f9e). It is routed in detail with no DRC or antenna violation
+(run 13). Extracted, the routed engine misses setup by 91.2 ps and hold
+by 35.3 ps before its ECO, which had not ended when this state was
+recorded. The engine has not been signed off. Layout figures come from the runs
 named in the table: the tile's from run 09 (commit f14fea9), the engine's
 from runs 11 to 13 (commits f43560c, 169919e and dfb3f9e); bench,
 coverage and mutant figures from the tile's sign-off of run 09 on the RTL
@@ -53,7 +54,7 @@ measurement and names the run that gave it (records in `runs/`).
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Clock at SS, tile | 888.9 ps, slack >= 0 | +15.9 ps setup at SS, +9.2 ps hold at FF, signed off with extracted parasitics | run 09 |
-| Clock at SS, engine | 888.9 ps, slack >= 0 | -46.3 ps setup, +13.0 ps hold after repair at global route (global-route parasitics); not measured routed | run 13 |
+| Clock at SS, engine | 888.9 ps, slack >= 0 | -91.2 ps setup, -35.3 ps hold on the routed database before ECO (extracted); -46.3 and +13.0 ps estimated at global route | run 13 |
 | Footprint rate | >= 97% | 101.07% (`TILE_PIXELS` = 8) | bench, workload |
 | Footprint to coverage | <= 28 cycles | 17 cycles in the workload, 21 worst over all runs | bench |
 | West to east | <= 3 cycles | 3 cycles in every run | bench |
@@ -81,24 +82,24 @@ levels, with coverage and mutants in CI); the RTL of both levels at
 `TILE_PIXELS` = 8, frozen at db34513 and changed at 72ccd09 for the
 reasons above; constraints for `func` and `shift`;
 the tile from RTL to GDS, LEF and Liberty at three corners, signed off
-(run 09); the engine's flow through its global route; `make signoff`; the
+(run 09); the engine's flow through its detailed route; `make signoff`; the
 project's own checks, each with a self-test.
 
 Open, with their reasons (each stands in `signoff/pending` with its
 figure):
 
-- Engine timing (run 13). Global route leaves -46.3 ps setup and +13.0 ps
-  hold on global-route parasitics. The worst path runs from the stream's
-  oldest-entry register through three placement buffers of 40 to 77 loads
-  and two hold buffers into a primitive-buffer SRAM's write data, and two
-  clock-gate enables from `cov_ready` miss by 20.4 ps. Repair on the
-  routed database (ECO) has not run on the engine yet.
-- Engine routing. The detailed route of run 13 had not ended when this
-  state was recorded. The ECO against the routed tile's
-  views, fill, GDS, the engine's views and its full sign-off have not run,
-  and with them flat timing of the hierarchy, the Liberty views of the
-  engine, the engine's scan flush on the routed netlist and its layout
-  check.
+- Engine timing (run 13). Extracted, the routed engine misses setup by
+  91.2 ps (TNS -1,035 ps) and hold by 35.3 ps (TNS -3,092 ps). At global
+  route the worst path ran from the stream's oldest-entry register through
+  three placement buffers of 40 to 77 loads and two hold buffers into a
+  primitive-buffer SRAM's write data, and two clock-gate enables from
+  `cov_ready` missed by 20.4 ps. The routed paths have not been read yet.
+- Engine routing. The detailed route of run 13 ended with no DRC or
+  antenna violation. Its ECO against the routed tile's views had not ended
+  when this state was recorded. Fill, GDS, the engine's views and its full
+  sign-off have not run, and with them flat timing of the hierarchy, the
+  Liberty views of the engine, the engine's scan flush on the routed
+  netlist and its layout check.
 - Repair at global route is slow at the engine's size, since each move
   routes its nets again: 15 to 27 s a setup move, and the hold pass on
   global-route parasitics kept buffering toward its 15 ps margin for 35
