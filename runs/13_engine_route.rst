@@ -90,8 +90,12 @@ worse than global route had estimated (-46.3 and +13.0 ps).
    :width: 600
    :alt: the routed rast_engine
 
-The ECO stage had started when this record was written and had not
-ended. Fill, GDS, the engine's views and its sign-off have not run.
+The ECO stage's repair, in its own session on the extracted parasitics,
+reached -14.5 ps setup by sizing (4 endpoints left, the worst the scan
+input's SI check at ``str_out_data[245]``) and +8.0 ps hold with 340
+buffers. Its detailed route of the 2,938 changed nets had not ended when
+this record was written, so these figures are the repair's own estimate.
+Fill, GDS, the engine's views and its sign-off have not run.
 
 Not checked
 -----------
