@@ -1,0 +1,135 @@
+# ============================================================================
+# eco.tcl : engine timing repair on the routed database
+# ============================================================================
+#
+# The shared ECO script with one difference, at the router's incremental
+# mode's end: see there. It stands apart so that the signed-off tile's ECO
+# keeps its inputs.
+
+source flow/common.tcl
+
+set eco $::env(BUILD)/6_2_eco
+
+# ----------------------------------------------------------------------------
+# Parasitics of the routed wires
+# ----------------------------------------------------------------------------
+
+# Extraction drops the router's patches from the database in memory, so it
+# runs in a session of its own.
+if {$::env(ECO_STEP) eq "extract"} {
+  open_stage $::env(BUILD)/6_route.odb
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef ${eco}_before.spef
+  exit
+}
+
+open_stage $::env(BUILD)/6_route.odb
+set block [ord::get_db_block]
+
+# Each net's pins and their places, to find the nets that repair touches
+proc net_pins {} {
+  set pins {}
+  foreach net [$::block getNets] {
+    if {[$net isSpecial]} continue
+    set terms {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend terms [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [[$inst getMaster] getName]]
+    }
+    dict set pins [$net getName] [lsort $terms]
+  }
+  return $pins
+}
+
+foreach corner {slow fast} {
+  read_spef -corner $corner ${eco}_before.spef
+}
+set clock_tree_built 1
+read_constraints
+report_stage ${eco}_before.rpt
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+set before [net_pins]
+
+# Useful skew
+# Each named register takes its clock from the net above its leaf buffer, one
+# buffer earlier. The step select register launches the tile's worst paths,
+# from the free tree into the gated row registers, and its own inputs have
+# time to spare.
+foreach name $::env(ECO_EARLY_REGISTERS) {
+  set inst        [sta::sta_to_db_inst [get_cells $name]]
+  set clock_pin   [$inst findITerm CLK]
+  set leaf        [$clock_pin getNet]
+  set leaf_buffer {}
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf_buffer [$iterm getInst]
+    }
+  }
+  set trunk [[$leaf_buffer findITerm A] getNet]
+  $clock_pin disconnect
+  $clock_pin connect $trunk
+  utl::info FLW 21 "ECO: $name clocked from [$trunk getName] in place of [$leaf getName]"
+}
+
+# The moved clock pins are missing from the extracted networks of their new
+# nets, so the extraction is read again over a placement estimate
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner ${eco}_before.spef
+}
+report_stage ${eco}_skew.rpt
+
+global_route -start_incremental
+
+# Sizing, threshold swaps and pin swaps only: new buffers on a routed net
+# stop the resizer, which cannot rebuild their trees from the routes
+# (RSZ-0074).
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
+  -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
+
+# Shift paths too, with the enables free
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+detailed_placement
+check_placement -verbose
+global_connect
+
+# The old wires of every net whose pins changed or moved go, so that the
+# router draws them afresh
+set after [net_pins]
+set rerouted 0
+dict for {name pins} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+utl::info FLW 20 "ECO: $rerouted nets to route again"
+
+# The router takes only the changed nets here, and at the engine's size a
+# single gcell edge can stay over capacity: run 14's first start stopped on
+# one M2 edge (GRT-0116, 1 of 1,049,296 M2 resources), which the detailed
+# router, with the whole layer's tracks to draw on, resolves.
+global_route -end_incremental -allow_congestion -verbose \
+  -congestion_report_file ${eco}_congestion.rpt
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+detailed_route \
+  -output_drc           ${eco}_drc.rpt \
+  -droute_end_iter      $::env(ROUTE_END_ITERATION) \
+  -drc_report_iter_step 10 \
+  -verbose              1
+
+write_db $eco.odb
