@@ -70,6 +70,17 @@ name  = "fakeregfile_128x64"
 model = ["rtl/macro_models/fakeregfile_128x64.v"]
 
 # ----------------------------------------------------------------------------
+# Bench of the tile alone
+# ----------------------------------------------------------------------------
+
+# The engine leaves the north row's broadcast outputs open, so the tile's own
+# ports are checked here as well, with resets in mid-traffic.
+[[extra_bench]]
+top      = "rast_tile_tb"
+files    = ["tb/rast_tile_tb.sv"]
+plusargs = ["+tile=0 +seed=1", "+tile=5 +seed=2", "+tile=2 +seed=3", "+tile=7 +seed=4"]
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 
