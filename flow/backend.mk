@@ -83,11 +83,17 @@ $(BUILD)/6_2_eco.odb: $(BUILD)/6_2_eco.hash
 # Fill, final database, GDS, DEF and netlist
 final: $(BUILD)/6_final.odb
 
-$(BUILD)/6_final.hash: $(BUILD)/6_2_eco.odb FORCE
+# The final stage fills the ECO's database. A run whose ECO could not end
+# may fill the routed database instead, for one level, with
+# DESIGN_FINAL_SOURCE=6_route on make's command line (the stamp then names
+# that database).
+FINAL_SOURCE := $(or $($(DESIGN)_FINAL_SOURCE),6_2_eco)
+
+$(BUILD)/6_final.hash: $(BUILD)/$(FINAL_SOURCE).odb FORCE
 	$(call stamp,$< $(call stage_script,final) $(SDC) $(COMMON) $(CLOSING_INPUTS),$(FILL_CELLS)$(call own_settings,FINAL))
 
 $(BUILD)/6_final.odb: $(BUILD)/6_final.hash
-	$(call run,env FINAL_SOURCE=6_2_eco $(OPENROAD) $(call stage_script,final),6_final)
+	$(call run,env FINAL_SOURCE=$(FINAL_SOURCE) $(OPENROAD) $(call stage_script,final),6_final)
 
 # Abstract and timing views of the routed block, one corner a session
 FINAL_VIEWS := $(BUILD)/6_views/$(TOP).lef $(foreach corner,SS TT FF,$(BUILD)/6_views/$(TOP)_$(corner).lib)
