@@ -95,34 +95,41 @@ $(BUILD)/6_final.hash: $(BUILD)/$(FINAL_SOURCE).odb FORCE
 $(BUILD)/6_final.odb: $(BUILD)/6_final.hash
 	$(call run,env FINAL_SOURCE=$(FINAL_SOURCE) $(OPENROAD) $(call stage_script,final),6_final)
 
-# Abstract and timing views of the routed block, one corner a session
-FINAL_VIEWS := $(BUILD)/6_views/$(TOP).lef $(foreach corner,SS TT FF,$(BUILD)/6_views/$(TOP)_$(corner).lib)
+# Abstract and timing views of the routed block, one corner a session. Each
+# corner gives a max view and a min view (NAME_min.lib, the min
+# clock-to-output, for read_liberty -min).
+FINAL_VIEWS := $(BUILD)/6_views/$(TOP).lef \
+               $(foreach corner,SS TT FF,$(BUILD)/6_views/$(TOP)_$(corner).lib $(BUILD)/6_views/$(TOP)_$(corner)_min.lib)
 final-views: $(FINAL_VIEWS)
 
 $(BUILD)/6_views.hash: $(BUILD)/6_final.odb FORCE
-	$(call stamp,$< $(call stage_script,final_views) flow/block_lef.tcl $(SDC) $(COMMON) $(CLOSING_INPUTS),$(TOP)$(call own_settings,VIEWS))
+	$(call stamp,$< $(call stage_script,final_views) flow/block_lef.tcl flow/timing_views.tcl $(SDC) $(COMMON) $(CLOSING_INPUTS),$(TOP)$(call own_settings,VIEWS))
 
 $(BUILD)/6_views/$(TOP).lef: $(BUILD)/6_views.hash
 	$(call run,env VIEW=lef $(OPENROAD) $(call stage_script,final_views),6_views_lef)
 
-$(BUILD)/6_views/$(TOP)_SS.lib: $(BUILD)/6_views.hash
+$(BUILD)/6_views/$(TOP)_SS.lib $(BUILD)/6_views/$(TOP)_SS_min.lib &: $(BUILD)/6_views.hash
 	$(call run,env VIEW=slow $(OPENROAD) $(call stage_script,final_views),6_views_SS)
 
-$(BUILD)/6_views/$(TOP)_TT.lib: $(BUILD)/6_views.hash
+$(BUILD)/6_views/$(TOP)_TT.lib $(BUILD)/6_views/$(TOP)_TT_min.lib &: $(BUILD)/6_views.hash
 	$(call run,env VIEW=typical $(OPENROAD) $(call stage_script,final_views),6_views_TT)
 
-$(BUILD)/6_views/$(TOP)_FF.lib: $(BUILD)/6_views.hash
+$(BUILD)/6_views/$(TOP)_FF.lib $(BUILD)/6_views/$(TOP)_FF_min.lib &: $(BUILD)/6_views.hash
 	$(call run,env VIEW=fast $(OPENROAD) $(call stage_script,final_views),6_views_FF)
 
 # A level whose hardened blocks have early views up to routing closes
 # against their final views from its ECO on: each early abstract must equal
 # its final one (MACRO_LEF_PAIRS, early:final), and the timing views are
-# swapped for the final ones in the ECO, the final database and the views.
+# swapped for the final ones in the ECO, the final database and the views,
+# where the blocks' min views (MACRO_MIN_LIBS_FINAL) are read with -min by
+# flow/min_views.tcl.
 CLOSING_INPUTS :=
 ifneq ($(strip $(MACRO_LIBS_FINAL_slow)),)
 CLOSING_INPUTS := $(foreach pair,$(MACRO_LEF_PAIRS),$(lastword $(subst :, ,$(pair)))) \
-                  $(MACRO_LIBS_FINAL_slow) $(MACRO_LIBS_FINAL_typical) $(MACRO_LIBS_FINAL_fast)
+                  $(MACRO_LIBS_FINAL_slow) $(MACRO_LIBS_FINAL_typical) $(MACRO_LIBS_FINAL_fast) \
+                  $(MACRO_MIN_LIBS_FINAL) flow/min_views.tcl
 $(BUILD)/6_2_eco.odb $(BUILD)/6_final.odb $(FINAL_VIEWS): private MACRO_LIBS_slow    = $(MACRO_LIBS_FINAL_slow)
 $(BUILD)/6_2_eco.odb $(BUILD)/6_final.odb $(FINAL_VIEWS): private MACRO_LIBS_typical = $(MACRO_LIBS_FINAL_typical)
 $(BUILD)/6_2_eco.odb $(BUILD)/6_final.odb $(FINAL_VIEWS): private MACRO_LIBS_fast    = $(MACRO_LIBS_FINAL_fast)
+$(BUILD)/6_2_eco.odb $(BUILD)/6_final.odb $(FINAL_VIEWS): private MACRO_MIN_LIBS     = $(MACRO_MIN_LIBS_FINAL)
 endif

@@ -5,7 +5,8 @@
 # Hardened tile and SRAM views. The engine is placed, clocked and routed
 # against the tile's early views (after its tree and global route) and
 # closes against the routed tile's views from its ECO on; the two
-# abstracts must be equal.
+# abstracts must be equal. The routed tile's min views give the min
+# clock-to-output there.
 TILE_EARLY         = build/rast_tile/6_1_views
 TILE_FINAL         = build/rast_tile/6_views
 KIT_MACROS         = $(FLOW_HOME)/platforms/asap7
@@ -21,6 +22,9 @@ MACRO_LIBS_fast    = $(SRAM_LIBS) $(TILE_EARLY)/rast_tile_FF.lib
 MACRO_LIBS_FINAL_slow    = $(SRAM_LIBS) $(TILE_FINAL)/rast_tile_SS.lib
 MACRO_LIBS_FINAL_typical = $(SRAM_LIBS) $(TILE_FINAL)/rast_tile_TT.lib
 MACRO_LIBS_FINAL_fast    = $(SRAM_LIBS) $(TILE_FINAL)/rast_tile_FF.lib
+MACRO_MIN_LIBS_FINAL     = $(TILE_FINAL)/rast_tile_SS_min.lib \
+                           $(TILE_FINAL)/rast_tile_TT_min.lib \
+                           $(TILE_FINAL)/rast_tile_FF_min.lib
 
 # Synthesis, with the SRAMs read from their models as black boxes
 SYNTH_FLAVOURS     = L SL

@@ -52,7 +52,8 @@ proc port_figures {} {
 }
 
 # One pass with the constraints as read, and one without the on-chip
-# variation derates, which write_timing_model leaves out of the view
+# variation derates. The view's delay arcs leave the derates out, and its
+# check arcs carry their share.
 proc measure {} {
   set with_derates [port_figures]
   unset_timing_derate
@@ -155,7 +156,8 @@ if {$step ne "model"} {
 # Liberty view in a wrapper of one instance
 # ----------------------------------------------------------------------------
 
-set view [require_file [setting TIMING_VIEW]]
+set view     [require_file [setting TIMING_VIEW]]
+set min_view [require_file [setting TIMING_MIN_VIEW]]
 set channel [open [require_file $figures_file]]
 set flat [dict create {*}[read $channel]]
 close $channel
@@ -165,6 +167,7 @@ if {$level eq "rast_engine"} {
   read_macro_libraries [setting TIMING_MACRO_LIBS]
 }
 read_liberty $view
+read_liberty -min $min_view
 read_verilog [require_file $wrapper_file]
 link_design ${level}_model
 read_constraints_for_views $sdc
@@ -258,6 +261,7 @@ report_section "Inputs"
 report_line [format "%-28s %s" "netlist parasitics" [dict get $flat parasitics]]
 report_line [format "%-28s %d" "unannotated drivers" [dict get $flat missing]]
 report_line [format "%-28s %s" "view" $view]
+report_line [format "%-28s %s" "min view" $min_view]
 report_line [format "%-28s %s" "constraints" $sdc]
 report_line [format "%-28s %s" "port budgets" "from the clock edge at the clock port, clock propagated"]
 
@@ -265,7 +269,8 @@ report_section "Summary by check"
 report_line "Slack of the worst path at each data port and edge, in the netlist and in the view."
 report_line "Setup and hold differ as the input's requirements, late and early as the clock-to-output"
 report_line "delays; the difference is the view's slack less the netlist's. The second group of columns"
-report_line "repeats the comparison without derates, as the view was written."
+report_line "repeats the comparison without derates, where setup and hold also differ by the derates'"
+report_line "share that the view's check arcs carry."
 report_line [format "%-8s %8s %8s %12s    %8s %12s" check paths over "worst (ps)" over "worst (ps)"]
 foreach check {setup hold late early} {
   lassign [dict get $totals $check] check_paths check_over check_worst

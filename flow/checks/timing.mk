@@ -60,7 +60,8 @@ define timing_models
 	  for corner in SS TT FF; do \
 	    report=$(TIMING_OUT)/model_timing_$${level}_$$corner.rpt; \
 	    export TIMING_LEVEL=$$level TIMING_CORNER=$$corner TIMING_SDC=constraints/$${level}_func.sdc \
-	      TIMING_WORK=$(TIMING_OUT)/models TIMING_VIEW=$$views/$${level}_$$corner.lib; \
+	      TIMING_WORK=$(TIMING_OUT)/models TIMING_VIEW=$$views/$${level}_$$corner.lib \
+	      TIMING_MIN_VIEW=$$views/$${level}_$${corner}_min.lib; \
 	    rm -f $$report; \
 	    mkdir -p $(TIMING_OUT)/models; \
 	    if ! TIMING_STEP=flat $(TIMING_STA) flow/checks/model_timing.tcl > $${report%.rpt}_flat.log 2>&1; then \
@@ -103,7 +104,8 @@ check-clock-tree:
 # Tile 3 clocked through twenty buffers, one setup arc of the tile's slow
 # view raised by 20 ps, and the engine's parasitics missing. Each must fail
 # for its own cause: tile 3 leads the setup paths out of a tile and its
-# registers come last, the raised arc is listed, the parasitics are named.
+# registers come last, the raised arc is listed with the constraints'
+# derates, the parasitics are named.
 check-timing-selftest:
 	@mkdir -p $(TIMING_SELFTEST)
 	tclsh flow/checks/timing_selftest_inputs.tcl
@@ -128,11 +130,13 @@ check-timing-selftest:
 	fi; \
 	pin=$$(cat $(TIMING_SELFTEST)/shifted_pin.txt); \
 	export TIMING_LEVEL=rast_tile TIMING_CORNER=SS TIMING_SDC=constraints/rast_tile_func.sdc \
-	  TIMING_WORK=$(TIMING_SELFTEST)/models TIMING_VIEW=$(TIMING_SELFTEST)/rast_tile_SS.lib; \
+	  TIMING_WORK=$(TIMING_SELFTEST)/models TIMING_VIEW=$(TIMING_SELFTEST)/rast_tile_SS.lib \
+	  TIMING_MIN_VIEW=$(TIMING_TILE_VIEWS)/rast_tile_SS_min.lib; \
 	mkdir -p $(TIMING_SELFTEST)/models; \
 	TIMING_STEP=flat $(TIMING_STA) flow/checks/model_timing.tcl > $(TIMING_SELFTEST)/model_timing_flat.log 2>&1 || status=1; \
 	if TIMING_STEP=model $(TIMING_RUN) $(TIMING_SELFTEST)/model_timing.rpt $(TIMING_STA) flow/checks/model_timing.tcl \
-	  || ! sed -n '/without derates$$/,$$p' $(TIMING_SELFTEST)/model_timing.rpt | grep -qF "$$pin "; then \
+	  || ! sed -n '/^# Port paths over .* with /,/^# Port paths over .* without /p' $(TIMING_SELFTEST)/model_timing.rpt \
+	       | grep -qF "$$pin "; then \
 	  echo "selftest views: MISSED the raised arc of $$pin"; status=1; \
 	else \
 	  echo "selftest views: caught the raised arc of $$pin"; \

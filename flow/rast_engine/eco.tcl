@@ -2,11 +2,12 @@
 # eco.tcl : engine timing repair on the routed database
 # ============================================================================
 #
-# The shared ECO script with one difference, at the router's incremental
-# mode's end: see there. It stands apart so that the signed-off tile's ECO
-# keeps its inputs.
+# The shared ECO script with two differences: the tile's min views are
+# read, and the router's incremental mode's end (see there). It stands apart
+# so that the signed-off tile's ECO keeps its inputs.
 
 source flow/common.tcl
+source flow/min_views.tcl
 
 set eco $::env(BUILD)/6_2_eco
 

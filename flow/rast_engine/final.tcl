@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/common.tcl
+source flow/min_views.tcl
 
 open_stage $::env(BUILD)/$::env(FINAL_SOURCE).odb
 set final $::env(BUILD)/6_final

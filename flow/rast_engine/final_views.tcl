@@ -3,6 +3,8 @@
 # ============================================================================
 
 source flow/common.tcl
+source flow/min_views.tcl
+source flow/timing_views.tcl
 
 set view    $::env(VIEW)
 set final   $::env(BUILD)/6_final
@@ -83,7 +85,9 @@ if {$view eq "lef"} {
 # One corner a session, since a view written with several corners loaded
 # takes the slow corner's clock-to-output. The constraints put a driver on
 # every input, the clock too, and write_timing_model would count it into
-# every arc, so the clock port is left out of set_driving_cell here.
+# every arc, so the clock port is left out of set_driving_cell here. The
+# clock is propagated from its port, so that the port delays count from
+# there.
 set tag [dict get $corner_files $view]
 open_stage $final.odb [list $view]
 read_spef $final.spef
@@ -100,14 +104,11 @@ proc set_driving_cell {args} {
   set_driving_cell_ports {*}[lrange $args 0 end-1] $kept
 }
 
-set timing_view      1
-set clock_tree_built 1
+set timing_view 1
 read_constraints
+set_propagated_clock [all_clocks]
 
 rename set_driving_cell {}
 rename set_driving_cell_ports set_driving_cell
 
-write_timing_model \
-  -library_name $::env(TOP)_$tag \
-  -cell_name    $::env(TOP) \
-  $folder/$::env(TOP)_$tag.lib
+write_timing_views $::env(TOP)_$tag $::env(TOP) $folder
