@@ -56,6 +56,15 @@ report_stage ${eco}_before.rpt
 
 set before [net_pins]
 
+# Each placed cell and its master, so that legalisation can leave the cells
+# that repair did not touch where they are
+set placed {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    dict set placed [$inst getName] [[$inst getMaster] getName]
+  }
+}
+
 # Useful skew
 # Each named register takes its clock from the net above its leaf buffer, one
 # buffer earlier. The step select register launches the tile's worst paths,
@@ -87,6 +96,12 @@ report_stage ${eco}_skew.rpt
 
 global_route -start_incremental
 
+# Slew and capacitance on the routed wires. Run 14's sign-off, on the
+# routed database without an ECO, found 53 pins over the 320 ps slew limit,
+# the worst at the inputs of long-wire buffers on the scan inputs' nets (up
+# to 660 ps).
+repair_design_free
+
 # Sizing, threshold swaps and pin swaps only: new buffers on a routed net
 # stop the resizer, which cannot rebuild their trees from the routes
 # (RSZ-0074).
@@ -98,7 +113,25 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
+# Only new and resized cells move. In run 14's second start the legaliser
+# also moved untouched cells (128.7 um of displacement in all, against
+# 88.3 um with them locked), and the detailed route stopped in its third
+# pass on a pin without an access point (DRT-1231,
+# u_feeder.first_b[0][50]_reg/D). Whether that register had moved was not
+# checked.
+set locked {}
+dict for {name master} $placed {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [[$inst getMaster] getName] eq $master} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+utl::info FLW 22 "ECO: [llength $locked] untouched cells locked for legalisation"
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 global_connect
 
@@ -127,6 +160,9 @@ global_route -end_incremental -allow_congestion -verbose \
 # Detailed route
 # ----------------------------------------------------------------------------
 
+# Access points for every pin of the placement as it now stands, so that a
+# pass that rips up an untouched net finds its pins' access
+pin_access
 detailed_route \
   -output_drc           ${eco}_drc.rpt \
   -droute_end_iter      $::env(ROUTE_END_ITERATION) \
