@@ -106,3 +106,21 @@ set_input_delay  {*}$outside -max [expr {0.40 * $period}] [get_ports scan_in[*]]
 set_input_delay  {*}$outside -min 0                       [get_ports scan_in[*]]
 set_output_delay {*}$outside -max [expr {0.40 * $period}] [get_ports scan_out[*]]
 set_output_delay {*}$outside -min 0                       [get_ports scan_out[*]]
+
+# Each scan input reaches only the SI pins of scan flops, through buffers,
+# and every SE pin follows scan_en, which this mode holds at 0, so no value
+# on a scan input enters a register here. The chain heads lie where the
+# stitch by location starts them, up to 381 um from their ports on the
+# south edge (run 13), and this mode would time those wires against the
+# one-cycle budget of a functional input. Setup from the scan inputs is
+# therefore not timed in this mode; their hold check stays. The scan shift
+# simulation of the routed netlists traces both conditions and fails on
+# either.
+set_false_path -setup -from [get_ports scan_in[*]]
+
+# In functional operation scan_out carries no information (interface
+# description, section 2), and its tails run from the last flop of each
+# chain, in a tile or at the top, to the south edge. Setup to the scan
+# outputs is not timed in this mode either; their hold check stays. The
+# scan shift simulation traces each scan output back to its chain.
+set_false_path -setup -to [get_ports scan_out[*]]

@@ -250,6 +250,13 @@ at most 1,500 flops. Chains 2s and 2s+1 run through ``u_tile<s>``. Scan
 ports stand in the RTL with outputs tied low, and chains are stitched by
 location after placement.
 
+In the functional mode the scan ports carry no information: every SE pin
+follows ``scan_en``, which that mode holds at 0, and each scan input
+reaches only SI pins. The engine's functional constraints therefore leave
+setup from ``scan_in`` and to ``scan_out`` untimed and keep their hold
+checks; the chain heads and tails lie up to 381 um from their ports. The
+scan shift simulation of the routed netlists traces both conditions.
+
 7. Floorplan
 ============
 
@@ -374,6 +381,14 @@ and closes against the routed tile's views from its ECO stage on. The
 abstracts of both block M1 to M6 whole and leave out the threshold implant
 layers, so they are equal for one floorplan; the engine's ECO stage
 compares them and stops if they differ.
+
+Timing views are written one corner a session. The early views come from
+``write_timing_model`` alone. In the routed views the setup and hold arcs
+also carry the derates' share of each input's requirement, because a top
+derates a block's delay arcs but not its check arcs, and a second library
+for each corner (``rast_tile_SS_min.lib`` and so on) holds the min
+clock-to-output, which the engine reads with ``read_liberty -min`` from
+its ECO stage on.
 
 8. Timing budgets
 =================

@@ -46,7 +46,7 @@ lib  = { slow = "build/rast_tile/6_views/rast_tile_SS.lib", typical = "build/ras
 # ----------------------------------------------------------------------------
 
 [[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
+hold   = { scan_en = 0, test_mode = 0, "u_tile*/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in after synthesis and chains stitched after placement"
+reason = "scan flops are swapped in after synthesis and chains stitched after placement; the tiles' scan inputs, on the engine's scan inputs in the synthesised netlist, are rewired into the chains then, and with scan_en at 0 no tile reads them (the scan shift simulation traces every SE pin to scan_en)"

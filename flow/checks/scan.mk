@@ -41,7 +41,9 @@ check-scan-flush-engine:
 
 # Each broken copy of the tile must fail on the broken chain alone: a moved
 # scan input is found by the netlist against the chain report, a scan
-# enable tied low only by the simulation
+# enable tied low by the simulation and by the trace of the enables. A scan
+# input that also reaches a flop's data pin must fail the trace of the scan
+# inputs, which the functional mode's setup exception rests on.
 SCAN_SELFTEST := $(SCAN_CHECKS)/scan_selftest
 
 define scan_selftest_case
@@ -58,4 +60,9 @@ check-scan-selftest:
 	mkdir -p $(SCAN_SELFTEST)
 	$(call scan_selftest_case,moved-scan-input,0,1)
 	$(call scan_selftest_case,scan-enable-low,1,0)
-	@echo "Scan flush self-test: PASS (both broken netlists failed on the broken chain)"
+	python3 tests/scan/break_netlist.py --netlist $(SCAN_TILE_NETLIST) --chains $(SCAN_TILE_CHAINS) \
+	  --chain 0 --fault scan-input-to-data --out $(SCAN_SELFTEST)/scan-input-to-data.v
+	! $(SCAN_FLUSH) --top rast_tile --netlist $(SCAN_SELFTEST)/scan-input-to-data.v \
+	  --chains rast_tile=$(SCAN_TILE_CHAINS) --work $(SCAN_SELFTEST)/scan-input-to-data
+	grep -Eq '^FAIL  rast_tile scan_in\[0\]: reaches SDFH\w+ \S+ pin D$$' $(SCAN_SELFTEST)/scan-input-to-data/scan_flush.rpt
+	@echo "Scan flush self-test: PASS (each broken netlist failed for its own fault)"

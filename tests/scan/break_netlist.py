@@ -45,7 +45,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--chains", required=True)
     parser.add_argument("--chain", type=int, required=True)
-    parser.add_argument("--fault", choices=["moved-scan-input", "scan-enable-low"], required=True)
+    parser.add_argument("--fault", choices=["moved-scan-input", "scan-enable-low", "scan-input-to-data"], required=True)
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -63,9 +63,15 @@ def main():
         net = pin_net(text, flops[middle - 1], "SI")
         text = set_pin(text, target, "SI", net)
         print(f"{target}: SI moved to {net}, the scan input of {flops[middle - 1]}")
-    else:
+    elif arguments.fault == "scan-enable-low":
         text = set_pin(text, target, "SE", "1'b0")
         print(f"{target}: SE tied low")
+    else:
+        # The chain's scan input also reaches a flop's data pin, so that it
+        # would carry into the functional state
+        net = pin_net(text, flops[0], "SI")
+        text = set_pin(text, target, "D", net)
+        print(f"{target}: D moved to {net}, the scan input of {flops[0]}")
 
     with open(arguments.out, "w") as handle:
         handle.write(text)

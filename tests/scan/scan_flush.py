@@ -330,6 +330,7 @@ class Design:
         self.modules = modules
         self.cells   = cell_directions
         self.drivers = {}
+        self.loads   = {}
         for module in modules.values():
             self.drivers[module.name] = self.driver_map(module)
 
@@ -417,6 +418,97 @@ class Design:
                 raise CheckError(f"the scan path at {prefix}{bit} is driven by {instance.master} {prefix}{instance.name} pin {pin}")
         items.reverse()
         return bit, items, inversions
+
+    def load_map(self, module):
+        loads = {}
+        for instance in module.instances:
+            for pin, bit in self.instance_pins(instance):
+                if self.pin_direction(instance.master, pin) == "input":
+                    loads.setdefault(bit, []).append((instance, pin))
+        for left, right in module.assigns:
+            loads.setdefault(right, []).append((None, left))
+        return loads
+
+    def scan_input_reach(self, module, bit, prefix, problems, label):
+        # Walk forward from a scan input bit through buffers, inverters,
+        # assignments and child netlists. In the functional mode the scan
+        # input may reach nothing but the SI pins of scan flops, which take
+        # it only while their SE pin is high. Returns the SI pins reached.
+        if module.name not in self.loads:
+            self.loads[module.name] = self.load_map(module)
+        outputs = set(module.port_bits("output"))
+        reached = 0
+        stack = [bit]
+        seen = set()
+        while stack:
+            bit = stack.pop()
+            if bit in seen:
+                continue
+            seen.add(bit)
+            if bit in outputs:
+                problems.append(f"{label}: reaches the output {prefix}{bit}")
+            for instance, pin in self.loads[module.name].get(bit, []):
+                if instance is None:
+                    stack.append(pin)
+                elif instance.master in self.modules:
+                    reached += self.scan_input_reach(self.modules[instance.master], pin,
+                                                     f"{prefix}{instance.name}/", problems, label)
+                elif SCAN_FLOP.match(instance.master) and pin == "SI":
+                    reached += 1
+                elif (BUFFER.match(instance.master) or INVERTER.match(instance.master)) and pin == "A":
+                    stack.append(self.connection(instance, "Y"))
+                else:
+                    problems.append(f"{label}: reaches {instance.master} {prefix}{instance.name} pin {pin}")
+        return reached
+
+    def enable_source(self, module, bit):
+        # Walk back from a bit through buffers and assignments to the input
+        # port that drives it; None where anything else drives it
+        inputs = set(module.port_bits("input"))
+        seen = set()
+        while bit not in inputs:
+            if bit in seen:
+                return None
+            seen.add(bit)
+            drivers = self.drivers[module.name].get(bit, [])
+            if len(drivers) != 1:
+                return None
+            instance, pin = drivers[0]
+            if instance is None:
+                bit = pin
+            elif BUFFER.match(instance.master) and pin == "Y":
+                bit = self.connection(instance, "A")
+            else:
+                return None
+        return bit
+
+    def scan_enables(self, module, enable, problems, checked):
+        # Every scan flop's SE pin, and every child netlist's scan enable
+        # input, is driven from this module's scan enable port through
+        # buffers alone, so that the enable's case value of 0 in the
+        # functional mode holds at every SE pin
+        if module.name in checked:
+            return checked[module.name]
+        count = 0
+        for instance in module.instances:
+            if instance.master in self.modules:
+                pins = [(pin, bit) for pin, bit in self.instance_pins(instance) if pin == enable]
+                if not pins:
+                    problems.append(f"{module.name}/{instance.name}: no {enable} pin connected")
+                    continue
+                count += self.scan_enables(self.modules[instance.master], enable, problems, checked)
+            elif SCAN_FLOP.match(instance.master):
+                pins = [(pin, bit) for pin, bit in self.instance_pins(instance) if pin == "SE"]
+                count += 1
+            else:
+                continue
+            for pin, bit in pins:
+                source = self.enable_source(module, bit)
+                if source != enable:
+                    problems.append(f"{module.name}/{instance.name} pin {pin} is not driven from the port "
+                                    f"{enable} through buffers alone ({bit})")
+        checked[module.name] = count
+        return count
 
     def scan_flops(self, module, prefix=""):
         flops = []
@@ -601,6 +693,7 @@ def main():
     parser.add_argument("--clock", default="clk")
     parser.add_argument("--scan-in", default="scan_in")
     parser.add_argument("--scan-out", default="scan_out")
+    parser.add_argument("--scan-enable", default="scan_en")
     parser.add_argument("--timeout", type=int, default=7200)
     arguments = parser.parse_args()
 
@@ -704,6 +797,25 @@ def run(arguments, problems):
         problems.append(f"{len(missing)} of {len(all_flops)} scan flops are on no chain (first {missing[0]})")
     if repeated:
         problems.append(f"{len(repeated)} scan flops are on more than one chain (first {repeated[0]})")
+
+    # Functional-mode isolation of the scan inputs, the proof behind the
+    # functional mode's setup exception from the scan inputs: each reaches
+    # only SI pins, and every SE pin follows the scan enable, which that
+    # mode holds at 0
+    reached = 0
+    before = len(problems)
+    for bit in top.bits(arguments.scan_in):
+        reached += design.scan_input_reach(top, bit, "", problems, f"{arguments.top} {bit}")
+    reach_problems = len(problems) - before
+    enables = design.scan_enables(top, arguments.scan_enable, problems, {})
+    enable_problems = len(problems) - before - reach_problems
+    summary.say(f"Scan inputs reach {reached} SI pins"
+                + (" and nothing else" if not reach_problems else f" and {reach_problems} other pins (FAIL)")
+                + f"; {enables} scan flops, "
+                + (f"each with SE from {arguments.scan_enable} through buffers alone" if not enable_problems
+                   else f"{enable_problems} SE or enable pins not from {arguments.scan_enable} alone (FAIL)"))
+    if enables != len(all_flops):
+        problems.append(f"{enables} SE pins traced for {len(all_flops)} scan flops")
 
     # Pattern
     longest = max([length for length, _ in expected.values()] + [0])
