@@ -18,7 +18,10 @@ stage; its global route had no overflow and was stopped during hold repair.
 Run 12 ran the tree stage alone in a clean clone of its commit, on run
 11's earlier stages (record 11). Run 13 took run 12's stages as they were
 and went on from global route; its timing is that of the routed database,
-extracted at the start of its ECO stage, before repair.
+extracted at the start of its ECO stage, before repair. Run 14's ECO did
+not end, so its final stage filled run 13's routed database; its figures
+are those of the engine's sign-off (setup at SS, hold at FF, in the
+functional mode), its DRC column the sign-off's DRC count.
 
 ===  =====================  ===========  ========  ===========  ========  ========  ========  =====  =====  ==========
 No.  Run                    Commit       Level     Stage        WNS       TNS       Hold      Ovfl.  DRC    Cell area
@@ -37,4 +40,5 @@ No.  Run                    Commit       Level     Stage        WNS       TNS   
 11   Engine, enables fixed  f43560c      engine    global rt.   -10.3     -28.2     -99.4     0      --     78,009 um2
 12   Engine, SRAM lead      169919e      engine    clock tree   -2.7      -5.2      -46.5     --     --     77,961 um2
 13   Engine, routed         dfb3f9e      engine    det. route   -91.2     -1,035    -35.3     0      0      78,186 um2
+14   Engine, signed off     25e1a30      engine    final        -89.0     -980.1    -35.3     0      30     78,186 um2
 ===  =====================  ===========  ========  ===========  ========  ========  ========  =====  =====  ==========

@@ -13,23 +13,26 @@ macro: eight `rast_tile` partitions, one per sample index, under the
 
 *The routed `rast_tile` (run 09).*
 
-**Status: the tile is signed off; the engine is not.** `rast_tile` is
-routed to GDS by the committed flow and `signoff run` ends
-`SIGNOFF PASS rast_tile: 26 passed` (run 09, commit f14fea9). The engine
-carries the planned clock tree of the specification, section 7.4, with
-its SRAM clocks leading their registers (run 12, commit 169919e), and
-passes global route with no overflow. Its repair there, on global-route
-parasitics, leaves -46.3 ps setup and +13.0 ps hold (run 13, commit
-dfb3f9e). It is routed in detail with no DRC or antenna violation
-(run 13). Extracted, the routed engine misses setup by 91.2 ps and hold
-by 35.3 ps before its ECO, which had not ended when this state was
-recorded. The engine has not been signed off. Layout figures come from the runs
-named in the table: the tile's from run 09 (commit f14fea9), the engine's
-from runs 11 to 13 (commits f43560c, 169919e and dfb3f9e); bench,
-coverage and mutant figures from the tile's sign-off of run 09 on the RTL
-of commit db34513 and, for the engine, from `signoff run --only
-lock,design,bench,coverage,mutants` on the RTL of commit 72ccd09, run
-again in run 13 with the same figures.
+**Status: the tile is signed off; the engine has been signed off once in
+full and fails.** `rast_tile` is routed to GDS by the committed flow and
+`signoff run` ends `SIGNOFF PASS rast_tile: 27 passed` (layout of run 09,
+commit f14fea9; run again in run 14 at commit 9a06685 with the tile's own
+bench added). The engine carries the planned clock tree of the
+specification, section 7.4 (runs 11 and 12), is routed in detail with no
+DRC or antenna violation (run 13, commit dfb3f9e), and was taken to GDS and
+through its first full sign-off in run 14 (commit 25e1a30) on that routed
+database, since its ECO stage did not end. That sign-off ends
+`SIGNOFF FAIL rast_engine: 22 passed; failed: equiv, rtl, ir, drc, slack,
+clocks, electrical`: setup -89.0 ps and hold -35.3 ps, slew on 53 pins,
+static IR drop of 3.59% against 1.5%, clock-pin slew and port skew, 30 DRC
+markers of one rule at the south edge, and the equivalence of the tiles'
+scan inputs (a configuration fault, fixed since) fail; LVS, the bench on
+the netlist, crossings, power, the grid, routing and the rest pass. Layout figures come from the runs named in the table: the
+tile's from run 09 (commit f14fea9), the engine's from runs 11 to 14
+(commits f43560c, 169919e, dfb3f9e and 25e1a30); bench, coverage and
+mutant figures from the sign-offs of run 14 (RTL of commit 72ccd09).
+Commits after 25e1a30 change the flow for the next engine run (views,
+ECO, constraints) and have not been run to GDS; see the open list.
 
 The RTL was frozen at commit db34513. Commit 72ccd09 changed the stream,
 the output FIFO and the configuration queue, each for a clock-gate enable
@@ -54,85 +57,126 @@ measurement and names the run that gave it (records in `runs/`).
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Clock at SS, tile | 888.9 ps, slack >= 0 | +15.9 ps setup at SS, +9.2 ps hold at FF, signed off with extracted parasitics | run 09 |
-| Clock at SS, engine | 888.9 ps, slack >= 0 | -91.2 ps setup, -35.3 ps hold on the routed database before ECO (extracted); -46.3 and +13.0 ps estimated at global route | run 13 |
+| Clock at SS, engine | 888.9 ps, slack >= 0 | -89.0 ps setup at SS, -35.3 ps hold at FF, signed off on the routed database without ECO (45 and 356 endpoints); the ECO's own estimate -14.5 and +8.0 ps, not routed | run 14 |
 | Footprint rate | >= 97% | 101.07% (`TILE_PIXELS` = 8) | bench, workload |
 | Footprint to coverage | <= 28 cycles | 17 cycles in the workload, 21 worst over all runs | bench |
 | West to east | <= 3 cycles | 3 cycles in every run | bench |
-| Coverage of the RTL | >= 90% lines and branches | 100% and 100% at both levels | CI, run 09 |
-| Mutants caught | 85% of 30, 70% of 20 | tile 28/30 and 18/20 (run 09); engine 28/30 and 17/20 (RTL of 72ccd09) | CI, run 09 |
+| Coverage of the RTL | >= 90% lines and branches | 100% and 100% at both levels | CI, run 14 |
+| Mutants caught | 85% of 30, 70% of 20 | tile 28/30 and 18/20; engine 28/30 and 17/20 | CI, run 14 |
 | Tile utilization | 58%, square | 58.90% placed in an 86.40 um square core (within the rounding band) | run 09 |
 | Engine outline | about 1.7:1 | 441.126 x 259.470 um (1.70:1) | run 11 |
-| Channels between tiles | <= 10 um | 6.048 um between columns, 6.000 between rows, 6.048 east (floorplan log) | run 11 |
-| Identical pin offsets | stream west/east, broadcast south/north | 335 of 335 stream pairs, 313 of 313 broadcast pairs | runs 11, 09 |
-| Free M7 tracks | >= 1/3 | 35.1% in corridors at placement; not measured routed | run 11 |
-| SLVT share | <= 35% each level | tile 0.4% routed, engine 7.2% after global route | runs 09, 13 |
-| Scan chains | <= 1,500 flops, flushed | tile 799 and 800, flushed on the routed netlist; engine stitched (16 to 23 at 1,500), flushed on the placed netlist only | runs 09, 08 |
-| Static IR drop | 0.5% tile, 1.5% engine | tile 0.202% VDD, 0.184% VSS; engine not measured | run 09 |
-| Clock insertion, skew | <= 595 ps, <= 100 ps | tile mean 250.3 ps, port skew 32.7 ps; engine tree: tile pins 247.0 to 258.1 ps, the top's registers 467.5 to 551.0 ps by estimate at SS (three clocked up to 50 ps early on purpose); not measured routed | runs 09, 11 |
-| Liberty against flat timing | within 10 ps | tile views off by up to 25.7 ps at SS; engine views not written | run 09, pending |
+| Channels between tiles | <= 10 um | 6.048 um between columns, 6.000 between rows, 6.048 east to the core edge | run 14 |
+| Identical pin offsets | stream west/east, broadcast south/north | 335 of 335 stream pairs (routed engine and its abstract), 313 of 313 broadcast pairs | runs 14, 09 |
+| Free M7 tracks | >= 1/3 | 82.8% of the engine's M7 tracks free in the routed database, 34.9% in its abstract; 35.1% of the die in corridors | run 14 |
+| SLVT share | <= 35% each level | tile 0.4%, engine 7.2% routed | runs 09, 14 |
+| Scan chains | <= 1,500 flops, flushed | tile 799 and 800, engine 24 chains of 25,290 flops (16 to 23 at 1,500), each flushed on the routed netlists | runs 09, 14 |
+| Static IR drop | 0.5% tile, 1.5% engine | tile 0.202% VDD, 0.184% VSS; engine 3.59% VDD, 3.87% VSS (fails) | runs 09, 14 |
+| Clock insertion, skew | <= 595 ps, <= 100 ps | tile mean 250.3 ps, port skew 32.7 ps; engine with its tiles 612.7 ps latest and 176.5 ps spread over all registers at SS (fails); port skew 58.0 ps against 44.4 (fails) | runs 09, 14 |
+| Liberty against flat timing | within 10 ps | tile views of run 09 off by up to 25.7 ps at SS, engine views of run 14 by up to 78.3 ps; the tile's views from the committed writer, on the same routed tile: 4.8, 3.0 and 2.2 ps at SS, TT and FF (pass) | runs 09, 14, pending |
 | X after reset | no unknown control output | 5 of 5 Icarus runs pass | `make check-xcheck` |
-| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS; engine not run | run 09 |
+| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (27 passed); engine SIGNOFF FAIL (22 passed; failed equiv, rtl, ir, drc, slack, clocks, electrical) | runs 09, 14 |
 
 ## Open and closed
 
 Closed in this state of the repository: the specification, interface
 description and review table (R1 to R9, S1 to S5 and V1); the reference
 model and the self-checking testbench (twelve runs, all passing at both
-levels, with coverage and mutants in CI); the RTL of both levels at
-`TILE_PIXELS` = 8, frozen at db34513 and changed at 72ccd09 for the
-reasons above; constraints for `func` and `shift`;
-the tile from RTL to GDS, LEF and Liberty at three corners, signed off
-(run 09); the engine's flow through its detailed route; `make signoff`; the
-project's own checks, each with a self-test.
+levels, with coverage and mutants in CI), and a bench of the tile alone at
+its own ports; the RTL of both levels at `TILE_PIXELS` = 8, frozen at
+db34513 and changed at 72ccd09 for the reasons above; constraints for
+`func` and `shift`; the tile from RTL to GDS, LEF and Liberty at three
+corners, signed off (runs 09 and 14); the engine from RTL to GDS and its
+first full sign-off (run 14); `make signoff`; the project's own checks,
+each with a self-test.
 
 Open, with their reasons (each stands in `signoff/pending` with its
 figure):
 
-- Engine timing (run 13). Extracted, the routed engine misses setup by
-  91.2 ps (TNS -1,035 ps) and hold by 35.3 ps (TNS -3,092 ps). At global
-  route the worst path ran from the stream's oldest-entry register through
-  three placement buffers of 40 to 77 loads and two hold buffers into a
-  primitive-buffer SRAM's write data, and two clock-gate enables from
-  `cov_ready` missed by 20.4 ps. The routed paths have not been read yet.
-- Engine routing. The detailed route of run 13 ended with no DRC or
-  antenna violation. Its ECO against the routed tile's views had not ended
-  when this state was recorded. Fill, GDS, the engine's views and its full
-  sign-off have not run, and with them flat timing of the hierarchy, the
-  Liberty views of the engine, the engine's scan flush on the routed
-  netlist and its layout check.
-- Repair at global route is slow at the engine's size, since each move
-  routes its nets again: 15 to 27 s a setup move, and the hold pass on
-  global-route parasitics kept buffering toward its 15 ps margin for 35
-  minutes after its slack was positive (run 13).
-- Liberty views: the tile's views miss the 10 ps tolerance by up to
-  25.7 ps at SS (run 09). `write_timing_model` sets the derates aside, so
-  the setup and hold arcs lack their 5% share, and it writes each
-  clock-to-output arc at its max value. A trial writer outside the flow
-  folds the share into the check arcs and writes a second library with
-  the min clock-to-output for `read_liberty -min`; the model check then
-  measured 4.8, 3.0 and 2.2 ps at SS, TT and FF on the same routed
-  netlist. It changes the inputs of every stage of both levels, so it is
-  not in the flow yet. `signoff` times a top by one Liberty file a corner
-  and does not judge a block's views against its layout, so the project's
-  flat timing stands in for the hold of the tile's outputs at the top.
+- Engine ECO (run 14). Its repair on the routed database reached -14.5 ps
+  setup and +8.0 ps hold by its own estimate, but its detailed route
+  stopped with `DRT-1231` (a pin without an access point) after 85 minutes.
+  The engine's ECO script now locks the untouched cells while the new ones
+  are legalised, computes every pin's access points before the detailed
+  route and repairs slew on the routed wires first; a trial of these
+  (killed by the out-of-memory handler while the sign-off ran beside it)
+  did not reach its end. The engine's detailed route and ECO need about
+  26 GB and must run alone.
+- Engine timing (run 14, no ECO). Setup misses by 89.0 ps at SS in the
+  functional mode, the worst on the scan inputs' SI checks (chain heads up
+  to 381 um from their ports) and on the primitive buffer's SRAM write
+  data from the stream's oldest-entry register (-82.5 ps in flat timing);
+  hold misses by 35.3 ps at FF on 356 endpoints, the feeder's registers
+  into the broadcast registers. Setup from the scan inputs and to the scan
+  outputs is no longer timed in the functional mode, since the scan ports
+  carry no information there; the scan shift simulation traces what that
+  rests on. Not yet run with these constraints.
+- Engine slew (run 14): 53 pins over 320 ps, the worst at long-wire
+  buffers' inputs (660 ps), since repair at global route did not see the
+  routed wires. The ECO's new slew repair has not run to its end.
+- Engine clock tree (run 14). Clock-pin slew at TT reaches 105 ps against
+  60 ps on 292 pins, all behind the tree's clock-gate copies, which drive
+  up to 24 sinks with no buffer; port skew is 58.0 ps against 44.4 ps at
+  SS on 8 port registers; the project's check measures 612.7 ps insertion
+  (limit 595) and 176.5 ps spread over all registers of both levels
+  (limit 100). The tree needs smaller gate groups and a tighter balance.
+- Engine IR drop (run 14): 3.59% on VDD and 3.87% on VSS against 1.5%,
+  worst in the south band under the M7 corridor between x 271 and 319 um,
+  where an output-FIFO SRAM sits and only M6 straps carry the supply across
+  the 48 um without M7. The analysis puts each tile's current on one node
+  at the tile's centre, which lies in a corridor as well (2.9 to 3.2%). The
+  corridors need supply straps of their own (M7 straps that leave most of
+  their tracks free, or much wider M6), and the SRAM may move out of the
+  corridor.
+- Engine DRC (run 14): 30 markers of `M6.AUX.3` ("M6 may not bend") at
+  the core's south edge (y 1.55 um), in pairs 0.104 um apart at the M7
+  straps' pitch of 5.376 um, on the 234 of 1,170 windows that the deck
+  ran; they look like the supply grid's lowest M6 strap under its vias,
+  which was not looked into further. 114,148 markers in 16 rules that
+  stock blocks break too are not judged. The router's own check found no
+  violation.
+- Liberty views. The tile's views of run 09 miss the 10 ps tolerance by up
+  to 25.7 ps at SS, and the engine's views of run 14, written the same way,
+  by up to 78.3 ps at SS (scan inputs' hold) and 57.7 ps at TT.
+  `write_timing_model` sets the derates aside, so the setup and hold arcs
+  lack their 5% share, and it writes each clock-to-output arc at its max
+  value. The routed views of both levels are now written by
+  `flow/timing_views.tcl`, which folds the share into the check arcs and
+  writes a second library, `<TOP>_<corner>_min.lib`, with the min
+  clock-to-output. The engine reads the tile's min libraries with
+  `read_liberty -min` from its ECO on, and so does the model check.
+  Written by the committed flow from run 09's routed tile, the tile's views
+  measured 4.8, 3.0 and 2.2 ps at SS, TT and FF in `make
+  check-models-tile` (run 14); the engine's views have not been written
+  with it yet. The early views keep `write_timing_model`, since the
+  engine was placed, clocked and routed on them. `signoff` times a top by
+  one Liberty file a corner and does not judge a block's views against its
+  layout, so the project's flat timing stands in for the hold of the
+  tile's outputs at the top.
 - Flat shift-mode timing cannot run: OpenSTA passes no clock edge through a
   clock gate whose test enable is held at 1. Sign-off's own shift timing of
   each level stands in.
 - The engine holds 12,495 flops, so its own eight chains sit exactly at the
   1,500-flop limit and 495 flops run ahead of the tiles' chains.
-- Mutants left alive, each judged unreachable or without a difference that
-  the specification forbids: the carry -1 flag entry (a sum of exactly
-  -2^31 cannot occur), clock-gate enables stuck at 1 (power only),
-  `test_mode` stuck at 0, the input buffer's full test (a legal sender
-  never overruns it), the output FIFO's bypass (latency +2, inside the
-  bound), and a tile's `bc_out_valid` during reset, which the engine's
-  ports cannot see.
+- Mutants left alive, each found unreachable or without a difference at
+  the ports that the specification forbids: the carry -1 flag of the
+  coverage's zero test (tile 4, engine 1 and 20; a Yosys SAT run over the
+  evaluator found no input that reaches it, and its six flops a tile serve
+  no function), a row's result clock gate stuck open (tile 5 and 104,
+  power only; the interface description says that gate is closed for an
+  inactive beat, but no port shows it), `test_mode` stuck at 0 (tile 91,
+  engine 99; functional operation holds it low), the output FIFO's bypass
+  (engine 106; latency +2, inside the 28-cycle bound), and a north-row
+  tile's `bc_out_valid` (engine 107), whose outputs the engine leaves open;
+  the tile's own bench catches that fault at the tile's ports. The
+  sign-off does not accept a bench that reaches inside the design.
 - After `rst_n`, a footprint may lag the arrival count by at most 28,671
   primitives (interface 7.2), a limit that the one-sided compares add.
-- The engine's route, final and view scripts and its clock-tree repair step
-  repeat much of the shared scripts (found by the duplicate check); they
-  were not merged, because merging them would change the shared scripts'
-  hashes and rebuild the signed-off tile.
+- The engine's route, ECO, final and view scripts and its clock-tree
+  repair step repeat much of the shared scripts (found by the duplicate
+  check); they were not merged, because merging them would change the
+  shared scripts' hashes and rebuild the signed-off tile. For the same
+  reason `flow/final_views.tcl` still holds a branch for routed views that
+  no level runs, since the tile's final views have their own script.
 
 ## Using the repository
 
@@ -154,6 +198,7 @@ make and Python 3, with the ASAP7 platform of OpenROAD-flow-scripts in
 | `make check-layout-tile`, `check-layout-engine` | Utilization, channels, pin offsets, SLVT share and free M7 tracks |
 | `signoff run signoff/rast_engine.toml --only design,bench` | The testbench on the RTL |
 | `python3 model/make_cases.py` | Regenerates `tests/cases/` from the reference model |
+| `python3 flow/ir_map.py VOLTAGES PNG --rail 0.7 --vdd 0.7` | Picture of a static IR-drop map from a voltage file of `signoff`'s `ir` check |
 
 Each `check-*` target has a `*-selftest` twin that runs it on broken inputs
 and passes only when the check fails. `build/` is not committed; every
