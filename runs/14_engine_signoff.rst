@@ -41,9 +41,19 @@ stopped before the stage's end; both reached the same repair.
   repair then met 88 endpoints and hold 1,318, with 340 buffers, 1,772
   nets to route again and no overflow at the router's incremental end. It
   was stopped at the start of its detailed route, so that the sign-off's
-  DRC could have the cores. Neither trial reached its end, so whether they
-  avoid ``DRT-1231`` is open; commit 7c0906b puts both changes into the
+  DRC could have the cores. Commit 7c0906b puts both changes into the
   engine's ECO script.
+- A third trial ran that script (commit 7c0906b) with eight threads, on
+  the tile's views from the new writer with their min libraries: 1,346
+  hold endpoints, 367 buffers, 1,828 nets to route again. Its detailed
+  route stopped in pass 2 with ``DRT-1231`` again, now on
+  ``u_feeder.first_b[0][54]_reg/SI`` (pass 0 5,032 violations in 30.0
+  minutes, pass 1 779 in 31.5). Locking the untouched cells and running
+  ``pin_access`` first did not avoid it. Both stops fall on the feeder's
+  ``first_b`` registers; why their pins lose their access points was not
+  found. Left for the next run: destroy the wires of every net on such an
+  instance and route again, or route the ECO's database in full from its
+  guides (about two hours at this size).
 
 Commit 25e1a30 lets one level's final stage fill its routed database
 (``rast_engine_FINAL_SOURCE=6_route``), and the engine's sign-off then ran

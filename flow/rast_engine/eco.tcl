@@ -161,7 +161,10 @@ global_route -end_incremental -allow_congestion -verbose \
 # ----------------------------------------------------------------------------
 
 # Access points for every pin of the placement as it now stands, so that a
-# pass that rips up an untouched net finds its pins' access
+# pass that rips up an untouched net finds its pins' access. In run 14's
+# third trial, with this and the locked cells, the detailed route still
+# stopped in its third pass with DRT-1231, on another of the feeder's
+# first_b registers (u_feeder.first_b[0][54]_reg/SI); the cause is open.
 pin_access
 detailed_route \
   -output_drc           ${eco}_drc.rpt \

@@ -97,10 +97,10 @@ figure):
   stopped with `DRT-1231` (a pin without an access point) after 85 minutes.
   The engine's ECO script now locks the untouched cells while the new ones
   are legalised, computes every pin's access points before the detailed
-  route and repairs slew on the routed wires first; a trial of these
-  (killed by the out-of-memory handler while the sign-off ran beside it)
-  did not reach its end. The engine's detailed route and ECO need about
-  26 GB and must run alone.
+  route and repairs slew on the routed wires first; a trial of that script
+  stopped with `DRT-1231` in the same pass, on another of the feeder's
+  `first_b` registers (run 14), so the cause is still open. The engine's
+  detailed route and ECO need about 26 GB and must run alone.
 - Engine timing (run 14, no ECO). Setup misses by 89.0 ps at SS in the
   functional mode, the worst on the scan inputs' SI checks (chain heads up
   to 381 um from their ports) and on the primitive buffer's SRAM write
@@ -109,7 +109,8 @@ figure):
   into the broadcast registers. Setup from the scan inputs and to the scan
   outputs is no longer timed in the functional mode, since the scan ports
   carry no information there; the scan shift simulation traces what that
-  rests on. Not yet run with these constraints.
+  rests on. Not yet run with these constraints: every stage stamps them,
+  so the next engine run starts again from synthesis.
 - Engine slew (run 14): 53 pins over 320 ps, the worst at long-wire
   buffers' inputs (660 ps), since repair at global route did not see the
   routed wires. The ECO's new slew repair has not run to its end.
