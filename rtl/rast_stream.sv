@@ -237,10 +237,32 @@ module rast_stream
   logic                   assembling_next;
   logic [1:0]             expected_next;
 
-  assign local_index = wrap(4'(oldest) + 4'(local_done));
+  // The local index is kept in registers, with a one-hot copy for the
+  // 260-bit select, so no adder stands before the primitive buffer's write
+  // data (run 14, -82.5 ps at SS from oldest through the sum). It always
+  // equals oldest + local_done modulo the depth.
+  logic [DEPTH-1:0]       local_select;
+
+  always_ff @(posedge clk) begin
+    if (!stream_reset_n) begin
+      local_index  <= 3'd0;
+      local_select <= DEPTH'(1);
+    end else if (consume) begin
+      local_index  <= wrap(4'(local_index) + 4'd1);
+      local_select <= {local_select[DEPTH-2:0], local_select[DEPTH-1]};
+    end
+  end
+
+  always_comb begin
+    local_type = 1'b0;
+    prim_data  = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      local_type = local_type | (local_select[i] & entry_type[i]);
+      prim_data  = prim_data | ({STREAM_BITS{local_select[i]}} & entry_data[i]);
+    end
+  end
+
   assign local_valid = local_done < filled;
-  assign local_type  = entry_type[local_index];
-  assign prim_data   = entry_data[local_index];
   assign beat_index  = prim_data[259:258];
 
   // The beat captured at the last edge has its flag written only now
@@ -412,6 +434,9 @@ module rast_stream
 
   occupancy_bounded : assert property (@(posedge clk) disable iff (!stream_reset_n || !reset_seen)
     filled <= 3'(DEPTH) && forward_done <= filled && local_done <= filled);
+
+  local_index_tracks : assert property (@(posedge clk) disable iff (!stream_reset_n || !reset_seen)
+    local_index == wrap(4'(oldest) + 4'(local_done)) && local_select == DEPTH'(1) << local_index);
 `endif
 
 endmodule
