@@ -12,7 +12,10 @@ Cahors-RAST Engine: Design Review Findings
 The plan was reviewed twice before design work, each time by reviewers who
 had only the requirements and the plan. They worked concrete cases through
 it and reported the faults they could show. Rows V1 onward are faults found
-later, in verification of the RTL. The table below lists each fault with
+later, in verification of the RTL, and rows L1 onward faults of the
+floorplan found in layout runs. The change for L1 was reviewed in the same
+way, by a reviewer who had only the requirements, the plan and the change,
+and L2 is that review's finding. The table below lists each fault with
 its severity, the fix that the specification now carries, and the testbench
 run that shows the fix working. Run names are those of the engine testbench
 (``+test=NAME``).
@@ -159,3 +162,25 @@ run that shows the fix working. Run names are those of the engine testbench
      - ``window``: a full ring with a packet queued, then a marker and,
        after ``rst_n``, a footprint 2^15 - 1 beyond the last primitive
        sent, and a packet after each.
+   * - L1
+     - One M7 corridor over the whole middle of each tile column leaves
+       the tiles' M6 strap pins, and the south band below them, fed only
+       from the corridor's edges, about 20 um away. The sign-off's static
+       drop was 2.9 to 3.2% at the tiles' centres and 3.59% at an output
+       FIFO SRAM under a corridor, against 1.5% (run 14).
+     - High
+     - Each corridor is split into two halves around a spine of one VDD
+       and one VSS M7 strap over the column's middle. The blocked share of
+       the width stays above a third (34.8%).
+     - Static IR drop of the engine's sign-off (run 15 onward). A probe
+       with the macros alone gave 3.22% before and 0.53% after.
+   * - L2
+     - The corridor halves' outer edges were rounded outward to the track
+       grid, so each touched the next strap of the grid, and the grid
+       generator dropped eight straps (108 of 116).
+     - Low
+     - The outer edges are rounded inward and one track further. The grid
+       stage fails unless every strap place outside the planned halves
+       holds its strap.
+     - The grid stage's strap count (116 of 116), seen to fail at 112 of
+       116 with the old rounding.

@@ -317,7 +317,14 @@ The grid has M1 and M2 rails, M5 and M6 straps, and M7 straps outside the
 corridors that serve as the engine's power pins and feed the tiles' M6
 pins. At least a third of the engine's M7 tracks are left free for the
 cluster's buses, as vertical corridors with routing blockages over the tile
-columns. Static IR drop is limited to 2% per rail across both levels, split
+columns. Each column's corridor is split into two halves of 19.2 um around
+a spine of one VDD and one VSS strap over the column's middle, so that the
+tiles' M6 straps and the south band below them are fed at mid-span. With
+one corridor over the whole middle of each column (run 14), the tiles'
+centres and the output FIFO SRAM below one of them lay about 20 um of M6
+from the nearest M7 strap, and their static drop was 2.9 to 3.6%. The first
+M6 strap pair lies wholly inside the core, since a strap across the core's
+edge meets its M5 straps in short vias that bend it. Static IR drop is limited to 2% per rail across both levels, split
 as 0.5% in the tile and 1.5% in the engine. The SRAMs are counted at 5 mW for
 each 256x128 and 3 mW for each 128x64. SLVT cells are at most 35% of each
 level's cells.
@@ -333,7 +340,7 @@ and the tree builder builds only the small trees at its leaves:
   with fewer than 100 registers joins its nearest neighbour. Each group
   takes a tap buffer at its centre, and the tree builder builds a tree
   below each tap and nothing above it.
-- Clock gates. Each gate is copied for each group of at most 24 of its
+- Clock gates. Each gate is copied for each group of at most 16 of its
   sinks within one tap's region, at a size (``ICGx4``) that drives them
   without a tree of its own, so that its clock pin leads its registers by
   the gate's delay alone. The copies share the gate's enable and test

@@ -37,8 +37,10 @@ MACRO_MODELS       = rtl/macro_models/fakeram_256x128.v \
 TAP_DISTANCE       = 25
 
 # Power grid: width, spacing, pitch and offset from the core origin, in um
+# The first M6 pair lies wholly inside the core: a strap across the core's
+# edge met its M5 straps in a short via that bent the strap (M6.AUX.3, run 14)
 M5_STRAPS          = 0.12  0.072 5.376 0.042
-M6_STRAPS          = 0.288 0.096 5.376 0.058
+M6_STRAPS          = 0.288 0.096 5.376 0.442
 M7_STRAPS          = 0.544 0.544 5.376 0.058
 
 # Routing layers
@@ -79,8 +81,10 @@ CTS_TRUNK_BUFFER       = BUFx16f_ASAP7_75t_L
 CTS_TAP_BUFFER         = BUFx16f_ASAP7_75t_L
 CTS_LOCAL_ROOT_BUFFER  = BUFx12f_ASAP7_75t_L
 
-# Clock gate copies: sinks of each copy, and its size
-CTS_GATE_SINKS         = 24
+# Clock gate copies: sinks of each copy, and its size. At 24 sinks the
+# routed copies drove up to 105 ps of clock slew at TT (run 14); every copy
+# of up to 20 sinks stayed under 60 ps.
+CTS_GATE_SINKS         = 16
 CTS_GATE_MASTER        = ICGx4_ASAP7_75t_R
 
 # Balance, in ps at the slow corner: the tile's mean register arrival behind
