@@ -94,6 +94,10 @@ foreach corner {slow fast} {
 }
 report_stage ${eco}_skew.rpt
 
+# Taps and tile pins evened out on the routed wires
+source flow/rast_engine/clock_balance.tcl
+report_stage ${eco}_clock.rpt
+
 global_route -start_incremental
 
 # Slew and capacitance on the routed wires. Run 14's sign-off, on the
