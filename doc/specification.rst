@@ -372,8 +372,18 @@ and the tree builder builds only the small trees at its leaves:
   captured the gate's delay before its registers. A register that launches
   a failing enable path is clocked from an earlier net of its own clock
   path, by what the enable needs and at most what its own inputs can give
-  up, with a margin of 20 ps and at most 250 ps; a register below a gate
-  stays below it.
+  up, with a margin of 20 ps and at most 20 ps; a register below a gate
+  stays below it. The registers of both levels must lie within 100 ps, so
+  the stream's gate enables come from registers through one multiplexer
+  and need no more than that (run 15 moved one register by 165 ps with a
+  limit of 250 ps).
+- Routed balance. The ECO stage measures each tap's mean register arrival
+  and each tile pin, plus the tile's own mean latency, on the extracted
+  wires, and brings each toward the mean of all registers of both levels:
+  an early one takes delay buffers ahead of it, and a late one is fed from
+  higher up its own chain of delay buffers. On run 14's routed tree the
+  taps of the west region and the north band had come out about 50 ps
+  later than those of the south band.
 - Kept from repair. Once balanced, every net and cell of the clock network
   is marked dont_touch for the tree stage's repairs and every later stage,
   since repair had put long-wire buffers into trunk chains and moved trunk

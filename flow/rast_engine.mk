@@ -111,9 +111,11 @@ CTS_SETTINGS           = CTS_TAP_PITCH CTS_TAP_MIN_SINKS CTS_TRUNK_SPACING CTS_T
 
 # Useful skew: a register that launches a failing clock-gate enable is
 # clocked earlier by what the enable needs plus the margin, within what its
-# own inputs give up with the margin and the limit, in ps
+# own inputs give up with the margin and the limit, in ps. The registers of
+# both levels must lie within 100 ps of each other, and a register moved by
+# 165 ps in run 15 alone broke that, so the limit is small.
 CTS_SKEW_MARGIN        = 20
-CTS_SKEW_LIMIT         = 250
+CTS_SKEW_LIMIT         = 20
 
 # Slew and capacitance repair margins in percent, for the routed wires
 SLEW_MARGIN            = 20

@@ -93,10 +93,14 @@ module rast_stream
   assign filled        = occupancy + 3'(arrival);
   assign capture_index = wrap(4'(oldest) + 4'(filled));
 
-  always_comb begin
-    for (int i = 0; i < DEPTH; i++)
-      capture_select[i] = (filled < 3'(DEPTH)) && (capture_index == 3'(i));
-  end
+  // The entry for the next beat comes from two selects in registers, for a
+  // cycle with and without a beat captured at the last edge, so the gate
+  // enables take only the choice between them (run 15: through the sum and
+  // the compares they were 94 to 165 ps short at the tree stage).
+  logic [DEPTH-1:0]       select_idle;
+  logic [DEPTH-1:0]       select_beat;
+
+  assign capture_select = arrival ? select_beat : select_idle;
 
   // Entries written straight from the pins. The gate picks the free entry
   // from registered state alone: the valid pin arrives too late for a gate
@@ -391,17 +395,29 @@ module rast_stream
   assign local_total   = local_done + 3'(consume);
   assign release_beat  = forward_total != 3'd0 && local_total != 3'd0;
 
+  logic [2:0] oldest_next;
+  logic [2:0] occupancy_next;
+  logic [2:0] free_next;
+
+  assign oldest_next    = release_beat ? wrap(4'(oldest) + 4'd1) : oldest;
+  assign occupancy_next = filled - 3'(release_beat);
+  assign free_next      = wrap(4'(oldest_next) + 4'(occupancy_next));
+
   always_ff @(posedge clk) begin
     if (!stream_reset_n) begin
       oldest       <= 3'd0;
       occupancy    <= 3'd0;
       forward_done <= 3'd0;
       local_done   <= 3'd0;
+      select_idle  <= DEPTH'(1);
+      select_beat  <= DEPTH'(2);
     end else begin
-      oldest       <= release_beat ? wrap(4'(oldest) + 4'd1) : oldest;
-      occupancy    <= filled - 3'(release_beat);
+      oldest       <= oldest_next;
+      occupancy    <= occupancy_next;
       forward_done <= forward_total - 3'(release_beat);
       local_done   <= local_total - 3'(release_beat);
+      select_idle  <= (occupancy_next < 3'(DEPTH)) ? DEPTH'(1) << free_next : '0;
+      select_beat  <= (occupancy_next < 3'(DEPTH - 1)) ? DEPTH'(1) << wrap(4'(free_next) + 4'd1) : '0;
     end
   end
 
@@ -434,6 +450,9 @@ module rast_stream
 
   occupancy_bounded : assert property (@(posedge clk) disable iff (!stream_reset_n || !reset_seen)
     filled <= 3'(DEPTH) && forward_done <= filled && local_done <= filled);
+
+  capture_select_tracks : assert property (@(posedge clk) disable iff (!stream_reset_n || !reset_seen)
+    capture_select == ((filled < 3'(DEPTH)) ? DEPTH'(1) << capture_index : '0));
 
   local_index_tracks : assert property (@(posedge clk) disable iff (!stream_reset_n || !reset_seen)
     local_index == wrap(4'(oldest) + 4'(local_done)) && local_select == DEPTH'(1) << local_index);
