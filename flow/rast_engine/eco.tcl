@@ -119,10 +119,7 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Only new and resized cells move. In run 14's second start the legaliser
 # also moved untouched cells (128.7 um of displacement in all, against
-# 88.3 um with them locked), and the detailed route stopped in its third
-# pass on a pin without an access point (DRT-1231,
-# u_feeder.first_b[0][50]_reg/D). Whether that register had moved was not
-# checked.
+# 88.3 um with them locked).
 set locked {}
 dict for {name master} $placed {
   set inst [$block findInst $name]
@@ -153,6 +150,95 @@ dict for {name pins} $after {
 }
 utl::info FLW 20 "ECO: $rerouted nets to route again"
 
+# Nets with a stored wire cut on their own pin
+# The router stores a wire that crosses a worker's edge as two pieces and
+# reads the cut back as a wire end. A cut inside a pin shape of its net gives
+# the worker beyond it that pin without any of its access points, which
+# stopped run 14's second start and third trial in pass 2 (DRT-1231), so
+# those nets are routed again.
+set grid    [$block getGCellGrid]
+set lines_x {}
+set lines_y {}
+foreach x [$grid getGridX] {
+  dict set lines_x $x 1
+}
+foreach y [$grid getGridY] {
+  dict set lines_y $y 1
+}
+
+set decoder  [odb::dbWireDecoder]
+set cut_nets 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {[$net isSpecial] || $wire eq "NULL"} continue
+
+  # Piece ends, and zero-extension ends on gcell lines
+  set layer NULL
+  set ends  {}
+  set cuts  {}
+  $decoder begin $wire
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION
+        || $op == $odb::dbWireDecoder_SHORT || $op == $odb::dbWireDecoder_VWIRE} {
+      set layer [$decoder getLayer]
+    } elseif {$op == $odb::dbWireDecoder_TECH_VIA || $op == $odb::dbWireDecoder_VIA} {
+      if {$op == $odb::dbWireDecoder_TECH_VIA} {
+        set via [$decoder getTechVia]
+      } else {
+        set via [$decoder getVia]
+      }
+      if {[[$via getBottomLayer] getName] eq [$layer getName]} {
+        set layer [$via getTopLayer]
+      } else {
+        set layer [$via getBottomLayer]
+      }
+    } elseif {$op == $odb::dbWireDecoder_POINT} {
+      lassign [$decoder getPoint] x y
+      dict incr ends "$x $y [$layer getName]"
+    } elseif {$op == $odb::dbWireDecoder_POINT_EXT} {
+      lassign [$decoder getPoint_ext] x y extension
+      dict incr ends "$x $y [$layer getName]"
+      if {$extension == 0 && ([dict exists $lines_x $x] || [dict exists $lines_y $y])} {
+        lappend cuts [list $x $y [$layer getName]]
+      }
+    }
+  }
+
+  # Pin shapes of the net
+  set shapes {}
+  foreach iterm [$net getITerms] {
+    foreach shape [$iterm getGeometries] {
+      lassign $shape shape_layer rect
+      lappend shapes [list [$shape_layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+
+  # Cuts, the ends of two pieces, inside a pin shape
+  set on_pin 0
+  foreach cut $cuts {
+    lassign $cut x y layer_name
+    if {[dict get $ends "$x $y $layer_name"] < 2} continue
+    foreach shape $shapes {
+      lassign $shape shape_layer x0 y0 x1 y1
+      if {$shape_layer eq $layer_name && $x0 <= $x && $x <= $x1 && $y0 <= $y && $y <= $y1} {
+        set on_pin 1
+      }
+    }
+  }
+  if {$on_pin} {
+    odb::dbWire_destroy $wire
+    incr cut_nets
+  }
+}
+utl::info FLW 29 "ECO: $cut_nets nets with a stored wire cut on their own pin to route again"
+
 # The router takes only the changed nets here, and at the engine's size a
 # single gcell edge can stay over capacity: run 14's first start stopped on
 # one M2 edge (GRT-0116, 1 of 1,049,296 M2 resources), which the detailed
@@ -164,12 +250,6 @@ global_route -end_incremental -allow_congestion -verbose \
 # Detailed route
 # ----------------------------------------------------------------------------
 
-# Access points for every pin of the placement as it now stands, so that a
-# pass that rips up an untouched net finds its pins' access. In run 14's
-# third trial, with this and the locked cells, the detailed route still
-# stopped in its third pass with DRT-1231, on another of the feeder's
-# first_b registers (u_feeder.first_b[0][54]_reg/SI); the cause is open.
-pin_access
 detailed_route \
   -output_drc           ${eco}_drc.rpt \
   -droute_end_iter      $::env(ROUTE_END_ITERATION) \
