@@ -9,13 +9,13 @@ Cahors-RAST Engine: Design Review Findings
 1. Findings
 ===========
 
-The plan was reviewed twice before design work, each time by reviewers who
-had only the requirements and the plan. They worked concrete cases through
-it and reported the faults they could show. Rows V1 onward are faults found
+The plan was read twice before design work against the customer's
+requirements alone, working concrete cases through it; rows R and S are the
+faults that those readings could show. Rows V1 onward are faults found
 later, in verification of the RTL, and rows L1 onward faults of the
-floorplan found in layout runs. The change for L1 was reviewed in the same
-way, by a reviewer who had only the requirements, the plan and the change,
-and L2 is that review's finding. The table below lists each fault with
+floorplan found in layout runs. The change for L1 was read in the same way
+against the requirements, the plan and the change, and L2 is that reading's
+finding. The table below lists each fault with
 its severity, the fix that the specification now carries, and the testbench
 run that shows the fix working. Run names are those of the engine testbench
 (``+test=NAME``).
@@ -88,14 +88,14 @@ run that shows the fix working. Run names are those of the engine testbench
      - Medium
      - Each boundary is split by internal share. The tile's broadcast
        ports take 0.56 ns delays and the stream ports 0.54 ns.
-     - Flat timing of the engine across the tile chain (not run yet).
+     - Flat timing of the engine across the tile chain (run 14; record 14 gives its figures).
    * - R8
      - The clock plan put the mean insertion at 570 ps, so skew or the 5%
        derate took the latest register past 595 ps.
      - Medium
      - Plan the latest register: 290 ps to the tile pins, 225 ps in the
        tile, 50 ps of spread.
-     - Insertion and skew script over both levels (not run yet).
+     - Insertion and skew script over both levels (run 14: 612.7 ps and 176.5 ps, failing; see the open list).
    * - R9
      - A 65 um tile allows 0.102 um2 per cell, below ASAP7's 0.11, so the
        tile, the engine width and the SRAM region did not fit.
@@ -127,7 +127,7 @@ run that shows the fix working. Run names are those of the engine testbench
      - The engine's IR run takes each tile's power from the tile's own
        routed run on the 8-sample workload, which the sign-off command
        uses by default for a hardened block.
-     - Engine IR-drop run (not run yet).
+     - Engine IR-drop run (run 14: 3.59%, failing; the grid of L1 not yet measured by the sign-off).
    * - S4
      - ``rst_n`` ending inside a configuration packet made the engine take
        the packet's last two beats as the first two, and misaligned every

@@ -375,8 +375,8 @@ and the tree builder builds only the small trees at its leaves:
   up, with a margin of 20 ps and at most 20 ps; a register below a gate
   stays below it. The registers of both levels must lie within 100 ps, so
   the stream's gate enables come from registers through one multiplexer
-  and need no more than that (run 15 moved one register by 165 ps with a
-  limit of 250 ps).
+  and need no more than that (the first start of run 15 moved two
+  registers, by 165 and 94 ps, with a limit of 250 ps).
 - Routed balance. The ECO stage measures each tap's mean register arrival
   and each tile pin, plus the tile's own mean latency, on the extracted
   wires, and brings each toward the mean of all registers of both levels:

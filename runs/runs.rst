@@ -21,7 +21,9 @@ and went on from global route; its timing is that of the routed database,
 extracted at the start of its ECO stage, before repair. Run 14's ECO did
 not end, so its final stage filled run 13's routed database; its figures
 are those of the engine's sign-off (setup at SS, hold at FF, in the
-functional mode), its DRC column the sign-off's DRC count.
+functional mode), its DRC column the sign-off's DRC count. Run 15's figures are those of its
+global route (start 15b, the resizer's estimate on placement parasitics);
+it was not routed in detail.
 
 ===  =====================  ===========  ========  ===========  ========  ========  ========  =====  =====  ==========
 No.  Run                    Commit       Level     Stage        WNS       TNS       Hold      Ovfl.  DRC    Cell area
@@ -41,4 +43,5 @@ No.  Run                    Commit       Level     Stage        WNS       TNS   
 12   Engine, SRAM lead      169919e      engine    clock tree   -2.7      -5.2      -46.5     --     --     77,961 um2
 13   Engine, routed         dfb3f9e      engine    det. route   -91.2     -1,035    -35.3     0      0      78,186 um2
 14   Engine, signed off     25e1a30      engine    final        -89.0     -980.1    -35.3     0      30     78,186 um2
+15   Engine, rebuilt        d582fd6      engine    global rt.   -3.0      -3.0      +14.2     0      --     78,185 um2
 ===  =====================  ===========  ========  ===========  ========  ========  ========  =====  =====  ==========
