@@ -76,12 +76,31 @@ All with ``make rast_engine-groute THREADS=8``.
 - 15c (commit 456d8aa, whose stage inputs up to global route equal those
   of d582fd6), from an empty build folder on a new machine: the clock-tree
   stage repeats 15b's figures exactly (487.3 to 540.1 ps, mean 506.1; tile
-  pins 245.0 to 255.0 ps; 6,831 hold buffers; 3,423 s). Its global route
-  was still running when this record was written; see the README's status
-  for what it reached. The tile was rebuilt beside it from the same empty
-  folder (``make rast_tile-final-views``, eight threads up to its global
+  pins 245.0 to 255.0 ps; 6,831 hold buffers; 3,423 s), and its global
+  route with repair ends with 15b's figures: -3.0 ps setup, TNS -3.0 ps,
+  +14.2 ps hold, cell area 78,185.4 um2, utilization 69.5%, 4,820 s, peak
+  3.3 GB. Its ``6_1_groute.rpt`` begins::
+
+    instances                71452
+    logic_cells              66187
+    cell_area                78185.4 um2
+    utilization              69.5 %
+    setup_wns_slow           -3.0 ps
+    setup_tns_slow           -3.0 ps
+    hold_wns_fast            14.2 ps
+    hold_tns_fast            0.0 ps
+
+  The tile was rebuilt beside it from the same empty folder (``make rast_tile-final-views``, eight threads up to its global
   route and four after): its final report gives +15.9 ps setup at SS and
   +9.2 ps hold at FF, run 09's figures, and its router 0 violations.
+
+The global-routed engine of 15c (DEF written from ``6_1_groute.odb`` and
+drawn by ``flow/picture.py``; supply straps hidden, placement blockages of
+the M7 corridors shown in cyan over the tiles):
+
+.. image:: img/engine_run15_groute.png
+   :width: 600
+   :alt: the engine of run 15 after global route
 
 ECO trials on run 14's routed database
 --------------------------------------

@@ -40,9 +40,10 @@ run 14; none of them has been signed off yet. Run 15 rebuilt the engine
 with them from synthesis: its global route ends at -3.0 ps setup at SS (one
 endpoint) and +14.2 ps hold at FF with no overflow, by the resizer's
 estimate (start 15b, commit d582fd6). Its build was lost with its machine
-before the detailed route; start 15c (commit 456d8aa) repeated its
-clock-tree stage exactly and was in its global route when this state was
-written. An ECO trial on run 14's routed database with the script of
+before the detailed route; start 15c (commit 456d8aa) rebuilt it from an
+empty build folder and repeated its clock-tree and global-route figures
+exactly (-3.0 ps, +14.2 ps, 78,185.4 um2), and the tile rebuilt beside it
+repeated run 09's (+15.9 ps setup, +9.2 ps hold). An ECO trial on run 14's routed database with the script of
 commit bdfec6b routed in detail with no violation (record 15). The
 engine's detailed route, ECO, final views and second full sign-off are the
 next steps; see the open list.
