@@ -74,6 +74,12 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
+# Outline at RTL freeze: 441.126 x 259.470 um, 1.70:1
+
+[[goal]]
+figure = "die_area_um2"
+max = 114460
+
 # Throughput from the workload run, latency over every run
 
 [[goal]]

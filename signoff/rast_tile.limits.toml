@@ -24,3 +24,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# Outline at RTL freeze: 88.56 um square, 58% utilization
+
+[[goal]]
+figure = "die_area_um2"
+max = 7843
