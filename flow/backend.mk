@@ -24,7 +24,7 @@ $(BUILD)/5_1_scan.odb: $(BUILD)/5_1_scan.hash
 cts: $(BUILD)/5_cts.odb
 
 $(BUILD)/5_cts.hash: $(BUILD)/5_1_scan.odb FORCE
-	$(call stamp,$< $(call stage_script,cts) $(wildcard flow/$(DESIGN)/useful_skew.tcl) $(SDC) $(COMMON),$(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_WIRE_LAYER) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_MAX_SLEW) $(SETUP_MARGIN) $(HOLD_MARGIN) $(SLEW_MARGIN) $(CAP_MARGIN)$(call own_settings,CTS))
+	$(call stamp,$< $(call stage_script,cts) $(wildcard flow/$(DESIGN)/useful_skew.tcl flow/$(DESIGN)/scan_order.tcl) $(SDC) $(COMMON),$(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_WIRE_LAYER) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_MAX_SLEW) $(SETUP_MARGIN) $(HOLD_MARGIN) $(SLEW_MARGIN) $(CAP_MARGIN)$(call own_settings,CTS))
 
 $(BUILD)/5_cts.odb: $(BUILD)/5_cts.hash
 	$(call run,$(OPENROAD) $(call stage_script,cts),5_cts)

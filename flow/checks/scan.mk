@@ -11,7 +11,7 @@ SCAN_MACRO_MODELS   := $(addprefix --macro-model ,$(wildcard rtl/macro_models/*.
 SCAN_TILE_NETLIST   ?= build/rast_tile/6_final.v
 SCAN_TILE_CHAINS    ?= build/rast_tile/5_1_scan_chains.rpt
 SCAN_ENGINE_NETLIST ?= build/rast_engine/6_final.v
-SCAN_ENGINE_CHAINS  ?= build/rast_engine/5_1_scan_chains.rpt
+SCAN_ENGINE_CHAINS  ?= build/rast_engine/5_2_scan_chains.rpt
 
 .PHONY: check-scan-flush-tile check-scan-flush-engine check-scan-selftest
 
