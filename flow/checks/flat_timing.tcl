@@ -14,7 +14,7 @@ set path_count  [setting TIMING_PATH_COUNT 20]
 # Design, parasitics and constraints
 # ----------------------------------------------------------------------------
 
-read_kit_libraries $corner
+read_kit_libraries $corner $mode
 read_macro_libraries [setting TIMING_MACRO_LIBS]
 set engine_parasitics [read_flat_engine \
   [setting TIMING_ENGINE_NETLIST] [setting TIMING_ENGINE_SPEF] \

@@ -38,12 +38,39 @@ proc corner_name {tag} {
 # Libraries
 # ----------------------------------------------------------------------------
 
+# The kit's clock gates have a falling-only arc from CLK to GCLK under the
+# condition ENA + !ENA * SE. With SE held at 1 by the shift mode, this
+# timer takes that true condition to disable the gate's one unconditional
+# arc, which alone carries the rising edge, and every gated register goes
+# unclocked. Shift-mode sessions read a copy of the sequential libraries
+# without that condition, so the falling arc is unconditional as well.
+proc open_gate_library {file} {
+  set directory [file join [setting TIMING_OUT build/checks] liberty]
+  file mkdir $directory
+  set copy [file join $directory [file tail $file]]
+  set channel [open [require_file $file] r]
+  set text [read $channel]
+  close $channel
+  set count [regsub -all {(timing_type : combinational_fall;\s*\n)\s*when : "\(ENA\) \+ \(!ENA \* SE\)";\s*\n} $text {\1} text]
+  set gates [regexp -all {cell \(ICGx} $text]
+  if {$gates == 0 || $count != $gates} {
+    error "$file: $count clock-gate arcs changed for $gates clock gates"
+  }
+  set channel [open $copy w]
+  puts -nonewline $channel $text
+  close $channel
+  return $copy
+}
+
 # The platform's warning suppressions need OpenROAD, so sta prints them
-proc read_kit_libraries {tag} {
+proc read_kit_libraries {tag {mode func}} {
   if {[info commands suppress_message] ne ""} {
     source $::platform_dir/liberty_suppressions.tcl
   }
   foreach file [liberty_files [corner_name $tag]] {
+    if {$mode eq "shift" && [string match *_SEQ_* [file tail $file]]} {
+      set file [open_gate_library $file]
+    }
     read_liberty [require_file $file]
   }
 }
