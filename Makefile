@@ -9,7 +9,7 @@ STAGES    := synth floorplan pdn global place views scan cts groute early-views 
 
 export FLOW_HOME THREADS
 
-.PHONY: check ci signoff ci-place check-floorplan-tile check-floorplan-engine check-floorplan-selftest rast_tile-ci-place synth floorplan pdn global place views clean FORCE $(foreach design,$(DESIGNS),$(addprefix $(design)-,$(STAGES)))
+.PHONY: check ci signoff handoff rast_tile-handoff rast_engine-handoff ci-place check-floorplan-tile check-floorplan-engine check-floorplan-selftest rast_tile-ci-place synth floorplan pdn global place views clean FORCE $(foreach design,$(DESIGNS),$(addprefix $(design)-,$(STAGES)))
 
 ifndef DESIGN
 
@@ -169,3 +169,5 @@ clean:
 include flow/backend.mk
 
 endif
+
+include flow/handoff.mk

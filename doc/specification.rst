@@ -264,11 +264,41 @@ scan shift simulation of the routed netlists traces both conditions.
 --------
 
 The tile is square, at 58% utilization, routed on M1 to M6. The plan
-estimated 24,000 cells at about 0.11 um2, a side of about 69 um. Trial
-synthesis (run 01) gave 34,316 cells at ``TILE_PIXELS`` = 8, and 4,319.5 um2
-once every flop is a scan flop. At 58% that needs 7,447 um2 of core, so the
-core is 86.40 um square (320 rows of 0.27 um, 1,600 sites of 0.054 um), and
-the die is 88.56 um with a 1.08 um margin. The broadcast input pins lie on the south edge on M5 and the output
+estimated 24,000 cells a tile at about 0.11 um2 each, a side of about
+69 um. Synthesis gives about 34,000, and the sizes below are derived from
+the measured figures. The table below compares the plan's estimate with the
+trial synthesis of run 01 (RTL of commit 393480b) and with the synthesis
+statistics (``1_synth_stat.rpt``) of the tile's RTL as it stands since
+run 09, whose 34,108 cells the tile's sign-off of run 14 also counted.
+
+===============  ================  ============  ==================
+Figure           Plan, estimated   Run 01        Measured, run 09
+===============  ================  ============  ==================
+Cells            24,000            34,316        34,108
+Flops            --                1,599         1,599
+Cell area        about 2,640 um2   4,202.9 um2   4,210.1 um2
+Mean cell area   0.11 um2          0.122 um2     0.123 um2
+===============  ================  ============  ==================
+
+The arithmetic sets the size. At ``TILE_PIXELS`` = 8 a tile holds 24
+evaluators, one for each edge at the four pixels of two pixel rows, which
+perform a footprint's 48 multiply-adds in two clocks. Each evaluator forms
+two Booth products and the row base in carry-save form, so XOR, XNOR and
+majority cells make up 10,307 of the cells and 38% of the area. Of the
+1,599 flops, 313 form the broadcast chain register (303 data bits, 8 active
+bits, valid and type), 660 the operand copies of each pixel row that keep
+the broadcast's fanout to one row, 312 the evaluators' result registers and
+256 the tile's sample offsets.
+
+Every flop becomes a scan flop, ``SDFHx1`` (1.35 um wide) for ``DFFHQNx1``
+(1.08 um), which adds 0.073 um2 a flop and brings the tile to 4,326.7 um2.
+At 58% that needs 7,460 um2 of core. The side is a whole number of 2.16 um
+steps, so the core is 86.40 um square (320 rows of 0.27 um, 1,600 sites of
+0.054 um) at 58.0%, and the die is 88.56 um with a 1.08 um margin. Repair
+and the clock tree add buffers, and the placed tile of run 09 stood at
+58.90%.
+
+The broadcast input pins lie on the south edge on M5 and the output
 pins on the north edge at the same x offsets, so a tile's output feeds the
 tile above it straight across the channel. Coverage pins are on the east
 edge on M4. Clock, reset, tile index and scan pins are on the west edge. The
@@ -284,7 +314,51 @@ array is 4 x 88.56 + 4 x 6 = 378.2 um wide and 2 x 88.56 + 6 = 183.1 um
 tall. The west region for the primitive buffer SRAMs and the bands north and
 south of the array bring the die to 441.13 x 259.47 um (1.70:1), derived in
 the floorplan script from the tile's abstract, the synthesized area and the
-aspect ratio. The south band keeps 14 um between the output FIFO SRAMs'
+aspect ratio.
+
+The plan estimated 18,000 cells for the top's own logic. Synthesis of the
+RTL of commit d582fd6 (``1_synth_stat.rpt``) gives 45,716 standard cells
+with 6,833.9 um2, besides the seven SRAMs and the eight tiles, and the
+sign-off of run 14 counted 47,834 cells on the RTL of commit 72ccd09.
+Registers make most of the difference, since 12,516 flops hold 53.4% of
+that area. The report is of the flattened netlist and gives cell types only, so
+the table below counts the flops of each unit by their names in the
+synthesized netlist.
+
+====================  ======  ================================================
+Unit                  Flops   Main registers
+====================  ======  ================================================
+Collector             4,002   Centroid distance table, configuration copy,
+                              merge, mask and packing stages
+Stream path           3,184   Five-beat input buffer, middle and output
+                              registers, first three beats of a packet
+Configuration queue   2,095   Two packets of 1,024 offset bits
+Broadcast heads       1,249   Four 303-bit head registers with active bits
+Feeder                901     Edge products and the broadcast register
+Output FIFO           538     Skid and output registers
+Primitive buffer      395     Read register
+Footprint input       142     Skid register and primitive numbers
+Resets                10      Registered copies of both resets
+Total                 12,516
+====================  ======  ================================================
+
+Scan adds no cells in synthesis, since each flop is swapped for its scan
+twin at the floorplan, but it adds 912 um2, so the top's cells take
+7,746 um2. The outline does not follow from that area. The two tile rows
+and the bands set the height, 259.47 um, and the aspect ratio sets the
+width, 441.13 um. The core less the tiles, their channels and the SRAMs
+with their halos leaves 35,982 um2, which the synthesized top fills to
+21.5%. The floorplan script allows the top's cells 20% of growth at 50%
+density, so their area would set the width only beyond about 15,000 um2.
+After the clock tree and repair, the global route of run 15 holds
+78,185.4 um2 of cells, tiles and SRAMs, 69.5% of the core.
+
+The size limits of the sign-off keep the plan's estimates doubled (48,000
+cells a tile and 36,000 at the top), and a synthesized netlist may hold
+1.5 times that without its buffers and ties. Both levels passed that check
+in run 14.
+
+The south band keeps 14 um between the output FIFO SRAMs'
 halos and the south row, for the broadcast wires to the tiles' input pins,
 and the four SRAMs move east or west as a group until none stands within
 4 um of a coverage channel's foot (run 10 overflowed above the fourth SRAM
