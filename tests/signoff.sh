@@ -19,11 +19,11 @@ step engine_signoff  signoff_run signoff/rast_engine.toml build/signoff/rast_eng
 
 # The project's own checks of what the command does not measure, each
 # beside its self-test
-for check in flat-timing models clock-tree timing-selftest \
+for check in flat-timing flat-timing-shift models clock-tree timing-selftest \
              scan-flush-tile scan-flush-engine scan-selftest \
              xcheck xcheck-selftest \
              layout-tile layout-engine layout-selftest; do
   step "check_$check" make "check-$check"
 done
 
-summary 16
+summary 17
