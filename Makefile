@@ -5,7 +5,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 THREADS   ?= 8
 DESIGNS   := rast_tile rast_engine
-STAGES    := synth floorplan pdn global place views scan cts groute early-views route eco final final-views clean
+STAGES    := synth floorplan pdn global place views scan cts groute early-views route eco final final-views rc-compare clean
 
 export FLOW_HOME THREADS
 

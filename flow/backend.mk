@@ -133,3 +133,8 @@ $(BUILD)/6_2_eco.odb $(BUILD)/6_final.odb $(FINAL_VIEWS): private MACRO_LIBS_typ
 $(BUILD)/6_2_eco.odb $(BUILD)/6_final.odb $(FINAL_VIEWS): private MACRO_LIBS_fast    = $(MACRO_LIBS_FINAL_fast)
 $(BUILD)/6_2_eco.odb $(BUILD)/6_final.odb $(FINAL_VIEWS): private MACRO_MIN_LIBS     = $(MACRO_MIN_LIBS_FINAL)
 endif
+
+# Global-route estimate against the routed extraction of the same netlist
+.PHONY: rc-compare
+rc-compare: $(BUILD)/6_1_groute.odb $(BUILD)/6_route.odb
+	$(call run,env GROUTE_DB=$(BUILD)/6_1_groute.odb ROUTE_DB=$(BUILD)/6_route.odb RC_WORK=$(BUILD)/rc_compare RC_REPORT=$(BUILD)/rc_compare.rpt RC_COMPARE_STEP=all $(OPENROAD) flow/rc_compare.tcl,rc_compare)
