@@ -23,7 +23,10 @@ not end, so its final stage filled run 13's routed database; its figures
 are those of the engine's sign-off (setup at SS, hold at FF, in the
 functional mode), its DRC column the sign-off's DRC count. Run 15's figures are those of its
 global route (start 15b, the resizer's estimate on placement parasitics);
-it was not routed in detail.
+it was not routed in detail. Run 16's
+figures are those of its routed database extracted (``rc-compare``),
+before any ECO; its global route ended at -7.5 ps and +12.5 ps by the
+resizer's estimate.
 
 ===  =====================  ===========  ========  ===========  ========  ========  ========  =====  =====  ==========
 No.  Run                    Commit       Level     Stage        WNS       TNS       Hold      Ovfl.  DRC    Cell area
@@ -44,6 +47,7 @@ No.  Run                    Commit       Level     Stage        WNS       TNS   
 13   Engine, routed         dfb3f9e      engine    det. route   -91.2     -1,035    -35.3     0      0      78,186 um2
 14   Engine, sign-off fail  25e1a30      engine    final        -89.0     -980.1    -35.3     0      30     78,186 um2
 15   Engine, rebuilt        d582fd6      engine    global rt.   -3.0      -3.0      +14.2     0      --     78,185 um2
+16   Engine, scan order     c984c4d      engine    det. route   -105.3    -295.7    -40.0     0      0      77,604 um2
 ===  =====================  ===========  ========  ===========  ========  ========  ========  =====  =====  ==========
 
 Open items
@@ -114,10 +118,18 @@ sign-off's pending list with its figure.
 - Engine scan order and hold. Commit c984c4d reorders the engine's scan
   chains along the built clock tree before hold repair
   (``flow/rast_engine/scan_order.tcl``). Each chain keeps its flops, head
-  and tail. Run 15's tree stage, without it, added 6,831 hold buffers on
-  11,232 hold endpoints, most of them shift paths (record 15). A run with
-  the reordered chains is in progress, and its figures will be given in
-  its record.
+  and tail. In run 16 the tree stage's hold endpoints fell from 11,232 to
+  4,239 and its hold buffers from 11,268 to 5,806 (826.4 to 428.1 um2);
+  record 15's figure of 6,831 was the resizer's message, not the count.
+  The scan flush check has not run on the reordered chains.
+
+- Engine routed timing (run 16, before ECO). Extracted, the routed engine
+  misses setup by 105.3 ps on ``rst_n`` into ``cov_valid_reg`` (and 74.5
+  ps into ``engine_reset_n_reg``; the next endpoint -21.7 ps) and hold by
+  40.0 ps on collector registers, where the tree stage's slew repair put
+  long-wire buffers into two trunk chains before the clock network was
+  kept from repair. Record 16 gives the comparison with the estimate and
+  the changes that follow from it.
 
 - Engine IR drop (run 14). VDD drops 3.59% and VSS 3.87% against 1.5%,
   worst in the south band under the M7 corridor between x 271 and 319 um.

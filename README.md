@@ -9,9 +9,9 @@ hardened on ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C) as an arrayable hard
 macro: eight `rast_tile` partitions, one per sample index, under the
 `rast_engine` top with seven SRAMs.
 
-<img src="runs/img/tile_final.png" width="240" alt="routed rast_tile">
+<img src="runs/img/engine_run16_route.png" width="480" alt="routed rast_engine">
 
-*The routed `rast_tile` (run 09).*
+*The routed `rast_engine`, 441.1 x 259.5 um, with its eight tiles and seven SRAMs (run 16, before its ECO).*
 
 ## Status
 
@@ -31,7 +31,12 @@ engine with them to global route (commit d582fd6, repeated exactly at
 456d8aa), and an ECO trial with bdfec6b on run 14's database routed with
 no violation. Commit c984c4d then reordered the engine's scan chains along
 the clock tree, and 246a5fb lets flat shift-mode timing pass the clock
-through the clock gates.
+through the clock gates. Run 16 (commit c984c4d) rebuilt both levels and
+routed the engine in detail with no violation. Extracted before any ECO,
+it misses setup by 105.3 ps on the `rst_n` input's long wire and hold by
+40.0 ps where two clock trunks hold long-wire buffers; the next setup
+endpoint misses by 21.7 ps (record 16). The tile's sign-off at
+commit 41124db ends `SIGNOFF PASS rast_tile: 27 passed`.
 
 None of these changes has been signed off. Only SIGNOFF PASS at every
 level, in one run of `make signoff` with the project's checks passing,
@@ -69,8 +74,8 @@ sign-offs of run 14, d582fd6 in `make ci`.
 
 | Target | Specification | Measured | Source | Commit |
 |---|---|---|---|---|
-| Clock at SS, tile | 888.9 ps, slack >= 0 | +15.9 ps setup at SS, +9.2 ps hold at FF, signed off with extracted parasitics | run 09 | f14fea9 |
-| Clock at SS, engine | 888.9 ps, slack >= 0 | -89.0 ps setup at SS, -35.3 ps hold at FF in the sign-off of the routed database without ECO (45 and 356 endpoints); the ECO's own estimate -14.5 and +8.0 ps, not routed; the rebuilt engine's global route -3.0 and +14.2 ps by the resizer's estimate | runs 14, 15 | 25e1a30, d582fd6 |
+| Clock at SS, tile | 888.9 ps, slack >= 0 | +15.9 ps setup at SS, +9.2 ps hold at FF, signed off with extracted parasitics (layout repeated in run 16, signed off again at 41124db) | runs 09, 16 | f14fea9, 41124db |
+| Clock at SS, engine | 888.9 ps, slack >= 0 | -89.0 ps setup at SS, -35.3 ps hold at FF in the sign-off of the routed database without ECO (45 and 356 endpoints); the ECO's own estimate -14.5 and +8.0 ps, not routed; the rebuilt engine's global route -3.0 and +14.2 ps by the resizer's estimate; run 16's routed database, extracted before ECO, -105.3 and -40.0 ps (not a sign-off) | runs 14, 15, 16 | 25e1a30, d582fd6, c984c4d |
 | Footprint rate | >= 97% | 101.07% (`TILE_PIXELS` = 8) | bench, workload | 72ccd09, d582fd6 |
 | Footprint to coverage | <= 28 cycles | 17 cycles in the workload, 21 worst over all runs | bench | 72ccd09, d582fd6 |
 | West to east | <= 3 cycles | 3 cycles in every run | bench | 72ccd09, d582fd6 |
@@ -87,7 +92,7 @@ sign-offs of run 14, d582fd6 in `make ci`.
 | Clock insertion, skew | <= 595 ps, <= 100 ps | tile mean 250.3 ps, port skew 32.7 ps; engine with its tiles 612.7 ps latest and 176.5 ps spread over all registers at SS (fails); port skew 58.0 ps against 44.4 (fails) | runs 09, 14 | f14fea9, 25e1a30 |
 | Liberty against flat timing | within 10 ps | tile views of run 09 off by up to 25.7 ps at SS, engine views of run 14 by up to 78.3 ps; the tile's views from the committed writer, on the same routed tile: 4.8, 3.0 and 2.2 ps at SS, TT and FF (pass) | runs 09, 14, pending | f14fea9, 25e1a30; writer 169a533 |
 | X after reset | no unknown control output | 5 of 5 Icarus runs pass | `make check-xcheck` | not recorded |
-| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (27 passed); engine SIGNOFF FAIL (22 passed; failed equiv, rtl, ir, drc, slack, clocks, electrical) | runs 09, 14 | f14fea9, 25e1a30 |
+| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (27 passed, also at 41124db with the outline goal); engine SIGNOFF FAIL (22 passed; failed equiv, rtl, ir, drc, slack, clocks, electrical) | runs 09, 14, 16 | f14fea9, 25e1a30, 41124db |
 
 ## Open
 
@@ -95,12 +100,12 @@ Each miss stands with its figure in the pending list of the sign-off, and
 its cause, fix and what remains are in the Open items section of the runs
 table.
 
-- Engine detailed route, ECO, final views and second full sign-off, after run 15's global route.
+- Engine ECO, final views and second full sign-off, after run 16's detailed route; the fixes that record 16 names.
 - Engine setup, hold and slew of run 14, with their fixes not yet routed.
 - Engine clock tree: clock-pin slew, port skew, insertion delay and spread of run 14.
 - Engine static IR drop and the `M6.AUX.3` DRC markers of run 14, with the grid of commit 3ecfce7 not yet measured.
 - Engine Liberty views from the committed writer, not yet written.
-- Flat shift-mode timing and the scan order of commit c984c4d, not yet run on a routed engine.
+- Flat shift-mode timing and the scan flush of the reordered chains, not yet run on a routed engine.
 - Mutants left alive, the reset lag limit, the engine's chains at the 1,500-flop limit and the duplicate scripts not merged.
 
 ## Using the repository
