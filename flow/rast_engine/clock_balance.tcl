@@ -194,6 +194,10 @@ for {set round 0} {$round < $::env(ECO_CLOCK_ROUNDS)} {incr round} {
   set sorted [lsort -real [dict values $means]]
   set added 0
   set removed 0
+  # Delays first: a removal edits the netlist through odb, which leaves the
+  # estimator's parasitics stale, and insert_buffer then stops with EST-0104
+  # (run 17's first start)
+  set advances {}
   dict for {name mean} $means {
     set input [lindex [dict get $groups $name] 1]
     set count [expr {int(round(($target - $mean) / $stage_delay))}]
@@ -201,8 +205,11 @@ for {set round 0} {$round < $::env(ECO_CLOCK_ROUNDS)} {incr round} {
       balance_delay $input $count
       incr added $count
     } elseif {$count < 0} {
-      incr removed [balance_advance $input [expr {-$count}]]
+      lappend advances $input [expr {-$count}]
     }
+  }
+  foreach {input count} $advances {
+    incr removed [balance_advance $input $count]
   }
   utl::info FLW 80 [format "ECO clock round %d: target %.1f ps, groups %.1f to %.1f ps, %d delay buffers added, %d removed" \
     $round $target [lindex $sorted 0] [lindex $sorted end] $added $removed]

@@ -16,7 +16,35 @@ set final $::env(BUILD)/6_final
 # the wires already there.
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
+
+# global_connect skips a cell marked dont_touch (ODB-0383), and the ECO's
+# clock balance marks its delay buffers as it makes them: in run 17 nineteen
+# of them came to this stage with their supply pins on no net. The marks are
+# lifted around the connection, and every cell's supply pins must then be
+# on a net.
+set held {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend held $inst
+  }
+}
 global_connect
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
+set open {}
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+if {[llength $open]} {
+  utl::error FLW 97 "[llength $open] supply pins on no net, the first [lindex $open 0]"
+}
+utl::info FLW 98 "Supply pins: all on their nets, [llength $held] dont_touch cells connected with the rest"
 
 # ----------------------------------------------------------------------------
 # Database, DEF and netlist
