@@ -290,7 +290,12 @@ chains of at most 1,500 flops: chains 2s and 2s+1 run through tile s, and
 chains 16 to 23 are the top's own. Run 14 flushed all 24 chains, 25,290
 flops, through the routed netlist. The chains are stitched by location
 after placement and reordered along the built tree, so their order is that
-of the final netlist. The hand-off carries no separate scan description.
+of the final netlist. The hand-off holds ``<level>_scan_chains.txt``, which
+the scan flush script writes by tracing each chain through the final
+netlists (the engine's with the tile's), with no shift simulated. For every
+chain it gives the scan input and output ports, the number of flops and of
+inversions between them, and the flops in shift order by their instance
+paths as OpenSTA names them.
 
 In ``shift`` (100 MHz), ``scan_en`` and ``test_mode`` are 1, every clock gate
 is open and every port has 30% of the 10 ns period outside. In ``func`` both
@@ -366,6 +371,9 @@ File                                Contents
 ``<level>_<corner>.lib``            Timing model at SS, TT and FF
 ``<level>_<corner>_min.lib``        Min clock-to-output of each model, for
                                     ``read_liberty -min``
+``<level>_scan_chains.txt``         Scan chains traced in the final netlists,
+                                    with ports, lengths, inversions and flops
+                                    in shift order (section 8)
 ``MANIFEST``                        Commit, filled database, SHA-256 and size of
                                     every file
 ==================================  ===============================================

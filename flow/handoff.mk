@@ -52,6 +52,12 @@ define handoff_sdc
 
 endef
 
+# The chains of a level run through its black boxes, whose final netlists
+# define them; the macros' models give only their pin directions
+HANDOFF_SCAN = python3 tests/scan/scan_flush.py --top $(TOP) \
+  $(addprefix --netlist ,$(BUILD)/6_final.v $(BLACKBOXES:%=build/%/6_final.v)) \
+  $(addprefix --macro-model ,$(MACRO_MODELS)) --work $(BUILD)/handoff_scan
+
 handoff:
 	@test -n "$(HANDOFF_COMMIT)" || { echo "$(DESIGN): no git commit for the manifest"; exit 1; }
 	@test -n "$(HANDOFF_STATE)" || { echo "$(DESIGN): git status failed"; exit 1; }
@@ -70,6 +76,9 @@ handoff:
 	@cp $(BUILD)/6_views/$(TOP).lef $(HANDOFF_NEW)/$(DESIGN).lef
 	@cp $(BUILD)/6_final.v $(HANDOFF_NEW)/$(DESIGN).v
 	$(call run,env HANDOFF_DATABASE=$(BUILD)/6_final.odb HANDOFF_NETLIST=$(HANDOFF_NEW)/$(DESIGN)_pg.v $(OPENROAD) flow/handoff.tcl,handoff_netlist)
+
+# Scan chains as traced in the final netlist, with no shift simulated
+	$(call run,$(HANDOFF_SCAN) --describe $(HANDOFF_NEW)/$(DESIGN)_scan_chains.txt --describe-only,handoff_scan)
 
 # The platform has one OpenRCX rules file, rcx_patterns.rules, with one
 # model, and the sign-off extracts every corner with that one set. The
