@@ -80,6 +80,18 @@ $(BUILD)/6_2_eco.odb: $(BUILD)/6_2_eco.hash
 	$(call run,env ECO_STEP=extract $(OPENROAD) $(call stage_script,eco),6_2_eco_extract)
 	$(call run,env ECO_STEP=repair $(OPENROAD) $(call stage_script,eco),6_2_eco)
 
+# Threshold swaps on the ECO's routed database, for a level that has the
+# script (flow/DESIGN/vt_swap.tcl); its final stage fills 6_3_vt
+.PHONY: vt
+vt: $(BUILD)/6_3_vt.odb
+
+$(BUILD)/6_3_vt.hash: $(BUILD)/6_2_eco.odb FORCE
+	$(call stamp,$< flow/$(DESIGN)/vt_swap.tcl $(SDC) $(COMMON) $(CLOSING_INPUTS),$(call own_settings,VT))
+
+$(BUILD)/6_3_vt.odb: $(BUILD)/6_3_vt.hash
+	$(call run,env VT_STEP=extract $(OPENROAD) flow/$(DESIGN)/vt_swap.tcl,6_3_vt_extract)
+	$(call run,env VT_STEP=swap $(OPENROAD) flow/$(DESIGN)/vt_swap.tcl,6_3_vt)
+
 # Fill, final database, GDS, DEF and netlist
 final: $(BUILD)/6_final.odb
 
@@ -128,10 +140,10 @@ ifneq ($(strip $(MACRO_LIBS_FINAL_slow)),)
 CLOSING_INPUTS := $(foreach pair,$(MACRO_LEF_PAIRS),$(lastword $(subst :, ,$(pair)))) \
                   $(MACRO_LIBS_FINAL_slow) $(MACRO_LIBS_FINAL_typical) $(MACRO_LIBS_FINAL_fast) \
                   $(MACRO_MIN_LIBS_FINAL) flow/min_views.tcl
-$(BUILD)/6_2_eco.odb $(BUILD)/6_final.odb $(FINAL_VIEWS): private MACRO_LIBS_slow    = $(MACRO_LIBS_FINAL_slow)
-$(BUILD)/6_2_eco.odb $(BUILD)/6_final.odb $(FINAL_VIEWS): private MACRO_LIBS_typical = $(MACRO_LIBS_FINAL_typical)
-$(BUILD)/6_2_eco.odb $(BUILD)/6_final.odb $(FINAL_VIEWS): private MACRO_LIBS_fast    = $(MACRO_LIBS_FINAL_fast)
-$(BUILD)/6_2_eco.odb $(BUILD)/6_final.odb $(FINAL_VIEWS): private MACRO_MIN_LIBS     = $(MACRO_MIN_LIBS_FINAL)
+$(BUILD)/6_2_eco.odb $(BUILD)/6_3_vt.odb $(BUILD)/6_final.odb $(FINAL_VIEWS): private MACRO_LIBS_slow    = $(MACRO_LIBS_FINAL_slow)
+$(BUILD)/6_2_eco.odb $(BUILD)/6_3_vt.odb $(BUILD)/6_final.odb $(FINAL_VIEWS): private MACRO_LIBS_typical = $(MACRO_LIBS_FINAL_typical)
+$(BUILD)/6_2_eco.odb $(BUILD)/6_3_vt.odb $(BUILD)/6_final.odb $(FINAL_VIEWS): private MACRO_LIBS_fast    = $(MACRO_LIBS_FINAL_fast)
+$(BUILD)/6_2_eco.odb $(BUILD)/6_3_vt.odb $(BUILD)/6_final.odb $(FINAL_VIEWS): private MACRO_MIN_LIBS     = $(MACRO_MIN_LIBS_FINAL)
 endif
 
 # Global-route estimate against the routed extraction of the same netlist

@@ -166,3 +166,12 @@ FILL_CELLS             = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
 MACRO_GDS              = build/rast_tile/6_final.gds
 GDS_ALLOW_EMPTY        = fake.*
 FINAL_SETTINGS         = MACRO_GDS GDS_ALLOW_EMPTY
+
+# Threshold swaps on the ECO's routed database (flow/rast_engine/vt_swap.tcl):
+# setup margin at SS and hold floor at FF in ps, and rounds. The final stage
+# fills their database.
+VT_SETUP_MARGIN        = 5
+VT_HOLD_MARGIN         = 1
+VT_ROUNDS              = 10
+VT_SETTINGS            = VT_SETUP_MARGIN VT_HOLD_MARGIN VT_ROUNDS
+rast_engine_FINAL_SOURCE = 6_3_vt
