@@ -33,7 +33,7 @@ $(BUILD)/5_cts.odb: $(BUILD)/5_cts.hash
 groute: $(BUILD)/6_1_groute.odb
 
 $(BUILD)/6_1_groute.hash: $(BUILD)/5_cts.odb FORCE
-	$(call stamp,$< $(call stage_script,route) $(SDC) $(COMMON),$(ROUTE_ADJUSTMENT) $(SETUP_MARGIN) $(HOLD_MARGIN) $(SLEW_MARGIN) $(CAP_MARGIN)$(call own_settings,GROUTE))
+	$(call stamp,$< $(call stage_script,route) $(wildcard flow/$(DESIGN)/array_repeaters.tcl) $(SDC) $(COMMON),$(ROUTE_ADJUSTMENT) $(SETUP_MARGIN) $(HOLD_MARGIN) $(SLEW_MARGIN) $(CAP_MARGIN)$(call own_settings,GROUTE))
 
 $(BUILD)/6_1_groute.odb: $(BUILD)/6_1_groute.hash
 	$(call run,env ROUTE_STEP=global $(OPENROAD) $(call stage_script,route),6_1_groute)

@@ -20,6 +20,7 @@ TOP_LAYER                  = {"rast_engine": "M7", "rast_tile": "M6"}
 FLOP_MASTER                = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC)")
 SCAN_MASTER                = re.compile(r"^SDF")
 SKIP_MASTER                = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+REPEATER_MASTER            = re.compile(r"^(BUF|INV|HB|TIE)")
 
 # Clock, reset and enable nets reach everywhere and say nothing about where
 # an SRAM's own logic lies
@@ -86,6 +87,11 @@ def std_cells(block):
     for inst in block.getInsts():
         if not inst.getMaster().isBlock():
             yield inst
+
+
+def contains(rect, box):
+    x1, y1, x2, y2 = rect
+    return box.xMin() >= x1 and box.xMax() <= x2 and box.yMin() >= y1 and box.yMax() <= y2
 
 
 def overlaps(box, rect):
@@ -174,14 +180,31 @@ def check_channels(findings, block, tiles):
         width = microns(block, min(x2 - x1, y2 - y1))
         findings.check(f"channel {name}", CHANNEL_MIN - 0.06 <= width <= CHANNEL_MAX,
                        f"{width:.3f} um, the specification's range is {CHANNEL_MIN:g} to {CHANNEL_MAX:g} um")
+    # Where a column channel crosses the gap between the rows, a window (a
+    # soft blockage) may hold buffers, inverters, ties and its rows' taps,
+    # which legalisation puts there beside the tiles' corner pins, and no
+    # other cell
+    gap = found[-1][1]
+    windows = [(x1, gap[1], x2, gap[3]) for name, (x1, y1, x2, y2) in found[:-1]]
+    windows = [rect for rect in windows
+               if any(b.isSoft() and (b.getBBox().xMin(), b.getBBox().yMin(), b.getBBox().xMax(),
+                                      b.getBBox().yMax()) == rect for b in block.getBlockages())]
     inside = []
+    repeaters = 0
     for inst in std_cells(block):
         box = inst.getBBox()
+        window = any(contains(rect, box) for rect in windows)
+        if window and SKIP_MASTER.match(inst.getMaster().getName()):
+            continue
+        if window and REPEATER_MASTER.match(inst.getMaster().getName()):
+            repeaters += 1
+            continue
         for name, rect in found:
             if overlaps(box, rect):
                 inside.append(f"{inst.getName()} ({name})")
     findings.check("keep-outs", not inside,
-                   f"{len(inside)} cells in the channels" + (f", first {inside[0]}" if inside else ""))
+                   f"{len(inside)} cells in the channels" + (f", first {inside[0]}" if inside else "")
+                   + f"; {len(windows)} repeater windows, {repeaters} buffers and ties in them")
 
 
 def check_engine_pins(findings, block):

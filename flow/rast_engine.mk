@@ -144,7 +144,12 @@ ROUTE_SETUP_ITERATIONS = 40
 ROUTE_HOLD_ITERATIONS  = 8000
 ROUTE_HOLD_GR_ITERATIONS = 60
 ROUTE_END_ITERATION    = 64
-GROUTE_SETTINGS        = ROUTE_SETUP_ITERATIONS ROUTE_HOLD_ITERATIONS ROUTE_HOLD_GR_ITERATIONS CTS_WIRE_LAYER
+# Each net from one band to the other takes a repeater of this kind in a
+# window between the tile rows (flow/rast_engine/array_repeaters.tcl), the
+# kind that drove run 16's reset wire.
+ARRAY_REPEATER_BUFFER  = BUFx12f_ASAP7_75t_SL
+GROUTE_SETTINGS        = ROUTE_SETUP_ITERATIONS ROUTE_HOLD_ITERATIONS ROUTE_HOLD_GR_ITERATIONS CTS_WIRE_LAYER \
+                         ARRAY_REPEATER_BUFFER
 
 # Routed-database repair: registers clocked one buffer early, margins in ps,
 # rounds of the clock balance, and a tile's register count, its weight in

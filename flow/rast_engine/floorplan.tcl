@@ -252,13 +252,31 @@ dict for {lane inst} $fifos {
 
 # Channels between and beside the tiles carry only wires: the broadcast
 # hop, the coverage buses and the tiles' west pins.
+#
+# Where the channel east of each column crosses the gap between the tile
+# rows, a window keeps its rows under a soft blockage: global placement
+# leaves it empty, and legalisation may place cells there. A net from one
+# band to the other crosses the array in a channel with no cell on its way,
+# and the global-route stage puts a repeater for it in a window
+# (flow/rast_engine/array_repeaters.tcl). In run 16 (record 16) rst_n ran
+# 187.5 um down the channel west of column 1 on M3 from one BUFx12f, and
+# cov_valid_reg missed setup by 105.3 ps.
+set gap_bottom [expr {[lindex $row_y 0] + $tile_height}]
+set gap_top    [lindex $row_y 1]
 set keepouts {}
+set windows  {}
+set gap_left $array_left
 for {set column 0} {$column < 4} {incr column} {
   set left  [expr {[lindex $column_x $column] + $tile_width}]
   set right [expr {$column < 3 ? [lindex $column_x [expr {$column + 1}]] : $core_right}]
-  lappend keepouts [list $left $array_bottom $right $array_top]
+  lappend keepouts [list $left $array_bottom $right $gap_bottom]
+  lappend keepouts [list $left $gap_top $right $array_top]
+  if {$left > $gap_left} {
+    lappend keepouts [list $gap_left $gap_bottom $left $gap_top]
+  }
+  lappend windows [list $left $gap_bottom $right $gap_top]
+  set gap_left $right
 }
-lappend keepouts [list $array_left [expr {[lindex $row_y 0] + $tile_height}] $array_right [lindex $row_y 1]]
 lappend keepouts [list [expr {$array_left - $halo}] $array_bottom $array_left $array_top]
 
 # SRAM halos, and the gap whose wires join the outer column's pins
@@ -275,6 +293,10 @@ lappend keepouts [list [expr {$outer_x + $ram_width}] [expr {$lower_y - $halo}] 
 foreach box $keepouts {
   create_blockage -region $box
 }
+foreach box $windows {
+  create_blockage -region $box -soft
+}
+utl::info FLW 93 "Floorplan: [llength $windows] repeater windows, [join [lmap box $windows {format {%.1f..%.1f} [lindex $box 0] [lindex $box 2]}] {, }] um in x"
 
 # ----------------------------------------------------------------------------
 # Rows

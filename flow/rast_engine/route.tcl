@@ -20,6 +20,13 @@ if {$::env(ROUTE_STEP) eq "global"} {
   open_stage $::env(BUILD)/5_cts.odb
   read_constraints
 
+  # Repeaters for the nets that cross the tile array, legalised in their
+  # windows before the first route
+  source flow/rast_engine/array_repeaters.tcl
+  array_repeaters $::env(ARRAY_REPEATER_BUFFER)
+  detailed_placement
+  array_repeaters_placed
+
   foreach {layer adjustment} $::env(ROUTE_ADJUSTMENT) {
     set_global_routing_layer_adjustment $layer $adjustment
   }
