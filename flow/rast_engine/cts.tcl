@@ -1008,19 +1008,6 @@ foreach feed $sram_feeds {
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
-# Useful skew for clock-gate enables
-# ----------------------------------------------------------------------------
-
-source flow/rast_engine/useful_skew.tcl
-read_constraints
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-repair_design_free
-set moved [early_registers $::env(CTS_SKEW_MARGIN) $::env(CTS_SKEW_LIMIT)]
-utl::info FLW 64 "CTS: $moved registers clocked earlier for clock-gate enables"
-report_tree "after the useful skew"
-
-# ----------------------------------------------------------------------------
 # The built tree is kept from repair
 # ----------------------------------------------------------------------------
 
@@ -1033,7 +1020,7 @@ report_tree "after the useful skew"
 # the top's registers 77 ps apart across taps. The clock gates stay free,
 # since their enables need buffers, and the resizer cannot buffer a net
 # whose loads include a dont_touch cell (RSZ-3006).
-proc protect_clock_network {} {
+proc protect_clock_network {{value 1}} {
   set nets [list $::clock_net]
   set visited {}
   set net_count  0
@@ -1041,7 +1028,7 @@ proc protect_clock_network {} {
   while {[llength $nets]} {
     set net  [lindex $nets 0]
     set nets [lrange $nets 1 end]
-    $net setDoNotTouch 1
+    $net setDoNotTouch $value
     incr net_count
     foreach iterm [loads_of $net] {
       set inst [$iterm getInst]
@@ -1051,15 +1038,38 @@ proc protect_clock_network {} {
       }
       dict set visited [$inst getName] 1
       if {![is_gate $inst]} {
-        $inst setDoNotTouch 1
+        $inst setDoNotTouch $value
         incr cell_count
       }
       lappend nets [output_net $inst]
     }
   }
-  utl::info FLW 66 "CTS: $net_count clock nets and $cell_count clock buffers kept from repair"
+  utl::info FLW 66 "CTS: $net_count clock nets and $cell_count clock buffers [expr {$value ? {kept from} : {free for}}] repair"
 }
-protect_clock_network
+
+# ----------------------------------------------------------------------------
+# Useful skew for clock-gate enables
+# ----------------------------------------------------------------------------
+
+# The repair ahead of the useful skew leaves the balanced tree as it is. In
+# run 16 (record 16) it put long-wire buffers into the trunk chains of taps 6
+# and 11 after the balance (wire15689, 104.8 ps at FF), which left collector
+# registers 117 ps apart between launch and capture at FF. The tree is kept
+# from it, and freed again for the useful skew, which moves register clock
+# pins between its nets.
+source flow/rast_engine/useful_skew.tcl
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+protect_clock_network 1
+repair_design_free
+protect_clock_network 0
+set moved [early_registers $::env(CTS_SKEW_MARGIN) $::env(CTS_SKEW_LIMIT)]
+utl::info FLW 64 "CTS: $moved registers clocked earlier for clock-gate enables"
+report_tree "after the useful skew"
+
+# The built tree is kept from every later repair
+protect_clock_network 1
 
 # ----------------------------------------------------------------------------
 # Scan chains along the tree
