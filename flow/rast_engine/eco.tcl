@@ -134,7 +134,21 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+
+# global_connect skips a cell marked dont_touch (ODB-0383), and the clock
+# balance marks its delay buffers as it makes them (nineteen in run 17), so
+# the marks are lifted around the connection
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend held $inst
+  }
+}
 global_connect
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
 
 # The old wires of every net whose pins changed or moved go, so that the
 # router draws them afresh
