@@ -115,16 +115,16 @@ high. The sender may drive ``str_in_valid`` only while it holds a credit (see
 A primitive beat (``str_in_type`` = 0) carries one primitive. Edge k (0, 1,
 2) occupies bits ``[100*k+99 : 100*k]``.
 
-=============  ==========  =====================================
-Field          Bits        Meaning
-=============  ==========  =====================================
-draw_id        331:324     Draw ID, returned in coverage
-prim_id        323:308     Primitive ID, returned in coverage
-sample_mask    307:300     API sample mask, bit s for sample s
-edge k, C      100k+99:+50 C of edge k, 50 bits
-edge k, B      100k+49:+25 B of edge k, 25 bits
-edge k, A      100k+24:+0  A of edge k, 25 bits
-=============  ==========  =====================================
+=============  ===========  =====================================
+Field          Bits         Meaning
+=============  ===========  =====================================
+draw_id        331:324      Draw ID, returned in coverage
+prim_id        323:308      Primitive ID, returned in coverage
+sample_mask    307:300      API sample mask, bit s for sample s
+edge k, C      100k+99:+50  C of edge k, 50 bits
+edge k, B      100k+49:+25  B of edge k, 25 bits
+edge k, A      100k+24:+0   A of edge k, 25 bits
+=============  ===========  =====================================
 
 A configuration beat (``str_in_type`` = 1) carries two sample indices of the
 table. A configuration packet is four beats with beat indices 0, 1, 2 and 3,
@@ -449,14 +449,14 @@ Port                   Dir    Bits  Edge    Function
 A footprint beat carries, for each edge k, the edge value at the center of
 pixel (0, 0) of the footprint and the edge's A and B, with its top-left flag.
 
-=============  ==========  ============================================
-Field          Bits        Meaning
-=============  ==========  ============================================
-top_left k     300+k       Edge k is a top or left edge
-edge k, E0     100k+99:+50 E at the center of pixel (0, 0), 50 bits
-edge k, B      100k+49:+25 B, 25 bits
-edge k, A      100k+24:+0  A, 25 bits
-=============  ==========  ============================================
+=============  ===========  ============================================
+Field          Bits         Meaning
+=============  ===========  ============================================
+top_left k     300+k        Edge k is a top or left edge
+edge k, E0     100k+99:+50  E at the center of pixel (0, 0), 50 bits
+edge k, B      100k+49:+25  B, 25 bits
+edge k, A      100k+24:+0   A, 25 bits
+=============  ===========  ============================================
 
 A configuration beat on the bus has the layout of bits 259:0 of a stream
 configuration beat (4.1), with bits 302:260 zero and ``bc_in_active`` all

@@ -201,12 +201,12 @@ Instance                       Macro                   Words     Use            
 
 There is one clock, ``clk``, with the modes listed below.
 
-=========  ========  ==================  ========================================
-Mode       Period    Uncertainty         Conditions
-=========  ========  ==================  ========================================
-``func``   888.9 ps  27 ps setup, 8 hold ``scan_en`` = 0, ``test_mode`` = 0
-``shift``  10 ns     27 ps setup, 8 hold ``scan_en`` = 1, ``test_mode`` = 1
-=========  ========  ==================  ========================================
+=========  ========  ===================  ========================================
+Mode       Period    Uncertainty          Conditions
+=========  ========  ===================  ========================================
+``func``   888.9 ps  27 ps setup, 8 hold  ``scan_en`` = 0, ``test_mode`` = 0
+``shift``  10 ns     27 ps setup, 8 hold  ``scan_en`` = 1, ``test_mode`` = 1
+=========  ========  ===================  ========================================
 
 ``clk`` enters at the middle of the north edge. The engine's tree drives the
 eight tile clock pins and the top's registers, and each tile has its own
@@ -309,7 +309,13 @@ power pins are the M6 straps.
 
 The engine is routed on M1 to M7. The eight tiles stand in two rows of
 four, all in R0, with 6 um channels that hold no cells, and a 6 um channel
-east of the last column for its coverage pins. With 88.56 um tiles the tile
+east of the last column for its coverage pins. Where each column's east
+channel crosses the channel between the rows, a 6 x 6 um window keeps its
+rows under a soft blockage: global placement leaves it empty, legalisation
+may put buffers and tie cells there beside the tiles' corner pins, and each
+net that runs from the north band to the south band, or back, takes a
+repeater there at global route, since no other cell stands on its way
+across the array. With 88.56 um tiles the tile
 array is 4 x 88.56 + 4 x 6 = 378.2 um wide and 2 x 88.56 + 6 = 183.1 um
 tall. The west region for the primitive buffer SRAMs and the bands north and
 south of the array bring the die to 441.13 x 259.47 um (1.70:1), derived in
@@ -461,7 +467,10 @@ and the tree builder builds only the small trees at its leaves:
 - Kept from repair. Once balanced, every net and cell of the clock network
   is marked dont_touch for the tree stage's repairs and every later stage,
   since repair had put long-wire buffers into trunk chains and moved trunk
-  buffers to SLVT (run 10).
+  buffers to SLVT (run 10). The repair ahead of the useful skew leaves it
+  alone too, and the useful skew alone edits it then: in run 16 that repair
+  put long-wire buffers into the trunk chains of two taps after the
+  balance, and collector registers came out 117 ps apart at FF.
 
 7.5 Early views
 ---------------
