@@ -65,6 +65,12 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The router's incremental mode opens before any edit: it routes only the
+# nets that change while it is open. In run 17 it opened after the clock
+# balance, and the balance's 19 new delay-buffer nets reached the final
+# database with no wire.
+global_route -start_incremental
+
 # Useful skew
 # Each named register takes its clock from the net above its leaf buffer, one
 # buffer earlier. The step select register launches the tile's worst paths,
@@ -97,8 +103,6 @@ report_stage ${eco}_skew.rpt
 # Taps and tile pins evened out on the routed wires
 source flow/rast_engine/clock_balance.tcl
 report_stage ${eco}_clock.rpt
-
-global_route -start_incremental
 
 # Slew and capacitance on the routed wires. Run 14's sign-off, on the
 # routed database without an ECO, found 53 pins over the 320 ps slew limit,
@@ -270,4 +274,6 @@ detailed_route \
   -drc_report_iter_step 10 \
   -verbose              1
 
+source flow/rast_engine/routed_nets.tcl
+routed_nets
 write_db $eco.odb

@@ -46,6 +46,9 @@ if {[llength $open]} {
 }
 utl::info FLW 98 "Supply pins: all on their nets, [llength $held] dont_touch cells connected with the rest"
 
+source flow/rast_engine/routed_nets.tcl
+routed_nets
+
 # ----------------------------------------------------------------------------
 # Database, DEF and netlist
 # ----------------------------------------------------------------------------
