@@ -20,6 +20,7 @@ M7_FREE_MIN      = 100.0 / 3.0
 TILE_COUNT       = 8
 FREE_LAYER       = "M7"
 FLAVOUR          = re.compile(r"_ASAP7_75t_(L|R|SL)$")
+WINDOW_MASTER    = re.compile(r"^(BUF|INV|HB|TIE|TAPCELL|FILLER|DECAP)")
 PHYSICAL_TYPES   = ("CORE_SPACER", "CORE_WELLTAP", "ENDCAP")
 PHYSICAL_NAMES   = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 
@@ -478,14 +479,28 @@ def check_channels(findings, block):
     bottom = min(box[1] for box in tiles.values())
     top = max(box[3] for box in tiles.values())
     right = die.xMax()
+    # Where a column channel crosses the gap between the rows, a window (a
+    # soft blockage) may hold repeaters, ties, taps and fill, and no other cell
+    windows = []
+    for blockage in block.getBlockages():
+        rect = blockage.getBBox()
+        if blockage.isSoft() and rect.xMin() >= left and rect.yMin() >= bottom and rect.yMax() <= top:
+            windows.append((rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax()))
     inside = []
+    in_windows = 0
     for inst in standard_cells(block):
         box = inst.getBBox()
+        if any(box.xMin() >= x1 and box.xMax() <= x2 and box.yMin() >= y1 and box.yMax() <= y2
+               for x1, y1, x2, y2 in windows) and WINDOW_MASTER.match(inst.getMaster().getName()):
+            in_windows += 1
+            continue
         if box.xMin() < right and box.xMax() > left and box.yMin() < top and box.yMax() > bottom:
             inside.append(inst.getName())
     findings.check("cells in channels", not inside,
                    f"{len(inside)} standard cells (fill and taps included) in the channels"
-                   + (f", first {inside[0]}" if inside else ""))
+                   + (f", first {inside[0]}" if inside else "")
+                   + (f"; {in_windows} repeaters, ties, taps and fill in {len(windows)} repeater windows"
+                      if windows else ""))
 
 
 # ----------------------------------------------------------------------------
