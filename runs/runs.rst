@@ -26,7 +26,11 @@ global route (start 15b, the resizer's estimate on placement parasitics);
 it was not routed in detail. Run 16's
 figures are those of its routed database extracted (``rc-compare``),
 before any ECO; its global route ended at -7.5 ps and +12.5 ps by the
-resizer's estimate.
+resizer's estimate. Run 17 took run 16's routed database through the ECO
+and the threshold swaps; its figures are those of its final report, its
+DRC column the sign-off's DRC count. Run 18's figures are those of its
+global route (the resizer's estimate), with the stage inputs of commit
+46cb85a, which later commits up to 6edf511 keep.
 
 ===  =====================  ===========  ========  ===========  ========  ========  ========  =====  =====  ==========
 No.  Run                    Commit       Level     Stage        WNS       TNS       Hold      Ovfl.  DRC    Cell area
@@ -48,6 +52,8 @@ No.  Run                    Commit       Level     Stage        WNS       TNS   
 14   Engine, sign-off fail  25e1a30      engine    final        -89.0     -980.1    -35.3     0      30     78,186 um2
 15   Engine, rebuilt        d582fd6      engine    global rt.   -3.0      -3.0      +14.2     0      --     78,185 um2
 16   Engine, scan order     c984c4d      engine    det. route   -105.3    -295.7    -40.0     0      0      77,604 um2
+17   Engine, ECO, sign-off  e2316d1      engine    final        +5.1      0         +1.3      0      0      77,663 um2
+18   Engine, windows        6edf511      engine    global rt.   -11.8     -12.7     +11.3     0      --     77,566 um2
 ===  =====================  ===========  ========  ===========  ========  ========  ========  =====  =====  ==========
 
 Open items
@@ -67,118 +73,59 @@ and 14), and the engine from RTL to GDS and its first full sign-off (run
 are in place. Every miss of a sign-off or a check below also stands in the
 sign-off's pending list with its figure.
 
-- Engine ECO (run 14). Its repair on the routed database reached -14.5 ps
-  setup and +8.0 ps hold by its own estimate, but its detailed route
-  stopped with ``DRT-1231`` (a pin without an access point) after 85
-  minutes. Commit 7c0906b made the engine's ECO script lock the untouched
-  cells while the new ones are legalised, compute every pin's access
-  points before the detailed route and repair slew on the routed wires
-  first. A trial of that script stopped with ``DRT-1231`` in the same pass
-  (run 14). The cause was found later in 18 nets whose stored wire was cut
-  on a gcell line inside their own pin shape. From commit bdfec6b the ECO
-  routes such nets again and no longer runs a separate pin access step. A trial of it
-  on run 14's routed database ended its detailed route with no violation,
-  at -82.5 to +10.0 ps setup and -35.3 to +7.2 ps hold by the resizer's
-  estimate, in 2.8 hours and 26.2 GB at four threads (record 15). That
-  database was not extracted or signed off. The tile's ECO script has the
-  same exposure and was left unchanged, since changing it rebuilds the
-  signed-off tile. The engine's detailed route and ECO need about 26 GB
-  and must run alone.
+- Engine sign-off (run 17). On run 16's routed database, the ECO (clock
+  balance, slew, setup and hold repair) and the threshold-swap stage gave
+  +5.1 ps setup at SS and +1.3 ps hold at FF. The whole sign-off at commit
+  e2316d1 passed slack in every mode and corner, port skew, equivalence,
+  RTL, gate simulation, crossings and power; the failures and their
+  figures are in record 17. Three faults of the ECO's routed database
+  stand behind most of them: 19 delay-buffer nets of the clock balance
+  were never routed (the router's incremental mode opened after the
+  balance; fixed in commit 6edf511, with a check that stops the ECO and the
+  final stage on a connected net without a wire), 23 nets that cross the
+  tile array end in long-wire buffers at the band edges (run 18 puts their
+  repeaters in windows between the tile rows), and 66 clock-gate SE pins
+  slew to 440 ps behind buffers that the ECO placed on placement estimates
+  (not yet addressed).
 
-- Engine timing (run 14, no ECO). Setup misses by 89.0 ps at SS in the
-  functional mode. The worst paths are the scan inputs' SI checks, with
-  chain heads up to 381 um from their ports, and the primitive buffer's
-  SRAM write data from the stream's oldest-entry register (-82.5 ps in
-  flat timing). Hold misses by 35.3 ps at FF on 356 endpoints, from the
-  feeder's registers into the broadcast registers. Setup from the scan
-  inputs and to the scan outputs is no longer timed in the functional
-  mode, because the scan ports carry no information there. The scan shift
-  simulation traces what that rests on. Commit 7d30b03 keeps the stream's
-  index and select in registers for the SRAM path. Run 15, with these
-  constraints and the RTL of d582fd6, ends its global route at -3.0 ps
-  setup (one endpoint, ``rst_n`` into ``cov_valid_reg``) and +14.2 ps hold
-  by the resizer's estimate, and is not yet routed in detail.
+- Engine rebuild (run 18). The engine was rebuilt from its floorplan to
+  global route with the repeater windows and with the tree kept from the
+  slew repair ahead of the useful skew: -11.8 ps setup on one endpoint and
+  +11.3 ps hold at the end of global route, no overflow, 11 repeaters and
+  no net left across the array. It is not routed in detail, and the ECO
+  with commit 6edf511 has not run.
 
-- Engine slew (run 14). 53 pins exceed 320 ps, the worst at long-wire
-  buffers' inputs (660 ps), because repair at global route did not see the
-  routed wires. The ECO's slew repair on the routed wires (105 buffers in
-  the trial of record 15) has not yet reached a sign-off.
+- Engine IR drop (run 17). VDD drops 2.18% and VSS 2.02% against 1.5% (run
+  14: 3.59% and 3.87%). The worst lies in one spot at the head of the
+  channel between columns 2 and 3 (341.9, 234.9 um), at the trunk's branch
+  buffers ``clk_branch29`` and ``clk_branch20``; the rest of the die reads
+  about 1% or less (record 17 shows the map). Not yet addressed.
 
-- Engine clock tree (run 14). Clock-pin slew at TT reaches 105 ps against
-  60 ps on 292 pins, all behind the tree's clock-gate copies, which drive
-  up to 24 sinks with no buffer. Port skew is 58.0 ps against 44.4 ps at
-  SS on 8 port registers. The project's check measures 612.7 ps insertion
-  (limit 595) and 176.5 ps spread over all registers of both levels (limit
-  100). From commit 3ecfce7 the gate copies take at most 16 sinks (run 15,
-  1,062 copies), from d582fd6 useful skew is limited to 20 ps, and from
-  84de7c9 the ECO evens out the taps and tile pins on the routed wires. On
-  run 14's database that turned group means of 467.6 to 585.8 ps into
-  513.8 to 540.0 ps. None of this is measured on a routed engine yet.
+- Engine clock tree (run 17). One clock pin of 12,516 is over 60 ps at TT
+  (64.6 ps, run 14: 292). The project's check reads 558.3 ps latest and
+  97.0 ps spread over all 25,308 registers at SS, inside both limits, and
+  fails because the 19 unrouted nets have no parasitics.
 
-- Engine scan order and hold. Commit c984c4d reorders the engine's scan
-  chains along the built clock tree before hold repair
-  (``flow/rast_engine/scan_order.tcl``). Each chain keeps its flops, head
-  and tail. In run 16 the tree stage's hold endpoints fell from 11,232 to
-  4,239 and its hold buffers from 11,268 to 5,806 (826.4 to 428.1 um2);
-  record 15's figure of 6,831 was the resizer's message, not the count.
-  The scan flush check has not run on the reordered chains.
+- Flat timing (run 17). Setup passes at SS in both modes, and hold at SS;
+  hold at FF misses by 4.7 ps in both modes on 30 endpoints, from the
+  engine's broadcast registers into tile 2 and inside tiles 1 to 3 into
+  their broadcast output registers' SI pins, which the tile's own
+  sign-off times at +9.2 ps or better. Shift mode leaves no register
+  unclocked. Both modes fail on the 19 unannotated nets as well.
 
-- Engine routed timing (run 16, before ECO). Extracted, the routed engine
-  misses setup by 105.3 ps on ``rst_n`` into ``cov_valid_reg`` (and 74.5
-  ps into ``engine_reset_n_reg``; the next endpoint -21.7 ps) and hold by
-  40.0 ps on collector registers, where the tree stage's slew repair put
-  long-wire buffers into two trunk chains before the clock network was
-  kept from repair. Record 16 gives the comparison with the estimate and
-  the changes that follow from it.
+- Liberty views. The tile's views from ``flow/timing_views.tcl`` measured
+  4.8, 3.0 and 2.2 ps at SS, TT and FF (run 14, pass). The engine's,
+  written by the same writer from run 17's final database, measure 38.6,
+  24.2 and 16.7 ps against 10 ps: their setup checks read about 22 ps
+  pessimistic on the stream inputs, and the scan inputs' hold up to 38.6 ps.
+  The cause was not looked into. ``signoff`` times a top by one Liberty
+  file a corner and does not judge a block's views against its layout, so
+  the project's flat timing stands in for the hold of the tile's outputs
+  at the top.
 
-- Engine IR drop (run 14). VDD drops 3.59% and VSS 3.87% against 1.5%,
-  worst in the south band under the M7 corridor between x 271 and 319 um.
-  An output-FIFO SRAM sits there, and only M6 straps carry the supply
-  across the 48 um without M7. The analysis puts each tile's current on
-  one node at the tile's centre, which lies in a corridor as well (2.9 to
-  3.2%). From commit 3ecfce7 each corridor is split in two halves around a
-  VDD and a VSS strap over the column's middle (34.8% of M7 blocked). A
-  probe with the macros' currents alone reads 0.53% against 3.22% on run
-  14's grid. Not yet measured by the sign-off.
-
-- Engine DRC (run 14). The deck ran 234 of 1,170 windows and found 30
-  markers of ``M6.AUX.3`` ("M6 may not bend") at the core's south edge
-  (y 1.55 um), in pairs 0.104 um apart at the M7 straps' pitch of
-  5.376 um. The grid's lowest M6 strap crossed the core's edge and met its
-  M5 straps in short vias whose M6 stood 7 nm proud. From commit 3ecfce7
-  the first M6 pair lies inside the core, not yet checked by the deck.
-  114,148 markers in 16 rules that stock blocks break too are not judged.
-  The router's own check found no violation.
-
-- Liberty views. The tile's views of run 09 miss the 10 ps tolerance by up
-  to 25.7 ps at SS, and the engine's views of run 14, written the same
-  way, by up to 78.3 ps at SS (scan inputs' hold) and 57.7 ps at TT.
-  ``write_timing_model`` sets the derates aside, so the setup and hold arcs
-  lack their 5% share, and it writes each clock-to-output arc at its max
-  value. The routed views of both levels are now written by
-  ``flow/timing_views.tcl``, which folds the share into the check arcs and
-  writes a second library, ``<TOP>_<corner>_min.lib``, with the min
-  clock-to-output. The engine reads the tile's min libraries with
-  ``read_liberty -min`` from its ECO on, and so does the model check.
-  Written by the committed flow from run 09's routed tile, the tile's
-  views measured 4.8, 3.0 and 2.2 ps at SS, TT and FF in
-  ``make check-models-tile`` (run 14). The engine's views have not been
-  written with it yet. The early views keep ``write_timing_model``,
-  because the engine was placed, clocked and routed on them. ``signoff``
-  times a top by one Liberty file a corner and does not judge a block's
-  views against its layout, so the project's flat timing stands in for the
-  hold of the tile's outputs at the top.
-
-- Flat shift-mode timing. In run 14 it left 22,548 registers unclocked.
-  Commit 246a5fb found the cause in the kit's clock gates, which have a
-  falling-only CLK-to-GCLK arc under the condition ``ENA + !ENA * SE``.
-  With SE held at 1 in shift mode that condition is true, and this
-  OpenSTA then disables the gate's unconditional arc, the only one that
-  carries the rising edge. The flat session now reads the sequential
-  libraries without that condition in shift mode. On the tile's synthesis
-  netlist the unclocked registers in shift mode fell from 1,280 of 1,599
-  to none. It has not been run on a routed engine yet, and until then the
-  sign-off's own shift-mode timing of each level stands in.
+- Engine DRC. Run 14's deck found 30 markers of ``M6.AUX.3`` at the core's
+  south edge; commit 3ecfce7 moved the first M6 pair inside the core, and
+  run 17's deck found none (234 of 1,170 windows).
 
 - Engine scan chains. The engine holds 12,495 flops, so its own eight
   chains sit exactly at the 1,500-flop limit and 495 flops run ahead of

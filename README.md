@@ -9,38 +9,41 @@ hardened on ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C) as an arrayable hard
 macro: eight `rast_tile` partitions, one per sample index, under the
 `rast_engine` top with seven SRAMs.
 
-<img src="runs/img/engine_run16_route.png" width="480" alt="routed rast_engine">
+<img src="runs/img/engine_run17_final.png" width="480" alt="final rast_engine">
 
-*The routed `rast_engine`, 441.1 x 259.5 um, with its eight tiles and seven SRAMs (run 16, before its ECO).*
+*The final `rast_engine` with fill, 441.1 x 259.5 um, with its eight tiles and seven SRAMs (run 17, commit e2316d1).*
 
 ## Status
 
 The tile is signed off. `signoff run` ends `SIGNOFF PASS rast_tile: 27
-passed` on the layout of run 09 (commit f14fea9), and again in run 14
-(commit 9a06685) with the tile's own bench added. The engine went through
-its first full sign-off in run 14 (commit 25e1a30), on the routed database
-of run 13 (commit dfb3f9e) because its ECO stage did not end. It ends
-`SIGNOFF FAIL rast_engine: 22 passed; failed: equiv, rtl, ir, drc, slack,
-clocks, electrical`.
+passed` on the layout of run 09 (commit f14fea9), again in run 14 (commit
+9a06685) and on its rebuild in run 16 (commit 41124db, with the outline
+goal).
 
-Since run 14, commits 2caba0e and 169a533 changed the constraints, the
-equivalence setup and the Liberty views, 7d30b03 and d582fd6 the stream's
-RTL, 3ecfce7 and d582fd6 the supply grid and clock tree, and 7c0906b,
-84de7c9 and bdfec6b the ECO, each for a miss of run 14. Run 15 rebuilt the
-engine with them to global route (commit d582fd6, repeated exactly at
-456d8aa), and an ECO trial with bdfec6b on run 14's database routed with
-no violation. Commit c984c4d then reordered the engine's scan chains along
-the clock tree, and 246a5fb lets flat shift-mode timing pass the clock
-through the clock gates. Run 16 (commit c984c4d) rebuilt both levels and
-routed the engine in detail with no violation. Extracted before any ECO,
-it misses setup by 105.3 ps on the `rst_n` input's long wire and hold by
-40.0 ps where two clock trunks hold long-wire buffers; the next setup
-endpoint misses by 21.7 ps (record 16). The tile's sign-off at
-commit 41124db ends `SIGNOFF PASS rast_tile: 27 passed`.
+The engine is not signed off. Run 17 took run 16's routed engine through
+the ECO and a new threshold-swap stage to +5.1 ps setup at SS and +1.3 ps
+hold at FF, and its whole sign-off at commit e2316d1 ends
+`SIGNOFF FAIL rast_engine: 21 passed; failed: routing, drc, lvs,
+parasitics, slack, clocks; open: ir, electrical`. Slack passes in every mode and corner, and so do port
+skew, equivalence, the RTL match and DRC; slack, clocks and DRC fail
+partly on pending rows that had nothing left under them, now removed. The failures go back to three faults
+of the ECO's database (record 17): 19 nets of its clock balance that were
+never routed, 23 nets across the tile array that end in long-wire buffers,
+and clock-gate SE pins that slew to 440 ps. Static IR drop is 2.18% against
+1.5%, at one hot spot.
 
-None of these changes has been signed off. Only SIGNOFF PASS at every
-level, in one run of `make signoff` with the project's checks passing,
-counts as signed off. **The design is not signed off.**
+Commit 6edf511 fixes the first fault in the ECO and stops the ECO and the
+final stage on an unrouted net. Commits e45fb14 and 46cb85a give each net
+across the array a repeater in a window between the tile rows and keep
+the balanced tree from the early slew repair. Run 18 rebuilt the engine
+with them to global route: -11.8 ps setup on one endpoint, +11.3 ps hold,
+no overflow (record 18). It is not routed in detail. The figures below
+are those of runs 17 and 18 unless a row names another run; the current
+commit's flow is that of run 18.
+
+Only SIGNOFF PASS at every level, in one run of `make signoff` with the
+project's checks passing, counts as signed off. **The design is not signed
+off.**
 
 The RTL was frozen at commit db34513. Commit 72ccd09 changed the stream,
 the output FIFO and the configuration queue, each for a clock-gate enable
@@ -70,12 +73,12 @@ The outlines of the two levels are given below.
 The table compares each target of the specification with the latest
 measurement, with the run and commit that gave it (records in `runs/`). For
 bench and CI figures the commit is that of the RTL: 72ccd09 in the
-sign-offs of run 14, d582fd6 in `make ci`.
+sign-offs of run 14, d582fd6 in run 17's sign-off and in `make ci`.
 
 | Target | Specification | Measured | Source | Commit |
 |---|---|---|---|---|
 | Clock at SS, tile | 888.9 ps, slack >= 0 | +15.9 ps setup at SS, +9.2 ps hold at FF, signed off with extracted parasitics (layout repeated in run 16, signed off again at 41124db) | runs 09, 16 | f14fea9, 41124db |
-| Clock at SS, engine | 888.9 ps, slack >= 0 | -89.0 ps setup at SS, -35.3 ps hold at FF in the sign-off of the routed database without ECO (45 and 356 endpoints); the ECO's own estimate -14.5 and +8.0 ps, not routed; the rebuilt engine's global route -3.0 and +14.2 ps by the resizer's estimate; run 16's routed database, extracted before ECO, -105.3 and -40.0 ps (not a sign-off) | runs 14, 15, 16 | 25e1a30, d582fd6, c984c4d |
+| Clock at SS, engine | 888.9 ps, slack >= 0 | sign-off slack passes in both modes at SS, TT and FF (final report +5.1 ps setup at SS, +1.3 ps hold at FF), with 19 clock-balance nets unrouted and without parasitics; run 18 at global route -11.8 and +11.3 ps by the resizer's estimate | runs 17, 18 | e2316d1, 6edf511 |
 | Footprint rate | >= 97% | 101.07% (`TILE_PIXELS` = 8) | bench, workload | 72ccd09, d582fd6 |
 | Footprint to coverage | <= 28 cycles | 17 cycles in the workload, 21 worst over all runs | bench | 72ccd09, d582fd6 |
 | West to east | <= 3 cycles | 3 cycles in every run | bench | 72ccd09, d582fd6 |
@@ -85,14 +88,14 @@ sign-offs of run 14, d582fd6 in `make ci`.
 | Engine outline | about 1.7:1 | 441.126 x 259.470 um (1.70:1) | run 11 | f43560c |
 | Channels between tiles | <= 10 um | 6.048 um between columns, 6.000 between rows, 6.048 east to the core edge | run 14 | 25e1a30 |
 | Identical pin offsets | stream west/east, broadcast south/north | 335 of 335 stream pairs (routed engine and its abstract), 313 of 313 broadcast pairs | runs 14, 09 | 25e1a30, f14fea9 |
-| Free M7 tracks | >= 1/3 | 82.8% of the engine's M7 tracks free in the routed database, 34.9% in its abstract; the grid of commit 3ecfce7 blocks 34.8% of them by design, not yet routed | run 14 | 25e1a30 |
-| SLVT share | <= 35% each level | tile 0.4%, engine 7.2% routed | runs 09, 14 | f14fea9, 25e1a30 |
-| Scan chains | <= 1,500 flops, flushed | tile 799 and 800, engine 24 chains of 25,290 flops (16 to 23 at 1,500), each flushed on the routed netlists | runs 09, 14 | f14fea9, 25e1a30 |
-| Static IR drop | 0.5% tile, 1.5% engine | tile 0.202% VDD, 0.184% VSS; engine 3.59% VDD, 3.87% VSS (fails) | runs 09, 14 | f14fea9, 25e1a30 |
-| Clock insertion, skew | <= 595 ps, <= 100 ps | tile mean 250.3 ps, port skew 32.7 ps; engine with its tiles 612.7 ps latest and 176.5 ps spread over all registers at SS (fails); port skew 58.0 ps against 44.4 (fails) | runs 09, 14 | f14fea9, 25e1a30 |
-| Liberty against flat timing | within 10 ps | tile views of run 09 off by up to 25.7 ps at SS, engine views of run 14 by up to 78.3 ps; the tile's views from the committed writer, on the same routed tile: 4.8, 3.0 and 2.2 ps at SS, TT and FF (pass) | runs 09, 14, pending | f14fea9, 25e1a30; writer 169a533 |
+| Free M7 tracks | >= 1/3 | 34.5% of the engine's M7 tracks free in its abstract, 80.2% in the final database | run 17 | e2316d1 |
+| SLVT share | <= 35% each level | tile 0.4%, engine 6.7% | runs 09, 17 | f14fea9, e2316d1 |
+| Scan chains | <= 1,500 flops, flushed | tile 799 and 800, engine 24 chains of 25,308 flops (16 to 23 at 1,500, reordered along the tree), each flushed on the final netlists | runs 09, 17 | f14fea9, e2316d1 |
+| Static IR drop | 0.5% tile, 1.5% engine | tile 0.202% VDD, 0.184% VSS; engine 2.18% VDD, 2.02% VSS at one hot spot (fails; run 14: 3.59% and 3.87%) | runs 09, 17 | f14fea9, e2316d1 |
+| Clock insertion, skew | <= 595 ps, <= 100 ps | tile mean 250.3 ps, port skew 32.7 ps; engine with its tiles 558.3 ps latest and 97.0 ps spread over all 25,308 registers at SS, with 19 branch nets unannotated (check fails); port skew passes in the sign-off; one clock pin of 12,516 at 64.6 ps against 60 at TT | runs 09, 17 | f14fea9, e2316d1 |
+| Liberty against flat timing | within 10 ps | tile 4.8, 3.0 and 2.2 ps at SS, TT and FF (pass); engine 38.6, 24.2 and 16.7 ps (fails) | runs 14, 17 | writer 169a533, e2316d1 |
 | X after reset | no unknown control output | 5 of 5 Icarus runs pass | `make check-xcheck` | not recorded |
-| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (27 passed, also at 41124db with the outline goal); engine SIGNOFF FAIL (22 passed; failed equiv, rtl, ir, drc, slack, clocks, electrical) | runs 09, 14, 16 | f14fea9, 25e1a30, 41124db |
+| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (27 passed, also at 41124db with the outline goal); engine SIGNOFF FAIL (21 passed; routing, lvs and parasitics on 19 unrouted nets, one clock pin over the slew limit, stale pending rows under slack, clocks and drc; open ir and electrical) | runs 09, 16, 17 | f14fea9, 41124db, e2316d1 |
 
 ## Open
 
@@ -100,12 +103,12 @@ Each miss stands with its figure in the pending list of the sign-off, and
 its cause, fix and what remains are in the Open items section of the runs
 table.
 
-- Engine ECO, final views and second full sign-off, after run 16's detailed route; the fixes that record 16 names.
-- Engine setup, hold and slew of run 14, with their fixes not yet routed.
-- Engine clock tree: clock-pin slew, port skew, insertion delay and spread of run 14.
-- Engine static IR drop and the `M6.AUX.3` DRC markers of run 14, with the grid of commit 3ecfce7 not yet measured.
-- Engine Liberty views from the committed writer, not yet written.
-- Flat shift-mode timing and the scan flush of the reordered chains, not yet run on a routed engine.
+- Engine: run 18's detailed route, ECO, threshold swaps, final views and sign-off.
+- Engine slew on clock-gate SE pins (run 17), not yet addressed.
+- Engine static IR drop at one hot spot at the head of a column channel (run 17).
+- Engine flat hold at FF, -4.7 ps into and inside tiles 1 to 3 (run 17).
+- Engine Liberty views 38.6 ps from flat timing (run 17), cause not looked into.
+- One clock pin over the clock-pin slew limit (run 17).
 - Mutants left alive, the reset lag limit, the engine's chains at the 1,500-flop limit and the duplicate scripts not merged.
 
 ## Using the repository
@@ -118,7 +121,7 @@ make and Python 3, with the ASAP7 platform of OpenROAD-flow-scripts in
 | Command | What it does |
 |---|---|
 | `make ci` | Testbench, coverage and mutants at both levels, the tile through global placement with its checks, early sign-off of both levels, floorplan checks |
-| `make signoff` | Every level from RTL to GDS and views, `signoff run` on each, then the project's checks, except flat shift-mode timing, with their self-tests (hours, outside CI) |
+| `make signoff` | Every level from RTL to GDS and views, `signoff run` on each, then the project's checks with their self-tests (hours, outside CI) |
 | `make handoff` | Each level's hand-off in `build/<level>/handoff/` (one level: `make rast_tile-handoff`, `make rast_engine-handoff`) |
 | `make rast_tile-final-views` | Tile from RTL to GDS, LEF and Liberty at SS, TT and FF |
 | `make rast_tile-early-views` | Tile to global route and the early views that the engine is placed, clocked and routed against |
@@ -151,6 +154,7 @@ level's folder holds:
 - the SPEF of the level's own nets
 - the SDC of each mode (`func`, `shift`), as the sign-off reads them
 - Liberty models, max and min, at SS, TT and FF
+- the scan chains traced in the final netlists, with ports, lengths, inversions and flops in shift order (`<level>_scan_chains.txt`)
 - a `MANIFEST` with the commit, the database that the final stage filled and the SHA-256 of every file
 
 ## Documents
