@@ -80,6 +80,15 @@ from the trunk wires now left without repair was not looked into.
 Next
 ----
 
+Run 17's IR hot spot (record 17) lies where the tree stacks its clock
+buffers at the head of the channel between columns 2 and 3: within about
+0.5 by 3 um around 341.5, 235.5 um stand the trunk and branch buffers
+``clk_trunk1``, ``clk_branch20``, ``clk_branch27`` and ``clk_branch29``
+(``BUFx16f``), the tile drivers ``clk_u_tile3`` and ``clk_u_tile7``, and
+seven delay buffers. Run 18's global-route database has the same stack
+(eleven of them). Spreading these buffers along the band is not yet done.
+
+
 Detailed route, ECO with commit 6edf511 (the router's incremental mode
 opened before the clock balance) and the threshold swaps, then the final
 stage, views and sign-off. The build folder holds this run's global route.
