@@ -160,7 +160,7 @@ ECO_HOLD_MARGIN        = 8
 ECO_CLOCK_ROUNDS       = 3
 ECO_TILE_REGISTERS     = 1599
 ECO_SETTINGS           = ECO_CLOCK_ROUNDS ECO_TILE_REGISTERS CTS_TILE_LATENCY CTS_DELAY_BUFFER \
-                         CTS_DELAY_ESTIMATE
+                         CTS_DELAY_ESTIMATE CTS_TILE_BUFFER CTS_WIRE_LAYER
 
 # Fill, in each flavour, since a gap takes the filler of its neighbours'
 # flavour. The kit's SRAM models have no layout, so their GDS cells stay

@@ -92,8 +92,17 @@ foreach name $::env(ECO_EARLY_REGISTERS) {
   utl::info FLW 21 "ECO: $name clocked from [$trunk getName] in place of [$leaf getName]"
 }
 
+# Tile clocks: full-size drivers, and a repeater in a window for each
+# bottom-row tile (see there)
+source flow/rast_engine/tile_clock.tcl
+tile_clock
+
 # The moved clock pins are missing from the extracted networks of their new
-# nets, so the extraction is read again over a placement estimate
+# nets, and the split tile clocks' nets are new, so the extraction is read
+# again over a placement estimate, the clock nets at the resistance of the
+# layer that the tree was built for (run 18's tile clocks: 314 to 329 ps of
+# slew on that estimate at global route, 231 to 276 ps extracted in run 17)
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner ${eco}_before.spef
