@@ -43,7 +43,9 @@ check-scan-flush-engine:
 # scan input is found by the netlist against the chain report, a scan
 # enable tied low by the simulation and by the trace of the enables. A scan
 # input that also reaches a flop's data pin must fail the trace of the scan
-# inputs, which the functional mode's setup exception rests on.
+# inputs, which the functional mode's setup exception rests on. The chain
+# description of the hand-off must not be written from the netlist with the
+# moved scan input.
 SCAN_SELFTEST := $(SCAN_CHECKS)/scan_selftest
 
 define scan_selftest_case
@@ -65,4 +67,9 @@ check-scan-selftest:
 	! $(SCAN_FLUSH) --top rast_tile --netlist $(SCAN_SELFTEST)/scan-input-to-data.v \
 	  --chains rast_tile=$(SCAN_TILE_CHAINS) --work $(SCAN_SELFTEST)/scan-input-to-data
 	grep -Eq '^FAIL  rast_tile scan_in\[0\]: reaches SDFH\w+ \S+ pin D$$' $(SCAN_SELFTEST)/scan-input-to-data/scan_flush.rpt
+	! $(SCAN_FLUSH) --top rast_tile --netlist $(SCAN_SELFTEST)/moved-scan-input.v \
+	  --chains rast_tile=$(SCAN_TILE_CHAINS) --work $(SCAN_SELFTEST)/describe-moved \
+	  --describe $(SCAN_SELFTEST)/describe-moved/chains.txt --describe-only
+	test ! -e $(SCAN_SELFTEST)/describe-moved/chains.txt
+	grep -Eq '^Scan description rast_tile: FAIL' $(SCAN_SELFTEST)/describe-moved/scan_flush.rpt
 	@echo "Scan flush self-test: PASS (each broken netlist failed for its own fault)"
