@@ -71,7 +71,7 @@ $(BUILD)/6_route.odb: $(BUILD)/6_route.hash
 eco: $(BUILD)/6_2_eco.odb
 
 $(BUILD)/6_2_eco.hash: $(BUILD)/6_route.odb FORCE
-	$(call stamp,$< $(call stage_script,eco) $(wildcard flow/$(DESIGN)/clock_balance.tcl flow/$(DESIGN)/routed_nets.tcl flow/$(DESIGN)/tile_clock.tcl) $(SDC) $(COMMON) $(CLOSING_INPUTS),$(ECO_EARLY_REGISTERS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ROUTE_END_ITERATION)$(call own_settings,ECO))
+	$(call stamp,$< $(call stage_script,eco) $(wildcard flow/$(DESIGN)/clock_balance.tcl flow/$(DESIGN)/routed_nets.tcl flow/$(DESIGN)/tile_clock.tcl flow/$(DESIGN)/test_fanout.tcl) $(SDC) $(COMMON) $(CLOSING_INPUTS),$(ECO_EARLY_REGISTERS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ROUTE_END_ITERATION)$(call own_settings,ECO))
 
 $(BUILD)/6_2_eco.odb: $(BUILD)/6_2_eco.hash
 	@for pair in $(MACRO_LEF_PAIRS); do \

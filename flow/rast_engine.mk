@@ -152,15 +152,16 @@ GROUTE_SETTINGS        = ROUTE_SETUP_ITERATIONS ROUTE_HOLD_ITERATIONS ROUTE_HOLD
                          ARRAY_REPEATER_BUFFER
 
 # Routed-database repair: registers clocked one buffer early, margins in ps,
-# rounds of the clock balance, and a tile's register count, its weight in
-# the balance's mean
+# rounds of the clock balance, a tile's register count, its weight in the
+# balance's mean, and the fanout limit of the clock gates' test enables
 ECO_EARLY_REGISTERS    =
 ECO_SETUP_MARGIN       = 10
 ECO_HOLD_MARGIN        = 8
 ECO_CLOCK_ROUNDS       = 3
 ECO_TILE_REGISTERS     = 1599
+ECO_TEST_FANOUT        = 24
 ECO_SETTINGS           = ECO_CLOCK_ROUNDS ECO_TILE_REGISTERS CTS_TILE_LATENCY CTS_DELAY_BUFFER \
-                         CTS_DELAY_ESTIMATE CTS_TILE_BUFFER CTS_WIRE_LAYER
+                         CTS_DELAY_ESTIMATE CTS_TILE_BUFFER CTS_WIRE_LAYER ECO_TEST_FANOUT
 
 # Fill, in each flavour, since a gap takes the filler of its neighbours'
 # flavour. The kit's SRAM models have no layout, so their GDS cells stay

@@ -119,6 +119,10 @@ report_stage ${eco}_clock.rpt
 # to 660 ps).
 repair_design_free
 
+# The clock gates' test enables held to a fanout limit (see there)
+source flow/rast_engine/test_fanout.tcl
+test_fanout $::env(ECO_TEST_FANOUT)
+
 # Sizing, threshold swaps and pin swaps only: new buffers on a routed net
 # stop the resizer, which cannot rebuild their trees from the routes
 # (RSZ-0074).
