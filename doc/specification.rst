@@ -257,6 +257,12 @@ setup from ``scan_in`` and to ``scan_out`` untimed and keep their hold
 checks; the chain heads and tails lie up to 381 um from their ports. The
 scan shift simulation of the routed netlists traces both conditions.
 
+The engine's test enable, ``scan_en`` or ``test_mode``, reaches the SE pin
+of every clock gate through a tree of buffers, which the ECO stage holds
+to 24 loads a net: in run 17 that stage's slew repair left nets of up to
+86 loads there, estimated at 126 to 165 ps, whose far SE pins slewed 330
+to 425 ps once routed.
+
 7. Floorplan
 ============
 
@@ -464,6 +470,15 @@ and the tree builder builds only the small trees at its leaves:
   higher up its own chain of delay buffers. On run 14's routed tree the
   taps of the west region and the north band had come out about 50 ps
   later than those of the south band.
+- Tile clock pins. Ahead of the routed balance, the ECO stage gives every
+  tile driver the tile buffer (``BUFx16f``) and puts a second one in the
+  window where the channel west of each bottom-row tile crosses the gap
+  between the rows, so that no tile pin hangs on a 141 um wire down the
+  channel. On run 17's extracted final those pins slewed 231 to 276 ps and
+  the trimmed top-row drivers' pins 79 to 121 ps; the tile was signed off
+  with a ``BUFx4`` on its clock port, and its views' scalar checks do not
+  follow the clock's slew, so only flat timing showed the hold misses
+  that followed inside and into tiles 1 to 3.
 - Kept from repair. Once balanced, every net and cell of the clock network
   is marked dont_touch for the tree stage's repairs and every later stage,
   since repair had put long-wire buffers into trunk chains and moved trunk
