@@ -180,4 +180,9 @@ VT_SETUP_MARGIN        = 5
 VT_HOLD_MARGIN         = 1
 VT_ROUNDS              = 10
 VT_SETTINGS            = VT_SETUP_MARGIN VT_HOLD_MARGIN VT_ROUNDS
+
+# Timing views: the transition in ps on every data input in place of the
+# constraints' drivers (flow/rast_engine/final_views.tcl)
+VIEW_INPUT_TRANSITION  = 15
+VIEWS_SETTINGS         = VIEW_INPUT_TRANSITION
 rast_engine_FINAL_SOURCE = 6_3_vt
