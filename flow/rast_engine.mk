@@ -175,8 +175,10 @@ FINAL_SETTINGS         = MACRO_GDS GDS_ALLOW_EMPTY
 
 # Threshold swaps on the ECO's routed database (flow/rast_engine/vt_swap.tcl):
 # setup margin at SS and hold floor at FF in ps, and rounds. The final stage
-# fills their database.
-VT_SETUP_MARGIN        = 5
+# fills their database. With a margin of 5 ps, run 19's stream inputs came
+# out at +5.2 ps here and at -0.2 ps in flat timing with the tiles' netlists,
+# whose mean register arrival sets the port budgets there.
+VT_SETUP_MARGIN        = 10
 VT_HOLD_MARGIN         = 1
 VT_ROUNDS              = 10
 VT_SETTINGS            = VT_SETUP_MARGIN VT_HOLD_MARGIN VT_ROUNDS
