@@ -344,8 +344,11 @@ final database, and writes ``MANIFEST`` there with the commit,
 whether the checkout was clean, the database that the final stage filled
 (after the ECO or, where the ECO could not end, the routed one) and the
 SHA-256 and size of every file. It rebuilds nothing and stops when a view
-is missing or older than the final database. No hand-off has yet been built
-on the current commit, whose routed databases do not exist yet.
+is missing or older than the final database. Both levels' hand-offs were
+built in run 19 (record 19) from a clean checkout of commit 0313726: the
+tile from its final database of run 16, the engine from run 19's, filled
+from the threshold-swap stage (24 chains and 25,308 flops described). The
+engine is not signed off, so that hand-off is not a release.
 
 The files of each level are listed below.
 

@@ -30,7 +30,10 @@ resizer's estimate. Run 17 took run 16's routed database through the ECO
 and the threshold swaps; its figures are those of its final report, its
 DRC column the sign-off's DRC count. Run 18's figures are those of its
 global route (the resizer's estimate), with the stage inputs of commit
-46cb85a, which later commits up to 6edf511 keep.
+46cb85a, which later commits up to 6edf511 keep. Run 19 took run 18's global
+route through detailed route, the ECO with commits d5dcea6 and c330242,
+the threshold swaps of commit 761762d and the final stage; its figures
+are those of its final report, its DRC column the sign-off's DRC count.
 
 ===  =====================  ===========  ========  ===========  ========  ========  ========  =====  =====  ==========
 No.  Run                    Commit       Level     Stage        WNS       TNS       Hold      Ovfl.  DRC    Cell area
@@ -54,6 +57,7 @@ No.  Run                    Commit       Level     Stage        WNS       TNS   
 16   Engine, scan order     c984c4d      engine    det. route   -105.3    -295.7    -40.0     0      0      77,604 um2
 17   Engine, ECO, sign-off  e2316d1      engine    final        +5.1      0         +1.3      0      0      77,663 um2
 18   Engine, windows        6edf511      engine    global rt.   -11.8     -12.7     +11.3     0      --     77,566 um2
+19   Engine, tile clocks    761762d      engine    final        +10.3     0         +5.1      0      2      77,608 um2
 ===  =====================  ===========  ========  ===========  ========  ========  ========  =====  =====  ==========
 
 Open items
@@ -73,55 +77,54 @@ and 14), and the engine from RTL to GDS and its first full sign-off (run
 are in place. Every miss of a sign-off or a check below also stands in the
 sign-off's pending list with its figure.
 
-- Engine sign-off (run 17). On run 16's routed database, the ECO (clock
-  balance, slew, setup and hold repair) and the threshold-swap stage gave
-  +5.1 ps setup at SS and +1.3 ps hold at FF. The whole sign-off at commit
-  e2316d1 passed slack in every mode and corner, port skew, equivalence,
-  RTL, gate simulation, crossings and power; the failures and their
-  figures are in record 17. Three faults of the ECO's routed database
-  stand behind most of them: 19 delay-buffer nets of the clock balance
-  were never routed (the router's incremental mode opened after the
-  balance; fixed in commit 6edf511, with a check that stops the ECO and the
-  final stage on a connected net without a wire), 23 nets that cross the
-  tile array end in long-wire buffers at the band edges (run 18 puts their
-  repeaters in windows between the tile rows), and 66 clock-gate SE pins
-  slew to 440 ps behind buffers that the ECO placed on placement estimates
-  (not yet addressed).
+- Engine sign-off (run 19). Run 18's rebuilt engine was routed in
+  detail and taken through the ECO, which now gives the tile clocks
+  full-size drivers and window repeaters and holds the clock gates'
+  test-enable nets to 24 loads, then through the threshold swaps (to a
+  10 ps margin) to +10.3 ps setup at SS and +5.1 ps hold at FF. Its whole
+  sign-off (record 19) passed slack, electrical, parasitics, routing, LVS,
+  port skew and clock-pin slew, every fault of run 17's database being
+  gone. It ends ``SIGNOFF FAIL rast_engine: 26 passed; failed: drc,
+  clocks; open: ir``: clocks only on a pending row left with nothing under
+  it (removed), DRC on two ``M6.AUX.3`` markers in tile 2's window where
+  the new tile-clock repeater stands (not looked into), and IR below.
 
-- Engine rebuild (run 18). The engine was rebuilt from its floorplan to
-  global route with the repeater windows and with the tree kept from the
-  slew repair ahead of the useful skew: -11.8 ps setup on one endpoint and
-  +11.3 ps hold at the end of global route, no overflow, 11 repeaters and
-  no net left across the array. It is not routed in detail, and the ECO
-  with commit 6edf511 has not run.
+- Engine IR drop (run 19). VDD drops 1.96% and VSS 1.80% against 1.5%
+  (run 17: 2.18% and 2.02%), at the same spot at the head of the channel
+  between columns 2 and 3 (341.9, 234.9 um), where the tree stacks the
+  trunk's and branches' ``BUFx16f``, two tile drivers and delay buffers
+  within about 0.5 by 3 um. Spreading them by legalisation with padding
+  failed in a scratch session (``DPL-0036``); the tree stage must place
+  them apart, which needs a rebuild from the tree stage.
 
-- Engine IR drop (run 17). VDD drops 2.18% and VSS 2.02% against 1.5% (run
-  14: 3.59% and 3.87%). The worst lies in one spot at the head of the
-  channel between columns 2 and 3 (341.9, 234.9 um), at the trunk's branch
-  buffers ``clk_branch29`` and ``clk_branch20``; the rest of the die reads
-  about 1% or less (record 17 shows the map). Not yet addressed.
+- Engine clock tree (run 19). The project's check reads 567.3 ps latest
+  and 117.3 ps spread over all 25,308 registers at SS against 100 (fails;
+  FF 77.1 ps). The engine's own registers spread 85.3 ps (411.7 to
+  567.3 ps, as after run 18's tree), and the bottom-row tiles' registers
+  (means 540 to 550 ps) came out about 50 ps later than the top row's
+  (488 to 496 ps): the routed balance judged the new tile-clock nets on a
+  placement estimate, and their extracted arrivals at the tile pins differ
+  by row (251 to 270 ps in the top row, 303 to 313 ps in the bottom row).
+  A balance on the extracted tile clocks is not yet written.
 
-- Engine clock tree (run 17). One clock pin of 12,516 is over 60 ps at TT
-  (64.6 ps, run 14: 292). The project's check reads 558.3 ps latest and
-  97.0 ps spread over all 25,308 registers at SS, inside both limits, and
-  fails because the 19 unrouted nets have no parasitics.
-
-- Flat timing (run 17). Setup passes at SS in both modes, and hold at SS;
-  hold at FF misses by 4.7 ps in both modes on 30 endpoints, from the
-  engine's broadcast registers into tile 2 and inside tiles 1 to 3 into
-  their broadcast output registers' SI pins, which the tile's own
-  sign-off times at +9.2 ps or better. Shift mode leaves no register
-  unclocked. Both modes fail on the 19 unannotated nets as well.
+- Flat timing (run 19). Setup passes at SS in both modes (func +4.9 ps).
+  Hold at FF misses by 2.1 ps in both modes on six endpoints (run 17:
+  -4.7 ps on 30), all from the engine's broadcast registers into tiles 1
+  and 3; the misses inside the tiles are gone. The tile pins of the bottom
+  row still slew 76 to 83 ps at SS, against the tile's own sign-off with a
+  ``BUFx4`` at its clock port, and the tile's views do not follow that
+  slew.
 
 - Liberty views. The tile's views from ``flow/timing_views.tcl`` measured
   4.8, 3.0 and 2.2 ps at SS, TT and FF (run 14, pass). The engine's,
-  written by the same writer from run 17's final database, measure 38.6,
-  24.2 and 16.7 ps against 10 ps: their setup checks read about 22 ps
-  pessimistic on the stream inputs, and the scan inputs' hold up to 38.6 ps.
-  The cause was not looked into. ``signoff`` times a top by one Liberty
-  file a corner and does not judge a block's views against its layout, so
-  the project's flat timing stands in for the hold of the tile's outputs
-  at the top.
+  written now without port drivers and with a 15 ps transition on the data
+  inputs (commit bcd6019), measure 11.4, 7.8 and 5.4 ps on run 19's final
+  database (run 17: 38.6, 24.2 and 16.7 ps): SS fails on 17 early checks
+  of the scan outputs of tiles 1 to 3, whose clock-to-output in the tile's
+  views does not follow the slew at their clock pins. ``signoff`` times a
+  top by one Liberty file a corner and does not judge a block's views
+  against its layout, so the project's flat timing stands in for the hold
+  of the tile's outputs at the top.
 
 - Engine DRC. Run 14's deck found 30 markers of ``M6.AUX.3`` at the core's
   south edge; commit 3ecfce7 moved the first M6 pair inside the core, and

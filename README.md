@@ -9,9 +9,9 @@ hardened on ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C) as an arrayable hard
 macro: eight `rast_tile` partitions, one per sample index, under the
 `rast_engine` top with seven SRAMs.
 
-<img src="runs/img/engine_run17_final.png" width="480" alt="final rast_engine">
+<img src="runs/img/engine_run19_final.png" width="480" alt="final rast_engine">
 
-*The final `rast_engine` with fill, 441.1 x 259.5 um, with its eight tiles and seven SRAMs (run 17, commit e2316d1).*
+*The final `rast_engine` with fill, 441.1 x 259.5 um, with its eight tiles and seven SRAMs (run 19, commit 761762d).*
 
 ## Status
 
@@ -20,26 +20,20 @@ passed` on the layout of run 09 (commit f14fea9), again in run 14 (commit
 9a06685) and on its rebuild in run 16 (commit 41124db, with the outline
 goal).
 
-The engine is not signed off. Run 17 took run 16's routed engine through
-the ECO and a new threshold-swap stage to +5.1 ps setup at SS and +1.3 ps
-hold at FF, and its whole sign-off at commit e2316d1 ends
-`SIGNOFF FAIL rast_engine: 21 passed; failed: routing, drc, lvs,
-parasitics, slack, clocks; open: ir, electrical`. Slack passes in every mode and corner, and so do port
-skew, equivalence, the RTL match and DRC; slack, clocks and DRC fail
-partly on pending rows that had nothing left under them, now removed. The failures go back to three faults
-of the ECO's database (record 17): 19 nets of its clock balance that were
-never routed, 23 nets across the tile array that end in long-wire buffers,
-and clock-gate SE pins that slew to 440 ps. Static IR drop is 2.18% against
-1.5%, at one hot spot.
-
-Commit 6edf511 fixes the first fault in the ECO and stops the ECO and the
-final stage on an unrouted net. Commits e45fb14 and 46cb85a give each net
-across the array a repeater in a window between the tile rows and keep
-the balanced tree from the early slew repair. Run 18 rebuilt the engine
-with them to global route: -11.8 ps setup on one endpoint, +11.3 ps hold,
-no overflow (record 18). It is not routed in detail. The figures below
-are those of runs 17 and 18 unless a row names another run; the current
-commit's flow is that of run 18.
+The engine is not signed off. Run 19 routed run 18's rebuilt engine and
+took it through the ECO (now with full-size tile clock drivers, window
+repeaters for the bottom-row tiles' clocks and a fanout limit on the clock
+gates' test enables) and the threshold swaps to +10.3 ps setup at SS and
++5.1 ps hold at FF. Its whole sign-off at commit 0313726 ends
+`SIGNOFF FAIL rast_engine: 26 passed; failed: drc, clocks; open: ir`.
+Slack, electrical, parasitics, routing, LVS, port skew and clock-pin slew
+pass; clocks fails only on a pending row left with nothing under it (now
+removed), DRC on two `M6.AUX.3` markers in the window west of tile 2, and
+static IR drop reads 1.96% against 1.5% at the same stack of clock buffers
+as in run 17. The project's checks fail on flat FF hold (-2.1 ps, six
+endpoints into tiles 1 and 3), the clock spread (117.3 ps against 100) and
+the engine's SS Liberty view (11.4 ps against 10). The figures below are
+those of run 19 (record 19) unless a row names another run.
 
 Only SIGNOFF PASS at every level, in one run of `make signoff` with the
 project's checks passing, counts as signed off. **The design is not signed
@@ -78,7 +72,7 @@ sign-offs of run 14, d582fd6 in run 17's sign-off and in `make ci`.
 | Target | Specification | Measured | Source | Commit |
 |---|---|---|---|---|
 | Clock at SS, tile | 888.9 ps, slack >= 0 | +15.9 ps setup at SS, +9.2 ps hold at FF, signed off with extracted parasitics (layout repeated in run 16, signed off again at 41124db) | runs 09, 16 | f14fea9, 41124db |
-| Clock at SS, engine | 888.9 ps, slack >= 0 | sign-off slack passes in both modes at SS, TT and FF (final report +5.1 ps setup at SS, +1.3 ps hold at FF), with 19 clock-balance nets unrouted and without parasitics; run 18 at global route -11.8 and +11.3 ps by the resizer's estimate | runs 17, 18 | e2316d1, 6edf511 |
+| Clock at SS, engine | 888.9 ps, slack >= 0 | sign-off slack passes in both modes at SS, TT and FF (+7.9 ps setup, +5.1 ps hold); flat timing with the tiles' netlists +4.9 ps setup at SS, -2.1 ps hold at FF on 6 endpoints | run 19 | 0313726 |
 | Footprint rate | >= 97% | 101.07% (`TILE_PIXELS` = 8) | bench, workload | 72ccd09, d582fd6 |
 | Footprint to coverage | <= 28 cycles | 17 cycles in the workload, 21 worst over all runs | bench | 72ccd09, d582fd6 |
 | West to east | <= 3 cycles | 3 cycles in every run | bench | 72ccd09, d582fd6 |
@@ -91,11 +85,11 @@ sign-offs of run 14, d582fd6 in run 17's sign-off and in `make ci`.
 | Free M7 tracks | >= 1/3 | 34.5% of the engine's M7 tracks free in its abstract, 80.2% in the final database | run 17 | e2316d1 |
 | SLVT share | <= 35% each level | tile 0.4%, engine 6.7% | runs 09, 17 | f14fea9, e2316d1 |
 | Scan chains | <= 1,500 flops, flushed | tile 799 and 800, engine 24 chains of 25,308 flops (16 to 23 at 1,500, reordered along the tree), each flushed on the final netlists | runs 09, 17 | f14fea9, e2316d1 |
-| Static IR drop | 0.5% tile, 1.5% engine | tile 0.202% VDD, 0.184% VSS; engine 2.18% VDD, 2.02% VSS at one hot spot (fails; run 14: 3.59% and 3.87%) | runs 09, 17 | f14fea9, e2316d1 |
-| Clock insertion, skew | <= 595 ps, <= 100 ps | tile mean 250.3 ps, port skew 32.7 ps; engine with its tiles 558.3 ps latest and 97.0 ps spread over all 25,308 registers at SS, with 19 branch nets unannotated (check fails); port skew passes in the sign-off; one clock pin of 12,516 at 64.6 ps against 60 at TT | runs 09, 17 | f14fea9, e2316d1 |
-| Liberty against flat timing | within 10 ps | tile 4.8, 3.0 and 2.2 ps at SS, TT and FF (pass); engine 38.6, 24.2 and 16.7 ps (fails) | runs 14, 17 | writer 169a533, e2316d1 |
+| Static IR drop | 0.5% tile, 1.5% engine | tile 0.202% VDD, 0.184% VSS; engine 1.96% VDD, 1.80% VSS at one hot spot (fails; run 17: 2.18% and 2.02%) | runs 09, 19 | f14fea9, 0313726 |
+| Clock insertion, skew | <= 595 ps, <= 100 ps | tile mean 250.3 ps, port skew 32.7 ps; engine with its tiles 567.3 ps latest and 117.3 ps spread over all 25,308 registers at SS (fails); port skew and clock-pin slew pass in the sign-off | runs 09, 19 | f14fea9, 0313726 |
+| Liberty against flat timing | within 10 ps | tile 4.8, 3.0 and 2.2 ps at SS, TT and FF (pass); engine 11.4 (fails), 7.8 and 5.4 ps | runs 14, 19 | writer 169a533, bcd6019 |
 | X after reset | no unknown control output | 5 of 5 Icarus runs pass | `make check-xcheck` | not recorded |
-| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (27 passed, also at 41124db with the outline goal); engine SIGNOFF FAIL (21 passed; routing, lvs and parasitics on 19 unrouted nets, one clock pin over the slew limit, stale pending rows under slack, clocks and drc; open ir and electrical) | runs 09, 16, 17 | f14fea9, 41124db, e2316d1 |
+| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (27 passed, also at 41124db with the outline goal); engine SIGNOFF FAIL (26 passed; drc on 2 markers, clocks on a stale pending row; open ir) | runs 09, 16, 19 | f14fea9, 41124db, 0313726 |
 
 ## Open
 
@@ -103,12 +97,11 @@ Each miss stands with its figure in the pending list of the sign-off, and
 its cause, fix and what remains are in the Open items section of the runs
 table.
 
-- Engine: run 18's detailed route, ECO, threshold swaps, final views and sign-off.
-- Engine slew on clock-gate SE pins (run 17), not yet addressed.
-- Engine static IR drop at one hot spot at the head of a column channel (run 17).
-- Engine flat hold at FF, -4.7 ps into and inside tiles 1 to 3 (run 17).
-- Engine Liberty views 38.6 ps from flat timing (run 17), cause not looked into.
-- One clock pin over the clock-pin slew limit (run 17).
+- Engine DRC: two `M6.AUX.3` markers in the window west of tile 2 (run 19), not yet looked into.
+- Engine static IR drop at one stack of clock buffers at the head of a column channel (run 19); needs the tree stage to spread them.
+- Engine clock spread 117.3 ps over both levels at SS (run 19): the bottom-row tiles' registers about 50 ps later than the top row's.
+- Engine flat hold at FF, -2.1 ps on six endpoints into tiles 1 and 3 (run 19).
+- Engine Liberty view at SS 11.4 ps from flat timing (run 19), on scan outputs of tiles 1 to 3.
 - Mutants left alive, the reset lag limit, the engine's chains at the 1,500-flop limit and the duplicate scripts not merged.
 
 ## Using the repository
@@ -146,8 +139,9 @@ at a fixed `THREADS`.
 
 `make handoff` copies what the final stage and views wrote, rebuilds
 nothing, and stops when an input is missing or older than the final
-database. No hand-off has been built on the current commit yet. Each
-level's folder holds:
+database. Run 19 built both levels' hand-offs from a clean checkout of
+commit 0313726 (record 19); the engine's is not a release, since the
+engine is not signed off. Each level's folder holds:
 
 - the GDS with fill and the LEF abstract
 - the final netlist without and with supply pins (`<level>.v`, `<level>_pg.v`)
