@@ -478,7 +478,23 @@ and the tree builder builds only the small trees at its leaves:
   the trimmed top-row drivers' pins 79 to 121 ps; the tile was signed off
   with a ``BUFx4`` on its clock port, and its views' scalar checks do not
   follow the clock's slew, so only flat timing showed the hold misses
-  that followed inside and into tiles 1 to 3.
+  that followed inside and into tiles 1 to 3. The router gives a leaf
+  clock net, and a tile's clock pin is a register clock in its views, the
+  signal layers, and run 19's tile nets ran down the channels on M3, about
+  twice M5's resistance: the ECO stage closes M3 in the channel columns to
+  the nets that it routes again, so that the tile nets take M5, the layer
+  that the balance estimates them on. Every tile net takes a new name, so
+  that the balance reads all eight pins on that one estimate; a tile's
+  mean is held 20 ps behind the balance's target, since the engine's own
+  late arrivals reach further above their mean (58 ps in run 19) than
+  below it (27 ps), and a tile's the other way (14 and 38 ps).
+- Channel heads. The rows over each channel's ends, between the tiles'
+  halos, are 1.944 um wide and fed only at their ends. The tree stage puts
+  trunk, branch and tile driver buffers there, and run 19's sign-off found
+  both rails' worst drop (1.96% and 1.80%) where six ``BUFx16f`` shared
+  one such head. The ECO stage moves each ``BUFx16f`` or ``BUFx12f`` of the
+  clock from a row shorter than 5 um to the nearest full row, within
+  5 um, 3 um apart along it.
 - Kept from repair. Once balanced, every net and cell of the clock network
   is marked dont_touch for the tree stage's repairs and every later stage,
   since repair had put long-wire buffers into trunk chains and moved trunk

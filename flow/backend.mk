@@ -71,7 +71,7 @@ $(BUILD)/6_route.odb: $(BUILD)/6_route.hash
 eco: $(BUILD)/6_2_eco.odb
 
 $(BUILD)/6_2_eco.hash: $(BUILD)/6_route.odb FORCE
-	$(call stamp,$< $(call stage_script,eco) $(wildcard flow/$(DESIGN)/clock_balance.tcl flow/$(DESIGN)/routed_nets.tcl flow/$(DESIGN)/tile_clock.tcl flow/$(DESIGN)/test_fanout.tcl) $(SDC) $(COMMON) $(CLOSING_INPUTS),$(ECO_EARLY_REGISTERS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ROUTE_END_ITERATION)$(call own_settings,ECO))
+	$(call stamp,$< $(call stage_script,eco) $(wildcard flow/$(DESIGN)/clock_balance.tcl flow/$(DESIGN)/routed_nets.tcl flow/$(DESIGN)/tile_clock.tcl flow/$(DESIGN)/test_fanout.tcl flow/$(DESIGN)/clock_islands.tcl) $(SDC) $(COMMON) $(CLOSING_INPUTS),$(ECO_EARLY_REGISTERS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ROUTE_END_ITERATION)$(call own_settings,ECO))
 
 $(BUILD)/6_2_eco.odb: $(BUILD)/6_2_eco.hash
 	@for pair in $(MACRO_LEF_PAIRS); do \
@@ -102,7 +102,7 @@ final: $(BUILD)/6_final.odb
 FINAL_SOURCE := $(or $($(DESIGN)_FINAL_SOURCE),6_2_eco)
 
 $(BUILD)/6_final.hash: $(BUILD)/$(FINAL_SOURCE).odb FORCE
-	$(call stamp,$< $(call stage_script,final) $(wildcard flow/$(DESIGN)/routed_nets.tcl) $(SDC) $(COMMON) $(CLOSING_INPUTS),$(FILL_CELLS)$(call own_settings,FINAL))
+	$(call stamp,$< $(call stage_script,final) $(wildcard flow/$(DESIGN)/routed_nets.tcl flow/$(DESIGN)/macro_gds.py) $(SDC) $(COMMON) $(CLOSING_INPUTS),$(FILL_CELLS)$(call own_settings,FINAL))
 
 $(BUILD)/6_final.odb: $(BUILD)/6_final.hash
 	$(call run,env FINAL_SOURCE=$(FINAL_SOURCE) $(OPENROAD) $(call stage_script,final),6_final)

@@ -153,15 +153,34 @@ GROUTE_SETTINGS        = ROUTE_SETUP_ITERATIONS ROUTE_HOLD_ITERATIONS ROUTE_HOLD
 
 # Routed-database repair: registers clocked one buffer early, margins in ps,
 # rounds of the clock balance, a tile's register count, its weight in the
-# balance's mean, and the fanout limit of the clock gates' test enables
+# balance's mean, and the fanout limit of the clock gates' test enables.
+# The hold margin covers the tile views' error at the tile inputs: run 19's
+# engine read +5.1 ps of hold at FF where flat timing read -2.1 ps on six
+# paths into tiles 1 and 3, with 8 ps here.
 ECO_EARLY_REGISTERS    =
 ECO_SETUP_MARGIN       = 10
-ECO_HOLD_MARGIN        = 8
+ECO_HOLD_MARGIN        = 12
 ECO_CLOCK_ROUNDS       = 3
 ECO_TILE_REGISTERS     = 1599
 ECO_TEST_FANOUT        = 24
-ECO_SETTINGS           = ECO_CLOCK_ROUNDS ECO_TILE_REGISTERS CTS_TILE_LATENCY CTS_DELAY_BUFFER \
-                         CTS_DELAY_ESTIMATE CTS_TILE_BUFFER CTS_WIRE_LAYER ECO_TEST_FANOUT
+# Clock balance on the routed database, in ps at SS: a tile's mean register
+# arrival behind its pin (run 19's extracted final: 229.0 ps at 22 ps of pin
+# slew, 236.4 to 237.0 ps at 73 to 87 ps), and the lag of each tile's mean
+# behind the target (flow/rast_engine/clock_balance.tcl)
+ECO_TILE_LATENCY       = 232
+ECO_TILE_LAG           = 20
+# Clock buffers off the short rows at the channel heads
+# (flow/rast_engine/clock_islands.tcl): the masters moved, the row width in
+# um under which a row is short, how far a full row may lie, and the spacing
+# of the moved buffers along it
+ECO_ISLAND_MASTERS     = BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+ECO_ISLAND_ROW         = 5
+ECO_ISLAND_REACH       = 5
+ECO_ISLAND_SPREAD      = 3
+ECO_SETTINGS           = ECO_CLOCK_ROUNDS ECO_TILE_REGISTERS ECO_TILE_LATENCY ECO_TILE_LAG \
+                         CTS_DELAY_BUFFER CTS_DELAY_ESTIMATE CTS_TILE_BUFFER CTS_WIRE_LAYER \
+                         ECO_TEST_FANOUT ECO_ISLAND_MASTERS ECO_ISLAND_ROW ECO_ISLAND_REACH \
+                         ECO_ISLAND_SPREAD
 
 # Fill, in each flavour, since a gap takes the filler of its neighbours'
 # flavour. The kit's SRAM models have no layout, so their GDS cells stay

@@ -69,6 +69,27 @@ foreach inst [$block getInsts] {
 # nets that change while it is open. In run 17 it opened after the clock
 # balance, and the balance's 19 new delay-buffer nets reached the final
 # database with no wire.
+# Vertical runs in the channels between the tiles go on M5 for the nets
+# routed again. The router gives a leaf clock net the signal layers, and a
+# tile's clock pin is a register clock in its view: run 19's tile clock nets
+# ran 44 to 47 um down the channels on M3 (about twice M5's resistance), and
+# their extracted pins came out 40 to 50 ps later and 40 to 60 ps slower
+# than the estimate on the clock layer that the balance below relies on.
+set columns 0
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$blockage isSoft] || [$box xMax] - [$box xMin] > 7 * [$block getDbUnitsPerMicron]
+      || [$box yMax] - [$box yMin] < 50 * [$block getDbUnitsPerMicron]} continue
+  set_global_routing_region_adjustment \
+    [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double([$block getDbUnitsPerMicron])}}] \
+    -layer M3 -adjustment 1.0
+  incr columns
+}
+if {$columns == 0} {
+  utl::error FLW 143 "ECO: no channel column between the tiles"
+}
+utl::info FLW 144 "ECO: M3 closed to the rerouted nets in $columns channel columns"
+
 global_route -start_incremental
 
 # Useful skew
@@ -96,6 +117,10 @@ foreach name $::env(ECO_EARLY_REGISTERS) {
 # bottom-row tile (see there)
 source flow/rast_engine/tile_clock.tcl
 tile_clock
+
+# Large clock buffers off the short rows at the channel heads (see there)
+source flow/rast_engine/clock_islands.tcl
+set island_moves [clock_islands]
 
 # The moved clock pins are missing from the extracted networks of their new
 # nets, and the split tile clocks' nets are new, so the extraction is read
@@ -140,7 +165,7 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 set locked {}
 dict for {name master} $placed {
   set inst [$block findInst $name]
-  if {$inst ne "NULL" && [[$inst getMaster] getName] eq $master} {
+  if {$inst ne "NULL" && [[$inst getMaster] getName] eq $master && $name ni $island_moves} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }

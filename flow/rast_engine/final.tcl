@@ -79,7 +79,15 @@ set gds_files {}
 foreach flavour $flavours {
   lappend gds_files $platform_dir/gds/asap7sc7p5t_28_${flavour}_220121a.gds
 }
-lappend gds_files {*}$::env(MACRO_GDS)
+# Each block's via cells take the block's name first (see macro_gds.py)
+foreach file $::env(MACRO_GDS) {
+  set renamed $::env(BUILD)/6_final_macro_[file tail [file dirname $file]].gds
+  exec klayout -zz \
+    -rd in_file=$file \
+    -rd out_file=$renamed \
+    -r flow/rast_engine/macro_gds.py >@ stdout 2>@ stderr
+  lappend gds_files $renamed
+}
 
 exec python3 $::env(FLOW_HOME)/util/generate_klayout_tech.py \
   --template      $platform_dir/KLayout/asap7.lyt \

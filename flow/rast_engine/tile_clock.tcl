@@ -19,7 +19,9 @@
 # blockage of the floorplan), 47 um above its pin. The clock balance that
 # follows evens the earlier pins out with delay buffers ahead of the
 # drivers. Both nets of a split tile clock take new names, so that the
-# routed extraction, which describes the old net, is not read onto either.
+# routed extraction, which describes the old net, is not read onto either,
+# and so does every other tile's net, so that the balance reads all the tile
+# pins on one estimate and the router draws them all again.
 
 proc tile_clock {} {
   set block  [ord::get_db_block]
@@ -77,7 +79,14 @@ proc tile_clock {} {
         set window $box
       }
     }
-    if {$dy < [$window yMax] || $py > [$window yMin]} continue
+    if {$dy < [$window yMax] || $py > [$window yMin]} {
+      # One tile net: a new name too, so that the balance reads every tile
+      # pin on the same estimate
+      $net setDoNotTouch 0
+      $net rename clk_${name}_pin
+      $net setDoNotTouch 1
+      continue
+    }
 
     set repeater [odb::dbInst_create $block $master clk_${name}_repeater]
     $repeater setLocation \
