@@ -34,6 +34,9 @@ global route (the resizer's estimate), with the stage inputs of commit
 route through detailed route, the ECO with commits d5dcea6 and c330242,
 the threshold swaps of commit 761762d and the final stage; its figures
 are those of its final report, its DRC column the sign-off's DRC count.
+Run 20 took run 19's routed database through the ECO of commit d3b3dbe;
+its threshold swaps stopped on the setup miss, so its figures are those
+of the final stage, which filled the ECO's database, and no DRC ran.
 
 ===  =====================  ===========  ========  ===========  ========  ========  ========  =====  =====  ==========
 No.  Run                    Commit       Level     Stage        WNS       TNS       Hold      Ovfl.  DRC    Cell area
@@ -58,6 +61,7 @@ No.  Run                    Commit       Level     Stage        WNS       TNS   
 17   Engine, ECO, sign-off  e2316d1      engine    final        +5.1      0         +1.3      0      0      77,663 um2
 18   Engine, windows        6edf511      engine    global rt.   -11.8     -12.7     +11.3     0      --     77,566 um2
 19   Engine, tile clocks    761762d      engine    final        +10.3     0         +5.1      0      2      77,608 um2
+20   Engine, islands        d3b3dbe      engine    final        -17.0     -59.0     -9.2      0      --     77,608 um2
 ===  =====================  ===========  ========  ===========  ========  ========  ========  =====  =====  ==========
 
 Open items
@@ -86,16 +90,18 @@ sign-off's pending list with its figure.
   port skew and clock-pin slew, every fault of run 17's database being
   gone. It ends ``SIGNOFF FAIL rast_engine: 26 passed; failed: drc,
   clocks; open: ir``: clocks only on a pending row left with nothing under
-  it (removed), DRC on two ``M6.AUX.3`` markers in tile 2's window where
-  the new tile-clock repeater stands (not looked into), and IR below.
+  it (removed), DRC on two ``M6.AUX.3`` markers in tile 2's window (their
+  cause below), and IR below. Run 20's ECO (record 20) fixed the IR drop
+  but missed setup by 17.0 ps and hold by 9.2 ps once extracted, so it was
+  not signed off; run 21 repeats that ECO with the cause of the miss
+  removed.
 
-- Engine IR drop (run 19). VDD drops 1.96% and VSS 1.80% against 1.5%
-  (run 17: 2.18% and 2.02%), at the same spot at the head of the channel
-  between columns 2 and 3 (341.9, 234.9 um), where the tree stacks the
-  trunk's and branches' ``BUFx16f``, two tile drivers and delay buffers
-  within about 0.5 by 3 um. Spreading them by legalisation with padding
-  failed in a scratch session (``DPL-0036``); the tree stage must place
-  them apart, which needs a rebuild from the tree stage.
+- Engine IR drop. Run 19 dropped 1.96% on VDD and 1.80% on VSS against
+  1.5%, at the head of the channel west of tile 7, whose rows are 1.944 um
+  wide and held six ``BUFx16f`` of the tree (136 uW). Run 20's ECO moves
+  every large clock buffer off such rows (commit d3b3dbe), and the
+  sign-off's IR check on its final database read 1.08% and 1.01% (pass;
+  record 20). The pending row is removed.
 
 - Engine clock tree (run 19). The project's check reads 567.3 ps latest
   and 117.3 ps spread over all 25,308 registers at SS against 100 (fails;
@@ -105,7 +111,11 @@ sign-off's pending list with its figure.
   (488 to 496 ps): the routed balance judged the new tile-clock nets on a
   placement estimate, and their extracted arrivals at the tile pins differ
   by row (251 to 270 ps in the top row, 303 to 313 ps in the bottom row).
-  A balance on the extracted tile clocks is not yet written.
+  Run 20 (record 20) routed the tile clocks on M5 and balanced every tile
+  pin on one estimate with the tiles held 20 ps behind the target, and
+  read 120.4 ps: its moved clock buffers were balanced on the extraction
+  of their old wires, and the engine's own registers spread 119.5 ps. Run
+  21 renames those nets (commit 52e0888).
 
 - Flat timing (run 19). Setup passes at SS in both modes (func +4.9 ps).
   Hold at FF misses by 2.1 ps in both modes on six endpoints (run 17:
@@ -128,7 +138,11 @@ sign-off's pending list with its figure.
 
 - Engine DRC. Run 14's deck found 30 markers of ``M6.AUX.3`` at the core's
   south edge; commit 3ecfce7 moved the first M6 pair inside the core, and
-  run 17's deck found none (234 of 1,170 windows).
+  run 17's deck found none (234 of 1,170 windows). Run 19's two markers
+  in tile 2's window came from the stream merge, which added the tile's
+  via cell of the same name, with an M6 enclosure 2 nm longer, to the
+  engine's grid via there; the final stage renames the tile's via cells
+  first (commit d3b3dbe, record 20). The deck has not run on such a GDS.
 
 - Engine scan chains. The engine holds 12,495 flops, so its own eight
   chains sit exactly at the 1,500-flop limit and 495 flops run ahead of

@@ -35,6 +35,17 @@ endpoints into tiles 1 and 3), the clock spread (117.3 ps against 100) and
 the engine's SS Liberty view (11.4 ps against 10). The figures below are
 those of run 19 (record 19) unless a row names another run.
 
+Run 20 (record 20, flow of commit d3b3dbe) repeated the ECO on run 19's
+routed database with the large clock buffers moved off the narrow rows at
+the channel heads, the tile clocks on M5 and the tiles held 20 ps behind
+the balance's target, and the final stage renaming the tile's via cells
+before the GDS merge (the cause of the two `M6.AUX.3` markers). The
+sign-off's IR check alone read 1.08% and 1.01% on its final database
+(pass), but its extracted timing missed (-17.0 ps setup, -9.2 ps hold)
+because the moved buffers were balanced and repaired on their old wires,
+and its clock spread read 120.4 ps; it was not signed off. Commit 52e0888
+renames those nets for the next ECO run.
+
 Only SIGNOFF PASS at every level, in one run of `make signoff` with the
 project's checks passing, counts as signed off. **The design is not signed
 off.**
@@ -85,8 +96,8 @@ sign-offs of run 14, d582fd6 in run 17's sign-off and in `make ci`.
 | Free M7 tracks | >= 1/3 | 34.5% of the engine's M7 tracks free in its abstract, 80.2% in the final database | run 17 | e2316d1 |
 | SLVT share | <= 35% each level | tile 0.4%, engine 6.7% | runs 09, 17 | f14fea9, e2316d1 |
 | Scan chains | <= 1,500 flops, flushed | tile 799 and 800, engine 24 chains of 25,308 flops (16 to 23 at 1,500, reordered along the tree), each flushed on the final netlists | runs 09, 17 | f14fea9, e2316d1 |
-| Static IR drop | 0.5% tile, 1.5% engine | tile 0.202% VDD, 0.184% VSS; engine 1.96% VDD, 1.80% VSS at one hot spot (fails; run 17: 2.18% and 2.02%) | runs 09, 19 | f14fea9, 0313726 |
-| Clock insertion, skew | <= 595 ps, <= 100 ps | tile mean 250.3 ps, port skew 32.7 ps; engine with its tiles 567.3 ps latest and 117.3 ps spread over all 25,308 registers at SS (fails); port skew and clock-pin slew pass in the sign-off | runs 09, 19 | f14fea9, 0313726 |
+| Static IR drop | 0.5% tile, 1.5% engine | tile 0.202% VDD, 0.184% VSS; engine 1.08% VDD, 1.01% VSS by the sign-off's IR check alone on run 20's final database, whose timing misses (run 19, signed off: 1.96% and 1.80%, fails) | runs 09, 20 | f14fea9, d3b3dbe |
+| Clock insertion, skew | <= 595 ps, <= 100 ps | tile mean 250.3 ps, port skew 32.7 ps; engine with its tiles 567.3 ps latest and 117.3 ps spread over all 25,308 registers at SS (fails; run 20: 120.4 ps); port skew and clock-pin slew pass in the sign-off | runs 09, 19 | f14fea9, 0313726 |
 | Liberty against flat timing | within 10 ps | tile 4.8, 3.0 and 2.2 ps at SS, TT and FF (pass); engine 11.4 (fails), 7.8 and 5.4 ps | runs 14, 19 | writer 169a533, bcd6019 |
 | X after reset | no unknown control output | 5 of 5 Icarus runs pass | `make check-xcheck` | not recorded |
 | Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (27 passed, also at 41124db with the outline goal); engine SIGNOFF FAIL (26 passed; drc on 2 markers, clocks on a stale pending row; open ir) | runs 09, 16, 19 | f14fea9, 41124db, 0313726 |
@@ -97,9 +108,10 @@ Each miss stands with its figure in the pending list of the sign-off, and
 its cause, fix and what remains are in the Open items section of the runs
 table.
 
-- Engine DRC: two `M6.AUX.3` markers in the window west of tile 2 (run 19), not yet looked into.
-- Engine static IR drop at one stack of clock buffers at the head of a column channel (run 19); needs the tree stage to spread them.
-- Engine clock spread 117.3 ps over both levels at SS (run 19): the bottom-row tiles' registers about 50 ps later than the top row's.
+- Engine DRC: two `M6.AUX.3` markers in the window west of tile 2 (run 19), from the GDS merge; the final stage renames the tile's via cells since d3b3dbe, not yet run through the deck.
+- Engine static IR drop: passes on run 20's layout (1.08%), not yet in a whole sign-off.
+- Engine clock spread 117.3 ps over both levels at SS (run 19; run 20: 120.4 ps).
+- Engine ECO of run 20: -17.0 ps setup and -9.2 ps hold once extracted, from the moved clock buffers' stale parasitics (fixed in the flow at 52e0888, not yet run).
 - Engine flat hold at FF, -2.1 ps on six endpoints into tiles 1 and 3 (run 19).
 - Engine Liberty view at SS 11.4 ps from flat timing (run 19), on scan outputs of tiles 1 to 3.
 - Mutants left alive, the reset lag limit, the engine's chains at the 1,500-flop limit and the duplicate scripts not merged.
