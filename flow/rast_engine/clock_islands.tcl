@@ -14,10 +14,9 @@
 # Each buffer of a listed master that drives a clock net from a row shorter
 # than ECO_ISLAND_ROW um therefore moves to the nearest full row within
 # ECO_ISLAND_REACH um, the buffers of one island ECO_ISLAND_SPREAD um apart
-# along it. The legaliser places them from there, and their nets, whose
-# pins moved, are renamed (see below) and routed again. A buffer with no
-# full row within reach (the tile clock repeaters in the windows between
-# the tile rows) stays.
+# along it. The legaliser places them from there, and their nets, whose pins
+# moved, are routed again. A buffer with no full row within reach (the tile
+# clock repeaters in the windows between the tile rows) stays.
 
 proc clock_islands {} {
   set block [ord::get_db_block]
@@ -97,24 +96,6 @@ proc clock_islands {} {
       incr index
     }
   }
-  # Their nets take new names, so that the routed extraction, which
-  # describes the old wires, is not read onto them. In run 20 it was: the
-  # balance and the repairs judged the moved trunk and branch buffers' nets
-  # on their old wires, and the extracted result missed hold by 9.2 ps at
-  # FF between two branches of the channel head west of tile 3.
-  set renamed 0
-  foreach name $moved {
-    foreach iterm [[$block findInst $name] getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [string match *_island [$net getName]]} continue
-      set held [$net isDoNotTouch]
-      $net setDoNotTouch 0
-      $net rename [$net getName]_island
-      $net setDoNotTouch $held
-      incr renamed
-    }
-  }
-  utl::info FLW 145 "Clock islands: $renamed nets of the moved buffers renamed *_island"
   utl::info FLW 142 "Clock islands: [llength $moved] buffers moved from [dict size $found] islands, $stayed with no full row within reach"
   return $moved
 }
