@@ -116,8 +116,9 @@ full_clock_expanded``):
   ``clk_branch29`` and ``clk_trunk30`` (57.3 ps in that stage alone), 80 ps
   later. All four are buffers that the ECO had just moved, whose nets the
   balance and the repairs judged on the extraction of their old wires.
-  Commit 52e0888 renames those nets, so that they are estimated and routed
-  afresh (run 21).
+  Commit 52e0888 renamed those nets, so that they would be estimated and
+  routed afresh; run 21 (record 21) did worse, and the change is taken out
+  again.
 - Setup -17.0 ps at SS, ``u_stream.oldest[0]_reg`` to
   ``u_stream.middle_data[43]_reg`` inside one tap, with the last driver
   (``OAI22x1``) on a 17 fF net at 239 ps of slew.
@@ -165,4 +166,5 @@ The island move closes the IR drop, and the renamed via cells remove the
 cause of the ``M6.AUX.3`` markers. The balance made the clock tree no
 better, and the moved buffers' stale parasitics cost 27 ps of setup and
 21 ps of hold against the ECO's own estimate, so this database is not for
-sign-off. Run 21 repeats the ECO with the moved buffers' nets renamed.
+sign-off. Run 21 repeated the ECO with the moved buffers' nets renamed
+(record 21).

@@ -37,6 +37,8 @@ are those of its final report, its DRC column the sign-off's DRC count.
 Run 20 took run 19's routed database through the ECO of commit d3b3dbe;
 its threshold swaps stopped on the setup miss, so its figures are those
 of the final stage, which filled the ECO's database, and no DRC ran.
+Run 21 repeated that ECO with commit 52e0888; its figures are those of
+its ECO database extracted, ahead of the threshold swaps, which stopped.
 
 ===  =====================  ===========  ========  ===========  ========  ========  ========  =====  =====  ==========
 No.  Run                    Commit       Level     Stage        WNS       TNS       Hold      Ovfl.  DRC    Cell area
@@ -62,6 +64,7 @@ No.  Run                    Commit       Level     Stage        WNS       TNS   
 18   Engine, windows        6edf511      engine    global rt.   -11.8     -12.7     +11.3     0      --     77,566 um2
 19   Engine, tile clocks    761762d      engine    final        +10.3     0         +5.1      0      2      77,608 um2
 20   Engine, islands        d3b3dbe      engine    final        -17.0     -59.0     -9.2      0      --     77,608 um2
+21   Engine, moved nets     52e0888      engine    ECO          -36.4     -4,310    -24.8     0      --     77,599 um2
 ===  =====================  ===========  ========  ===========  ========  ========  ========  =====  =====  ==========
 
 Open items
@@ -93,8 +96,8 @@ sign-off's pending list with its figure.
   it (removed), DRC on two ``M6.AUX.3`` markers in tile 2's window (their
   cause below), and IR below. Run 20's ECO (record 20) fixed the IR drop
   but missed setup by 17.0 ps and hold by 9.2 ps once extracted, so it was
-  not signed off; run 21 repeats that ECO with the cause of the miss
-  removed.
+  not signed off; run 21's attempt at the cause of that miss made it
+  worse (record 21).
 
 - Engine IR drop. Run 19 dropped 1.96% on VDD and 1.80% on VSS against
   1.5%, at the head of the channel west of tile 7, whose rows are 1.944 um
@@ -115,7 +118,12 @@ sign-off's pending list with its figure.
   pin on one estimate with the tiles held 20 ps behind the target, and
   read 120.4 ps: its moved clock buffers were balanced on the extraction
   of their old wires, and the engine's own registers spread 119.5 ps. Run
-  21 renames those nets (commit 52e0888).
+  21 (record 21) judged those nets on the placement estimate instead and
+  came out worse (registers over 147 ps from the 1st to the 99th
+  percentile, setup -36.4 ps), so that change is taken out again. The
+  moves have to be routed and extracted before the balance reads them:
+  either in the tree stage, ahead of the route, or in an ECO pass of their
+  own.
 
 - Flat timing (run 19). Setup passes at SS in both modes (func +4.9 ps).
   Hold at FF misses by 2.1 ps in both modes on six endpoints (run 17:

@@ -43,8 +43,12 @@ before the GDS merge (the cause of the two `M6.AUX.3` markers). The
 sign-off's IR check alone read 1.08% and 1.01% on its final database
 (pass), but its extracted timing missed (-17.0 ps setup, -9.2 ps hold)
 because the moved buffers were balanced and repaired on their old wires,
-and its clock spread read 120.4 ps; it was not signed off. Commit 52e0888
-renames those nets for the next ECO run.
+and its clock spread read 120.4 ps; it was not signed off. Run 21 (record
+21) judged those buffers' nets on the placement estimate instead and
+missed by more (-36.4 ps setup, -24.8 ps hold), so that change was taken
+out again (commit 66cf280) and main's flow is run 20's. The moved buffers
+have to be routed before the balance reads them, which no run has done
+yet.
 
 Only SIGNOFF PASS at every level, in one run of `make signoff` with the
 project's checks passing, counts as signed off. **The design is not signed
@@ -111,7 +115,7 @@ table.
 - Engine DRC: two `M6.AUX.3` markers in the window west of tile 2 (run 19), from the GDS merge; the final stage renames the tile's via cells since d3b3dbe, not yet run through the deck.
 - Engine static IR drop: passes on run 20's layout (1.08%), not yet in a whole sign-off.
 - Engine clock spread 117.3 ps over both levels at SS (run 19; run 20: 120.4 ps).
-- Engine ECO of run 20: -17.0 ps setup and -9.2 ps hold once extracted, from the moved clock buffers' stale parasitics (fixed in the flow at 52e0888, not yet run).
+- Engine ECO of run 20: -17.0 ps setup and -9.2 ps hold once extracted, from the moved clock buffers' stale parasitics; estimating them instead (run 21) was worse. The moves need their own routed pass ahead of the balance.
 - Engine flat hold at FF, -2.1 ps on six endpoints into tiles 1 and 3 (run 19).
 - Engine Liberty view at SS 11.4 ps from flat timing (run 19), on scan outputs of tiles 1 to 3.
 - Mutants left alive, the reset lag limit, the engine's chains at the 1,500-flop limit and the duplicate scripts not merged.
