@@ -115,7 +115,7 @@ table.
 - Engine DRC: two `M6.AUX.3` markers in the window west of tile 2 (run 19), from the GDS merge; the final stage renames the tile's via cells since d3b3dbe, not yet run through the deck.
 - Engine static IR drop: passes on run 20's layout (1.08%), not yet in a whole sign-off.
 - Engine clock spread 117.3 ps over both levels at SS (run 19; run 20: 120.4 ps).
-- Engine ECO of run 20: -17.0 ps setup and -9.2 ps hold once extracted, from the moved clock buffers' stale parasitics; estimating them instead (run 21) was worse. The moves need their own routed pass ahead of the balance.
+- Engine ECO of run 20, which is main's: -17.0 ps setup and -9.2 ps hold once extracted, from the moved clock buffers' stale parasitics, so the threshold-swap stage stops on it (`FLW-0112`) and `make signoff` does not reach the engine's sign-off; estimating those nets instead (run 21) was worse. The moves need their own routed pass ahead of the balance. Run 19's ECO (flow of 761762d) is the last that reached sign-off.
 - Engine flat hold at FF, -2.1 ps on six endpoints into tiles 1 and 3 (run 19).
 - Engine Liberty view at SS 11.4 ps from flat timing (run 19), on scan outputs of tiles 1 to 3.
 - Mutants left alive, the reset lag limit, the engine's chains at the 1,500-flop limit and the duplicate scripts not merged.
