@@ -495,6 +495,19 @@ and the tree builder builds only the small trees at its leaves:
   one such head. The ECO stage moves each ``BUFx16f`` or ``BUFx12f`` of the
   clock from a row shorter than 5 um to the nearest full row, within
   5 um, 3 um apart along it.
+- Second ECO pass. A moved buffer keeps the extraction of its old wires
+  until it is routed again, and the first pass's balance and repairs
+  judged the moved buffers on it: run 20's estimate read +10.0 ps of setup
+  and +12.0 ps of hold, its extraction -17.0 and -9.2 ps, with the taps
+  below the moved buffers about 30 ps early. The engine's ECO therefore
+  runs twice, the second time on the first pass's routed result and its
+  own extraction, with no tile-clock edit of its own (its island step
+  moved one buffer, which the first pass's legaliser had put back 0.27 um
+  onto a short row, in run 22). The second pass also advances a leaf whose
+  registers' mean lies more than 30 ps behind the balance's target up its
+  own chain of the tree stage's delay buffers: on run 20's extracted
+  result one leaf of ``clk_tap10``, behind three such buffers, sat 62.5 ps
+  behind it (run 22) and set the top of the engine's spread.
 - Kept from repair. Once balanced, every net and cell of the clock network
   is marked dont_touch for the tree stage's repairs and every later stage,
   since repair had put long-wire buffers into trunk chains and moved trunk

@@ -67,30 +67,43 @@ $(BUILD)/6_route.hash: $(BUILD)/6_1_groute.odb FORCE
 $(BUILD)/6_route.odb: $(BUILD)/6_route.hash
 	$(call run,env ROUTE_STEP=detail $(OPENROAD) $(call stage_script,route),6_route)
 
-# Timing repair on the routed database, with its extracted parasitics
-eco: $(BUILD)/6_2_eco.odb
+# Timing repair on the routed database, with its extracted parasitics. A
+# level with ECO_PASSES = 2 in its settings repairs the first pass's
+# database once more, on that database's own extraction (6_2_eco2).
+ECO_LAST := $(if $(filter 2,$(ECO_PASSES)),6_2_eco2,6_2_eco)
+ECO_FILES    = $(call stage_script,eco) $(wildcard flow/$(DESIGN)/clock_balance.tcl flow/$(DESIGN)/routed_nets.tcl flow/$(DESIGN)/tile_clock.tcl flow/$(DESIGN)/test_fanout.tcl flow/$(DESIGN)/clock_islands.tcl) $(SDC) $(COMMON) $(CLOSING_INPUTS)
+ECO_SETTINGS_ALL = $(ECO_EARLY_REGISTERS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ROUTE_END_ITERATION)$(call own_settings,ECO)
+
+eco: $(BUILD)/$(ECO_LAST).odb
 
 $(BUILD)/6_2_eco.hash: $(BUILD)/6_route.odb FORCE
-	$(call stamp,$< $(call stage_script,eco) $(wildcard flow/$(DESIGN)/clock_balance.tcl flow/$(DESIGN)/routed_nets.tcl flow/$(DESIGN)/tile_clock.tcl flow/$(DESIGN)/test_fanout.tcl flow/$(DESIGN)/clock_islands.tcl) $(SDC) $(COMMON) $(CLOSING_INPUTS),$(ECO_EARLY_REGISTERS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ROUTE_END_ITERATION)$(call own_settings,ECO))
+	$(call stamp,$< $(ECO_FILES),$(ECO_SETTINGS_ALL))
 
 $(BUILD)/6_2_eco.odb: $(BUILD)/6_2_eco.hash
 	@for pair in $(MACRO_LEF_PAIRS); do \
 	  cmp -s $${pair%%:*} $${pair##*:} || { echo "$(DESIGN): early and final abstracts differ: $$pair"; exit 1; }; \
 	done
-	$(call run,env ECO_STEP=extract $(OPENROAD) $(call stage_script,eco),6_2_eco_extract)
-	$(call run,env ECO_STEP=repair $(OPENROAD) $(call stage_script,eco),6_2_eco)
+	$(call run,env ECO_STEP=extract ECO_PASS=1 $(OPENROAD) $(call stage_script,eco),6_2_eco_extract)
+	$(call run,env ECO_STEP=repair ECO_PASS=1 $(OPENROAD) $(call stage_script,eco),6_2_eco)
+
+$(BUILD)/6_2_eco2.hash: $(BUILD)/6_2_eco.odb FORCE
+	$(call stamp,$< $(ECO_FILES),$(ECO_SETTINGS_ALL))
+
+$(BUILD)/6_2_eco2.odb: $(BUILD)/6_2_eco2.hash
+	$(call run,env ECO_STEP=extract ECO_PASS=2 $(OPENROAD) $(call stage_script,eco),6_2_eco2_extract)
+	$(call run,env ECO_STEP=repair ECO_PASS=2 $(OPENROAD) $(call stage_script,eco),6_2_eco2)
 
 # Threshold swaps on the ECO's routed database, for a level that has the
 # script (flow/DESIGN/vt_swap.tcl); its final stage fills 6_3_vt
 .PHONY: vt
 vt: $(BUILD)/6_3_vt.odb
 
-$(BUILD)/6_3_vt.hash: $(BUILD)/6_2_eco.odb FORCE
+$(BUILD)/6_3_vt.hash: $(BUILD)/$(ECO_LAST).odb FORCE
 	$(call stamp,$< flow/$(DESIGN)/vt_swap.tcl $(SDC) $(COMMON) $(CLOSING_INPUTS),$(call own_settings,VT))
 
 $(BUILD)/6_3_vt.odb: $(BUILD)/6_3_vt.hash
-	$(call run,env VT_STEP=extract $(OPENROAD) flow/$(DESIGN)/vt_swap.tcl,6_3_vt_extract)
-	$(call run,env VT_STEP=swap $(OPENROAD) flow/$(DESIGN)/vt_swap.tcl,6_3_vt)
+	$(call run,env VT_STEP=extract VT_SOURCE=$(ECO_LAST) $(OPENROAD) flow/$(DESIGN)/vt_swap.tcl,6_3_vt_extract)
+	$(call run,env VT_STEP=swap VT_SOURCE=$(ECO_LAST) $(OPENROAD) flow/$(DESIGN)/vt_swap.tcl,6_3_vt)
 
 # Fill, final database, GDS, DEF and netlist
 final: $(BUILD)/6_final.odb
@@ -99,7 +112,7 @@ final: $(BUILD)/6_final.odb
 # may fill the routed database instead, for one level, with
 # DESIGN_FINAL_SOURCE=6_route on make's command line (the stamp then names
 # that database).
-FINAL_SOURCE := $(or $($(DESIGN)_FINAL_SOURCE),6_2_eco)
+FINAL_SOURCE := $(or $($(DESIGN)_FINAL_SOURCE),$(ECO_LAST))
 
 $(BUILD)/6_final.hash: $(BUILD)/$(FINAL_SOURCE).odb FORCE
 	$(call stamp,$< $(call stage_script,final) $(wildcard flow/$(DESIGN)/routed_nets.tcl flow/$(DESIGN)/macro_gds.py) $(SDC) $(COMMON) $(CLOSING_INPUTS),$(FILL_CELLS)$(call own_settings,FINAL))
@@ -140,10 +153,10 @@ ifneq ($(strip $(MACRO_LIBS_FINAL_slow)),)
 CLOSING_INPUTS := $(foreach pair,$(MACRO_LEF_PAIRS),$(lastword $(subst :, ,$(pair)))) \
                   $(MACRO_LIBS_FINAL_slow) $(MACRO_LIBS_FINAL_typical) $(MACRO_LIBS_FINAL_fast) \
                   $(MACRO_MIN_LIBS_FINAL) flow/min_views.tcl
-$(BUILD)/6_2_eco.odb $(BUILD)/6_3_vt.odb $(BUILD)/6_final.odb $(FINAL_VIEWS): private MACRO_LIBS_slow    = $(MACRO_LIBS_FINAL_slow)
-$(BUILD)/6_2_eco.odb $(BUILD)/6_3_vt.odb $(BUILD)/6_final.odb $(FINAL_VIEWS): private MACRO_LIBS_typical = $(MACRO_LIBS_FINAL_typical)
-$(BUILD)/6_2_eco.odb $(BUILD)/6_3_vt.odb $(BUILD)/6_final.odb $(FINAL_VIEWS): private MACRO_LIBS_fast    = $(MACRO_LIBS_FINAL_fast)
-$(BUILD)/6_2_eco.odb $(BUILD)/6_3_vt.odb $(BUILD)/6_final.odb $(FINAL_VIEWS): private MACRO_MIN_LIBS     = $(MACRO_MIN_LIBS_FINAL)
+$(BUILD)/6_2_eco.odb $(BUILD)/6_2_eco2.odb $(BUILD)/6_3_vt.odb $(BUILD)/6_final.odb $(FINAL_VIEWS): private MACRO_LIBS_slow    = $(MACRO_LIBS_FINAL_slow)
+$(BUILD)/6_2_eco.odb $(BUILD)/6_2_eco2.odb $(BUILD)/6_3_vt.odb $(BUILD)/6_final.odb $(FINAL_VIEWS): private MACRO_LIBS_typical = $(MACRO_LIBS_FINAL_typical)
+$(BUILD)/6_2_eco.odb $(BUILD)/6_2_eco2.odb $(BUILD)/6_3_vt.odb $(BUILD)/6_final.odb $(FINAL_VIEWS): private MACRO_LIBS_fast    = $(MACRO_LIBS_FINAL_fast)
+$(BUILD)/6_2_eco.odb $(BUILD)/6_2_eco2.odb $(BUILD)/6_3_vt.odb $(BUILD)/6_final.odb $(FINAL_VIEWS): private MACRO_MIN_LIBS     = $(MACRO_MIN_LIBS_FINAL)
 endif
 
 # Global-route estimate against the routed extraction of the same netlist

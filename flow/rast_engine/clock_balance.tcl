@@ -114,13 +114,14 @@ proc balance_target {groups means} {
 }
 
 # The delay buffers of a group's own chain, nearest first: each drives only
-# the next element of the chain
+# the next element of the chain. The tree stage's delay buffers and an
+# earlier ECO pass's both count.
 proc balance_chain {input} {
   set chain {}
   set net [$input getNet]
   while {1} {
     set driver [balance_driver $net]
-    if {$driver eq {} || ![string match clk_delay_* [$driver getName]]} break
+    if {$driver eq {} || ![regexp {^clk_(eco_)?delay_} [$driver getName]]} break
     if {[llength [balance_loads $net]] != 1} break
     lappend chain $driver
     set net [[$driver findITerm A] getNet]
@@ -225,6 +226,56 @@ for {set round 0} {$round < $::env(ECO_CLOCK_ROUNDS)} {incr round} {
     read_spef -corner $corner ${eco}_before.spef
   }
 }
-set means [balance_means [balance_groups]]
+set groups [balance_groups]
+set means  [balance_means $groups]
 set sorted [lsort -real [dict values $means]]
 utl::info FLW 81 [format "ECO clock: groups %.1f to %.1f ps after %d rounds" [lindex $sorted 0] [lindex $sorted end] $round]
+
+# Late leaves
+# The tree stage balances a tap's leaves with delay buffers ahead of some
+# of them, on its estimates. In run 20's extracted final, twelve registers
+# of one leaf of clk_tap10 arrived at 570.7 to 572.7 ps at SS, behind three
+# such buffers, against a mean of 508.8 ps for the tap and 495.0 ps for the
+# engine, and they set the top of the engine's spread. On extracted wires
+# (the second pass), a leaf whose registers' mean lies more than
+# ECO_LEAF_EXCESS behind the target moves up its own chain by the buffers
+# that the excess amounts to.
+if {$::env(ECO_PASS) == 2} {
+  set target [balance_target $groups $means]
+  set leaves {}
+  foreach inst [$::block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]] || [$inst findITerm A] eq "NULL"} continue
+    set registers {}
+    foreach iterm [balance_loads [balance_output $inst]] {
+      if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+        lappend registers $iterm
+      }
+    }
+    if {![llength $registers] || ![llength [balance_chain [$inst findITerm A]]]} continue
+    set sum 0.0
+    foreach iterm $registers {
+      set sum [expr {$sum + [balance_arrival $iterm]}]
+    }
+    set excess [expr {$sum / [llength $registers] - $target}]
+    if {$excess > $::env(ECO_LEAF_EXCESS)} {
+      lappend leaves [$inst findITerm A] [expr {int(round($excess / $stage_delay))}] $excess
+    }
+  }
+  set advanced 0
+  set removed  0
+  foreach {input count excess} $leaves {
+    set gone [balance_advance $input $count]
+    utl::info FLW 82 [format "ECO clock: leaf %s %.1f ps behind the target, %d of %d delay buffers removed" \
+      [[$input getInst] getName] $excess $gone $count]
+    incr removed $gone
+    incr advanced [expr {$gone > 0}]
+  }
+  utl::info FLW 83 "ECO clock: $advanced late leaves advanced, $removed delay buffers removed"
+  if {$removed} {
+    detailed_placement
+    estimate_parasitics -placement
+    foreach corner {slow fast} {
+      read_spef -corner $corner ${eco}_before.spef
+    }
+  }
+}

@@ -5,11 +5,28 @@
 # The shared ECO script with two differences: the tile's min views are
 # read, and the router's incremental mode's end (see there). It stands apart
 # so that the signed-off tile's ECO keeps its inputs.
+#
+# It runs in two passes (ECO_PASS). The first repairs the routed database
+# and makes the tile clocks and the clock island moves; the second repairs
+# the first's result again on that result's own extraction. In run 20 the
+# first pass judged the moved clock buffers on the extraction of their old
+# wires: its estimate read +10.0 ps of setup and +12.0 ps of hold, and its
+# extracted result -17.0 ps and -9.2 ps, with the taps below the moved
+# buffers 30 ps early (clock-tree spread 120.4 ps at SS).
 
 source flow/common.tcl
 source flow/min_views.tcl
 
-set eco $::env(BUILD)/6_2_eco
+set pass $::env(ECO_PASS)
+if {$pass == 1} {
+  set source $::env(BUILD)/6_route.odb
+  set eco    $::env(BUILD)/6_2_eco
+} elseif {$pass == 2} {
+  set source $::env(BUILD)/6_2_eco.odb
+  set eco    $::env(BUILD)/6_2_eco2
+} else {
+  utl::error FLW 145 "ECO: pass $pass, 1 or 2 expected"
+}
 
 # ----------------------------------------------------------------------------
 # Parasitics of the routed wires
@@ -18,14 +35,14 @@ set eco $::env(BUILD)/6_2_eco
 # Extraction drops the router's patches from the database in memory, so it
 # runs in a session of its own.
 if {$::env(ECO_STEP) eq "extract"} {
-  open_stage $::env(BUILD)/6_route.odb
+  open_stage $source
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef ${eco}_before.spef
   exit
 }
 
-open_stage $::env(BUILD)/6_route.odb
+open_stage $source
 set block [ord::get_db_block]
 
 # Each net's pins and their places, to find the nets that repair touches
@@ -97,7 +114,7 @@ global_route -start_incremental
 # buffer earlier. The step select register launches the tile's worst paths,
 # from the free tree into the gated row registers, and its own inputs have
 # time to spare.
-foreach name $::env(ECO_EARLY_REGISTERS) {
+foreach name [expr {$pass == 1 ? $::env(ECO_EARLY_REGISTERS) : {}}] {
   set inst        [sta::sta_to_db_inst [get_cells $name]]
   set clock_pin   [$inst findITerm CLK]
   set leaf        [$clock_pin getNet]
@@ -114,9 +131,11 @@ foreach name $::env(ECO_EARLY_REGISTERS) {
 }
 
 # Tile clocks: full-size drivers, and a repeater in a window for each
-# bottom-row tile (see there)
-source flow/rast_engine/tile_clock.tcl
-tile_clock
+# bottom-row tile (see there), made once, in the first pass
+if {$pass == 1} {
+  source flow/rast_engine/tile_clock.tcl
+  tile_clock
+}
 
 # Large clock buffers off the short rows at the channel heads (see there)
 source flow/rast_engine/clock_islands.tcl
@@ -124,7 +143,8 @@ set island_moves [clock_islands]
 
 # The moved clock pins are missing from the extracted networks of their new
 # nets, and the split tile clocks' nets are new, so the extraction is read
-# again over a placement estimate, the clock nets at the resistance of the
+# again over a placement estimate (in the second pass only the nets that the
+# balance below makes are new, and no clock island should be left to move), the clock nets at the resistance of the
 # layer that the tree was built for (run 18's tile clocks: 314 to 329 ps of
 # slew on that estimate at global route, 231 to 276 ps extracted in run 17)
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)

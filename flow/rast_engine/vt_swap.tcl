@@ -18,14 +18,14 @@ source flow/min_views.tcl
 set stage $::env(BUILD)/6_3_vt
 
 if {$::env(VT_STEP) eq "extract"} {
-  open_stage $::env(BUILD)/6_2_eco.odb
+  open_stage $::env(BUILD)/$::env(VT_SOURCE).odb
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef ${stage}_before.spef
   exit
 }
 
-open_stage $::env(BUILD)/6_2_eco.odb
+open_stage $::env(BUILD)/$::env(VT_SOURCE).odb
 foreach corner {slow fast} {
   read_spef -corner $corner ${stage}_before.spef
 }
