@@ -39,6 +39,9 @@ its threshold swaps stopped on the setup miss, so its figures are those
 of the final stage, which filled the ECO's database, and no DRC ran.
 Run 21 repeated that ECO with commit 52e0888; its figures are those of
 its ECO database extracted, ahead of the threshold swaps, which stopped.
+Run 22 took run 20's ECO database through the second ECO pass of commit
+9f3a049, the threshold swaps and the final stage; its figures are those
+of its final report, its DRC column the sign-off's DRC count.
 
 ===  =====================  ===========  ========  ===========  ========  ========  ========  =====  =====  ==========
 No.  Run                    Commit       Level     Stage        WNS       TNS       Hold      Ovfl.  DRC    Cell area
@@ -65,12 +68,14 @@ No.  Run                    Commit       Level     Stage        WNS       TNS   
 19   Engine, tile clocks    761762d      engine    final        +10.3     0         +5.1      0      2      77,608 um2
 20   Engine, islands        d3b3dbe      engine    final        -17.0     -59.0     -9.2      0      --     77,608 um2
 21   Engine, moved nets     52e0888      engine    ECO          -36.4     -4,310    -24.8     0      --     77,599 um2
+22   Engine, second pass    9f3a049      engine    final        +11.1     0         +6.9      0      0      77,621 um2
 ===  =====================  ===========  ========  ===========  ========  ========  ========  =====  =====  ==========
 
 Open items
 ----------
 
-The engine is not signed off. The specification, the interface description
+The engine is signed off on run 22's layout, not yet by a clean ``make
+signoff``. The specification, the interface description
 and the design review's table (R1 to R9, S1 to S5, V1, L1 and L2) are
 complete, and so are the reference model and the self-checking testbench.
 All of the testbench's runs pass at both levels (15 of 15 in the engine's
@@ -79,78 +84,54 @@ tile alone runs at the tile's own ports. The RTL of both levels is built at
 ``TILE_PIXELS`` = 8, frozen at db34513 and changed at 72ccd09, 7d30b03 and
 d582fd6. Constraints exist for ``func`` and ``shift``. The tile is taken
 from RTL to GDS, LEF and Liberty at three corners and signed off (runs 09
-and 14), and the engine from RTL to GDS and its first full sign-off (run
-14). ``make signoff`` and the project's own checks, each with a self-test,
+and 14), and the engine from RTL to GDS, through its first full
+sign-off (run 14, fail) to SIGNOFF PASS (run 22). ``make signoff`` and the project's own checks, each with a self-test,
 are in place. Every miss of a sign-off or a check below also stands in the
 sign-off's pending list with its figure.
 
-- Engine sign-off (run 19). Run 18's rebuilt engine was routed in
-  detail and taken through the ECO, which now gives the tile clocks
-  full-size drivers and window repeaters and holds the clock gates'
-  test-enable nets to 24 loads, then through the threshold swaps (to a
-  10 ps margin) to +10.3 ps setup at SS and +5.1 ps hold at FF. Its whole
-  sign-off (record 19) passed slack, electrical, parasitics, routing, LVS,
-  port skew and clock-pin slew, every fault of run 17's database being
-  gone. It ends ``SIGNOFF FAIL rast_engine: 26 passed; failed: drc,
-  clocks; open: ir``: clocks only on a pending row left with nothing under
-  it (removed), DRC on two ``M6.AUX.3`` markers in tile 2's window (their
-  cause below), and IR below. Run 20's ECO (record 20) fixed the IR drop
-  but missed setup by 17.0 ps and hold by 9.2 ps once extracted, so it was
-  not signed off; run 21's attempt at the cause of that miss made it
-  worse (record 21).
+- Engine sign-off (run 22). Run 22 (record 22) took run 20's ECO
+  database through a second ECO pass on its own extraction (commit
+  9f3a049), the threshold swaps (none needed), the final stage and a
+  whole sign-off: ``SIGNOFF PASS rast_engine: 29 passed`` at +11.1 ps
+  setup and +6.9 ps hold, with IR at 1.08% and 1.01% and no DRC marker.
+  Its first pass is run 20's database under a stamp written again by hand
+  (record 22), so a clean ``make signoff`` has not yet reproduced it; a
+  run from an empty build folder takes longer than a session (about eight
+  hours, most of it the engine's route and two ECO passes).
 
-- Engine IR drop. Run 19 dropped 1.96% on VDD and 1.80% on VSS against
-  1.5%, at the head of the channel west of tile 7, whose rows are 1.944 um
-  wide and held six ``BUFx16f`` of the tree (136 uW). Run 20's ECO moves
-  every large clock buffer off such rows (commit d3b3dbe), and the
-  sign-off's IR check on its final database read 1.08% and 1.01% (pass;
-  record 20). The pending row is removed.
+- Engine clock tree. The project's check reads 75.1 ps spread over all
+  25,308 registers at SS and 553.3 ps latest (pass; run 19: 117.3 ps, run
+  20: 120.4 ps), and 58.1 ps at FF. Run 20 had moved clock buffers off the
+  channel heads and balanced them on the extraction of their old wires;
+  run 22's second pass balanced them on their own routed wires and took
+  back two of the tree stage's delay buffers ahead of one late leaf of
+  ``clk_tap10``.
 
-- Engine clock tree (run 19). The project's check reads 567.3 ps latest
-  and 117.3 ps spread over all 25,308 registers at SS against 100 (fails;
-  FF 77.1 ps). The engine's own registers spread 85.3 ps (411.7 to
-  567.3 ps, as after run 18's tree), and the bottom-row tiles' registers
-  (means 540 to 550 ps) came out about 50 ps later than the top row's
-  (488 to 496 ps): the routed balance judged the new tile-clock nets on a
-  placement estimate, and their extracted arrivals at the tile pins differ
-  by row (251 to 270 ps in the top row, 303 to 313 ps in the bottom row).
-  Run 20 (record 20) routed the tile clocks on M5 and balanced every tile
-  pin on one estimate with the tiles held 20 ps behind the target, and
-  read 120.4 ps: its moved clock buffers were balanced on the extraction
-  of their old wires, and the engine's own registers spread 119.5 ps. Run
-  21 (record 21) judged those nets on the placement estimate instead and
-  came out worse (registers over 147 ps from the 1st to the 99th
-  percentile, setup -36.4 ps), so that change is taken out again. The
-  moves have to be routed and extracted before the balance reads them:
-  either in the tree stage, ahead of the route, or in an ECO pass of their
-  own.
-
-- Flat timing (run 19). Setup passes at SS in both modes (func +4.9 ps).
-  Hold at FF misses by 2.1 ps in both modes on six endpoints (run 17:
-  -4.7 ps on 30), all from the engine's broadcast registers into tiles 1
-  and 3; the misses inside the tiles are gone. The tile pins of the bottom
-  row still slew 76 to 83 ps at SS, against the tile's own sign-off with a
-  ``BUFx4`` at its clock port, and the tile's views do not follow that
-  slew.
+- Flat timing. Run 22: func SS setup +7.6 ps, FF hold +6.6 ps; shift SS
+  setup +6,492.1 ps, FF hold +6.6 ps (pass; run 19 missed FF hold by
+  2.1 ps on six endpoints into tiles 1 and 3, with an ECO hold margin of
+  8 ps against 12 now).
 
 - Liberty views. The tile's views from ``flow/timing_views.tcl`` measured
   4.8, 3.0 and 2.2 ps at SS, TT and FF (run 14, pass). The engine's,
-  written now without port drivers and with a 15 ps transition on the data
-  inputs (commit bcd6019), measure 11.4, 7.8 and 5.4 ps on run 19's final
-  database (run 17: 38.6, 24.2 and 16.7 ps): SS fails on 17 early checks
-  of the scan outputs of tiles 1 to 3, whose clock-to-output in the tile's
-  views does not follow the slew at their clock pins. ``signoff`` times a
-  top by one Liberty file a corner and does not judge a block's views
-  against its layout, so the project's flat timing stands in for the hold
-  of the tile's outputs at the top.
+  written without port drivers and with a 15 ps transition on the data
+  inputs (commit bcd6019), measure 10.8, 7.6 and 5.4 ps on run 22's final
+  database (run 19: 11.4, 7.8 and 5.4 ps; run 17: 38.6, 24.2 and
+  16.7 ps): SS fails on the early clock-to-output of ``scan_out[14]`` and
+  ``scan_out[15]``, the scan outputs of tile 7, whose clock pin slews
+  74 ps, while the tile's views give a clock-to-output that depends on the
+  load alone. ``signoff`` times a top by one Liberty file a corner and
+  does not judge a block's views against its layout, so the project's
+  flat timing stands in for the hold of the tile's outputs at the top.
 
 - Engine DRC. Run 14's deck found 30 markers of ``M6.AUX.3`` at the core's
   south edge; commit 3ecfce7 moved the first M6 pair inside the core, and
-  run 17's deck found none (234 of 1,170 windows). Run 19's two markers
-  in tile 2's window came from the stream merge, which added the tile's
-  via cell of the same name, with an M6 enclosure 2 nm longer, to the
-  engine's grid via there; the final stage renames the tile's via cells
-  first (commit d3b3dbe, record 20). The deck has not run on such a GDS.
+  run 17's deck found none. Run 19's two markers in tile 2's window came
+  from the stream merge, which added the tile's via cell of the same name,
+  with an M6 enclosure 2 nm longer, to the engine's grid via there; the
+  final stage renames the tile's via cells first (commit d3b3dbe, record
+  20). Run 22's deck (234 of 1,170 windows, one of them over that via)
+  found no marker.
 
 - Engine scan chains. The engine holds 12,495 flops, so its own eight
   chains sit exactly at the 1,500-flop limit and 495 flops run ahead of

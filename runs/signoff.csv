@@ -2,18 +2,18 @@ name,figure,value
 rast_engine,bench_footprint_latency_cycles,17
 rast_engine,bench_footprint_rate_pct,101.07
 rast_engine,bench_stream_latency_cycles,3
-rast_engine,cell_area_um2,9370.06
+rast_engine,cell_area_um2,9383.22
 rast_engine,core_area_um2,112575
 rast_engine,die_area_um2,114459
 rast_engine,excepted_endpoints,48
 rast_engine,exceptions,6
-rast_engine,hold_slack_ns,0.005133
+rast_engine,hold_slack_ns,0.006862
 rast_engine,period_ns,0.8889
-rast_engine,power_mw,206.877
-rast_engine,setup_slack_ns,0.007859
+rast_engine,power_mw,206.857
+rast_engine,setup_slack_ns,0.011076
 rast_engine,synth_cells,45716
 rast_engine,timed_endpoints,59910
-rast_engine,wire_length_um,686789
+rast_engine,wire_length_um,687231
 rast_tile,bench_footprint_latency_cycles,17
 rast_tile,bench_footprint_rate_pct,101.07
 rast_tile,bench_stream_latency_cycles,3

@@ -9,9 +9,9 @@ hardened on ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C) as an arrayable hard
 macro: eight `rast_tile` partitions, one per sample index, under the
 `rast_engine` top with seven SRAMs.
 
-<img src="runs/img/engine_run19_final.png" width="480" alt="final rast_engine">
+<img src="runs/img/engine_run22_final.png" width="480" alt="final rast_engine">
 
-*The final `rast_engine` with fill, 441.1 x 259.5 um, with its eight tiles and seven SRAMs (run 19, commit 761762d).*
+*The final `rast_engine` with fill, 441.1 x 259.5 um, with its eight tiles and seven SRAMs (run 22, commit 9f3a049).*
 
 ## Status
 
@@ -20,39 +20,27 @@ passed` on the layout of run 09 (commit f14fea9), again in run 14 (commit
 9a06685) and on its rebuild in run 16 (commit 41124db, with the outline
 goal).
 
-The engine is not signed off. Run 19 routed run 18's rebuilt engine and
-took it through the ECO (now with full-size tile clock drivers, window
-repeaters for the bottom-row tiles' clocks and a fanout limit on the clock
-gates' test enables) and the threshold swaps to +10.3 ps setup at SS and
-+5.1 ps hold at FF. Its whole sign-off at commit 0313726 ends
-`SIGNOFF FAIL rast_engine: 26 passed; failed: drc, clocks; open: ir`.
-Slack, electrical, parasitics, routing, LVS, port skew and clock-pin slew
-pass; clocks fails only on a pending row left with nothing under it (now
-removed), DRC on two `M6.AUX.3` markers in the window west of tile 2, and
-static IR drop reads 1.96% against 1.5% at the same stack of clock buffers
-as in run 17. The project's checks fail on flat FF hold (-2.1 ps, six
-endpoints into tiles 1 and 3), the clock spread (117.3 ps against 100) and
-the engine's SS Liberty view (11.4 ps against 10). The figures below are
-those of run 19 (record 19) unless a row names another run.
+The engine's layout of run 22 is signed off: `signoff run` ends
+`SIGNOFF PASS rast_engine: 29 passed` at +11.1 ps setup and +6.9 ps hold
+(record 22, flow of commit 9f3a049). Run 22 took run 20's ECO database
+(whose moved clock buffers had been balanced on the extraction of their
+old wires) through a second ECO pass on its own extraction. IR drop reads
+1.08% and 1.01%, and the deck found no DRC marker. The project's checks
+pass on it (flat timing in both modes at SS and FF, clock spread 75.1 ps
+over both levels, scan flush, layout) except the engine's SS Liberty view,
+10.8 ps from flat timing against 10 on two scan outputs of tile 7. The
+figures below are those of run 22 unless a row names another run.
 
-Run 20 (record 20, flow of commit d3b3dbe) repeated the ECO on run 19's
-routed database with the large clock buffers moved off the narrow rows at
-the channel heads, the tile clocks on M5 and the tiles held 20 ps behind
-the balance's target, and the final stage renaming the tile's via cells
-before the GDS merge (the cause of the two `M6.AUX.3` markers). The
-sign-off's IR check alone read 1.08% and 1.01% on its final database
-(pass), but its extracted timing missed (-17.0 ps setup, -9.2 ps hold)
-because the moved buffers were balanced and repaired on their old wires,
-and its clock spread read 120.4 ps; it was not signed off. Run 21 (record
-21) judged those buffers' nets on the placement estimate instead and
-missed by more (-36.4 ps setup, -24.8 ps hold), so that change was taken
-out again (commit 66cf280) and main's flow is run 20's. The moved buffers
-have to be routed before the balance reads them, which no run has done
-yet.
+That sign-off was not made by one clean `make signoff`: run 22's first ECO
+pass is run 20's database, kept under a stamp written again by hand, and a
+run from an empty build folder takes about eight hours, longer than a
+session. There is no release yet.
 
 Only SIGNOFF PASS at every level, in one run of `make signoff` with the
-project's checks passing, counts as signed off. **The design is not signed
-off.**
+project's checks passing, counts as signed off. Both levels have reached
+SIGNOFF PASS, but not in one clean `make signoff`, and one project check
+(the engine's SS Liberty view) misses, so **the design is not yet signed
+off as a whole**.
 
 The RTL was frozen at commit db34513. Commit 72ccd09 changed the stream,
 the output FIFO and the configuration queue, each for a clock-gate enable
@@ -87,7 +75,7 @@ sign-offs of run 14, d582fd6 in run 17's sign-off and in `make ci`.
 | Target | Specification | Measured | Source | Commit |
 |---|---|---|---|---|
 | Clock at SS, tile | 888.9 ps, slack >= 0 | +15.9 ps setup at SS, +9.2 ps hold at FF, signed off with extracted parasitics (layout repeated in run 16, signed off again at 41124db) | runs 09, 16 | f14fea9, 41124db |
-| Clock at SS, engine | 888.9 ps, slack >= 0 | sign-off slack passes in both modes at SS, TT and FF (+7.9 ps setup, +5.1 ps hold); flat timing with the tiles' netlists +4.9 ps setup at SS, -2.1 ps hold at FF on 6 endpoints | run 19 | 0313726 |
+| Clock at SS, engine | 888.9 ps, slack >= 0 | sign-off slack passes in both modes at SS, TT and FF (+11.1 ps setup, +6.9 ps hold); flat timing with the tiles' netlists +7.6 ps setup at SS, +6.6 ps hold at FF (func and shift) | run 22 | 9f3a049 |
 | Footprint rate | >= 97% | 101.07% (`TILE_PIXELS` = 8) | bench, workload | 72ccd09, d582fd6 |
 | Footprint to coverage | <= 28 cycles | 17 cycles in the workload, 21 worst over all runs | bench | 72ccd09, d582fd6 |
 | West to east | <= 3 cycles | 3 cycles in every run | bench | 72ccd09, d582fd6 |
@@ -97,14 +85,14 @@ sign-offs of run 14, d582fd6 in run 17's sign-off and in `make ci`.
 | Engine outline | about 1.7:1 | 441.126 x 259.470 um (1.70:1) | run 11 | f43560c |
 | Channels between tiles | <= 10 um | 6.048 um between columns, 6.000 between rows, 6.048 east to the core edge | run 14 | 25e1a30 |
 | Identical pin offsets | stream west/east, broadcast south/north | 335 of 335 stream pairs (routed engine and its abstract), 313 of 313 broadcast pairs | runs 14, 09 | 25e1a30, f14fea9 |
-| Free M7 tracks | >= 1/3 | 34.5% of the engine's M7 tracks free in its abstract, 80.2% in the final database | run 17 | e2316d1 |
-| SLVT share | <= 35% each level | tile 0.4%, engine 6.7% | runs 09, 17 | f14fea9, e2316d1 |
-| Scan chains | <= 1,500 flops, flushed | tile 799 and 800, engine 24 chains of 25,308 flops (16 to 23 at 1,500, reordered along the tree), each flushed on the final netlists | runs 09, 17 | f14fea9, e2316d1 |
-| Static IR drop | 0.5% tile, 1.5% engine | tile 0.202% VDD, 0.184% VSS; engine 1.08% VDD, 1.01% VSS by the sign-off's IR check alone on run 20's final database, whose timing misses (run 19, signed off: 1.96% and 1.80%, fails) | runs 09, 20 | f14fea9, d3b3dbe |
-| Clock insertion, skew | <= 595 ps, <= 100 ps | tile mean 250.3 ps, port skew 32.7 ps; engine with its tiles 567.3 ps latest and 117.3 ps spread over all 25,308 registers at SS (fails; run 20: 120.4 ps); port skew and clock-pin slew pass in the sign-off | runs 09, 19 | f14fea9, 0313726 |
-| Liberty against flat timing | within 10 ps | tile 4.8, 3.0 and 2.2 ps at SS, TT and FF (pass); engine 11.4 (fails), 7.8 and 5.4 ps | runs 14, 19 | writer 169a533, bcd6019 |
+| Free M7 tracks | >= 1/3 | 34.5% of the engine's M7 tracks free in its abstract, 80.4% in the final database | run 22 | 9f3a049 |
+| SLVT share | <= 35% each level | tile 0.4%, engine 6.8% | runs 09, 22 | f14fea9, 9f3a049 |
+| Scan chains | <= 1,500 flops, flushed | tile 799 and 800, engine 24 chains of 25,308 flops (16 to 23 at 1,500, reordered along the tree), each flushed on the final netlists | runs 09, 22 | f14fea9, 9f3a049 |
+| Static IR drop | 0.5% tile, 1.5% engine | tile 0.202% VDD, 0.184% VSS; engine 1.08% VDD, 1.01% VSS in the sign-off (run 19: 1.96% and 1.80%) | runs 09, 22 | f14fea9, 9f3a049 |
+| Clock insertion, skew | <= 595 ps, <= 100 ps | tile mean 250.3 ps, port skew 32.7 ps; engine with its tiles 553.3 ps latest and 75.1 ps spread over all 25,308 registers at SS (FF: 58.1 ps); port skew and clock-pin slew pass in the sign-off | runs 09, 22 | f14fea9, 9f3a049 |
+| Liberty against flat timing | within 10 ps | tile 4.8, 3.0 and 2.2 ps at SS, TT and FF (pass); engine 10.8 (fails), 7.6 and 5.4 ps | runs 14, 22 | writer 169a533, bcd6019 |
 | X after reset | no unknown control output | 5 of 5 Icarus runs pass | `make check-xcheck` | not recorded |
-| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (27 passed, also at 41124db with the outline goal); engine SIGNOFF FAIL (26 passed; drc on 2 markers, clocks on a stale pending row; open ir) | runs 09, 16, 19 | f14fea9, 41124db, 0313726 |
+| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (27 passed, also at 41124db with the outline goal); engine SIGNOFF PASS (29 passed), on a first ECO pass kept from run 20 | runs 09, 16, 22 | f14fea9, 41124db, 9f3a049 |
 
 ## Open
 
@@ -112,12 +100,8 @@ Each miss stands with its figure in the pending list of the sign-off, and
 its cause, fix and what remains are in the Open items section of the runs
 table.
 
-- Engine DRC: two `M6.AUX.3` markers in the window west of tile 2 (run 19), from the GDS merge; the final stage renames the tile's via cells since d3b3dbe, not yet run through the deck.
-- Engine static IR drop: passes on run 20's layout (1.08%), not yet in a whole sign-off.
-- Engine clock spread 117.3 ps over both levels at SS (run 19; run 20: 120.4 ps).
-- Engine ECO of run 20, which is main's: -17.0 ps setup and -9.2 ps hold once extracted, from the moved clock buffers' stale parasitics, so the threshold-swap stage stops on it (`FLW-0112`) and `make signoff` does not reach the engine's sign-off; estimating those nets instead (run 21) was worse. The moves need their own routed pass ahead of the balance. Run 19's ECO (flow of 761762d) is the last that reached sign-off.
-- Engine flat hold at FF, -2.1 ps on six endpoints into tiles 1 and 3 (run 19).
-- Engine Liberty view at SS 11.4 ps from flat timing (run 19), on scan outputs of tiles 1 to 3.
+- Engine Liberty view at SS 10.8 ps from flat timing (run 22), on the scan outputs of tile 7, whose clock pin slews 74 ps; the tile's views' clock-to-output follows the load alone.
+- No clean `make signoff` has reached both sign-offs: run 22's first ECO pass is run 20's database, and a run from an empty build folder is longer than a session. No release.
 - Mutants left alive, the reset lag limit, the engine's chains at the 1,500-flop limit and the duplicate scripts not merged.
 
 ## Using the repository
