@@ -170,22 +170,24 @@ from the ``clk`` pin to the latest register to 595 ps at SS and the skew over
 the registers of both levels to 100 ps (Specification, section 6.1). The
 plan puts the mean at about 515 ps.
 
-The measured figures are listed below. None was measured on the current
-design after routing. The tree of run 14 has been changed since (gate
-copies of at most 16 sinks, useful skew of at most 20 ps, routed balance in
-the ECO), and run 15 stopped at global route.
+The measured figures are listed below, from the project's clock-tree
+check on the final database with its extracted parasitics and the tiles'
+routed netlists (run 22, the signed-off engine), and from the tile's own
+run.
 
 ===========================  ==============================  ===============
 Figure                       Value at SS                     Run
 ===========================  ==============================  ===============
 Tile, mean register arrival  250.3 ps behind its pin         09
 Tile, port register skew     32.7 ps                         09
-Engine, latest register      612.7 ps, limit 595 (fails)     14, routed
-Engine, spread, both levels  176.5 ps, limit 100 (fails)     14, routed
-Engine, top's registers      487.3 to 540.1 ps, mean 506.1   15, clock tree,
-                                                             wire estimate
-Engine, tile clock pins      245.0 to 255.0 ps               15, clock tree,
-                                                             wire estimate
+Engine, latest register      553.3 ps, limit 595             22, routed
+Engine, spread, both levels  75.1 ps, limit 100 (FF:         22, routed
+                             58.1 ps)
+Engine, top's registers      mean 507.7 ps, late arrivals    22, routed
+                             spread 59.6 ps
+Engine, tiles' registers     means 517.4 to 538.8 ps         22, routed
+Engine, tile clock pins      288.4 to 304.5 ps, slew 22 to   22, routed,
+                             74 ps                           scratch session
 ===========================  ==============================  ===============
 
 The engine's Liberty models carry its insertion delay at each corner as
@@ -387,8 +389,12 @@ The models were written from it. A tile's nets are in the tile's own SPEF,
 read at the engine with the tile instance's path.
 
 Each Liberty model is written from the routed database and its SPEF, one
-corner a session, with the functional constraints less the clock's driving
-cell and the output loads, and with the clock propagated from its pin.
+corner a session, with the functional constraints less the ports' driving
+cells and the output loads, a 15 ps transition on every data input, and
+the clock propagated from its pin. The engine's models are written from
+its final netlist with each tile as its routed netlist and SPEF, in
+OpenSTA, not over the tile's models, since a tile model's clock-to-output
+follows the load alone and the engine's tile clock pins slew 22 to 74 ps.
 Its setup and hold arcs carry the derates' share of each input's
 requirement, since a level above derates a block's delay arcs but not its
 check arcs. No model is written for ``shift``.
@@ -396,9 +402,10 @@ check arcs. No model is written for ``shift``.
 The specification asks the models to agree with flat timing of the routed
 macros within 10 ps on every port path. The tile's models written by the
 current view writer from run 09's routed tile differed by at most 4.8, 3.0
-and 2.2 ps at SS, TT and FF (run 14). The engine's models have not yet been
-written by that writer, and its earlier models differed by up to 78.3 ps
-(run 14).
+and 2.2 ps at SS, TT and FF (run 14). The engine's models of run 22's
+final database, written from the flat hierarchy (record 22), differ by at
+most 6.1, 4.5 and 4.8 ps; written over the tile's models they differed by
+10.8 ps at SS, on the scan outputs of tile 7.
 
 The SDC files read the sign-off installation's helper for the mean clock
 arrival. On a database with its clock tree, ``::clock_tree_built`` is set to
@@ -409,9 +416,7 @@ clock's driving cell and the output loads, as for the models.
 ==============
 
 The misses that remain, each with its figure, stand in the sign-off's
-pending list, and every run is in the Runs table with its record. Those
-that matter to integration are the engine's sign-off (setup, hold, slew,
-clock-pin slew, port skew, IR drop and DRC of run 14, whose fixes are not
-yet routed), the engine's insertion delay and skew, its Liberty models
-against flat timing, and flat timing of two abutted engines, which no run
-has done.
+pending list, and every run is in the Runs table with its record. The
+engine's layout of run 22 reached SIGNOFF PASS, but not yet in one clean
+``make signoff`` of a single commit, so there is no release. Flat timing
+of two abutted engines has not been run.

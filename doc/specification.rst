@@ -532,7 +532,12 @@ also carry the derates' share of each input's requirement, because a top
 derates a block's delay arcs but not its check arcs, and a second library
 for each corner (``rast_tile_SS_min.lib`` and so on) holds the min
 clock-to-output, which the engine reads with ``read_liberty -min`` from
-its ECO stage on.
+its ECO stage on. The engine's own routed views are written from its final
+netlist with each tile as its routed netlist and parasitics, in OpenSTA:
+a tile view's clock-to-output follows the output load alone, not the slew
+at the tile's clock pin, and over the tile's views run 22's SS view gave
+the scan outputs of tile 7 (74 ps of slew at its clock pin) a
+clock-to-output 10.8 ps earlier than flat timing.
 
 8. Timing budgets
 =================

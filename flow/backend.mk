@@ -127,20 +127,24 @@ FINAL_VIEWS := $(BUILD)/6_views/$(TOP).lef \
                $(foreach corner,SS TT FF,$(BUILD)/6_views/$(TOP)_$(corner).lib $(BUILD)/6_views/$(TOP)_$(corner)_min.lib)
 final-views: $(FINAL_VIEWS)
 
+# A level may write its timing views with a timer and script of its own
+# (VIEWS_TIMER, VIEWS_TIMING_SCRIPT, with VIEWS_INPUTS in the stamp)
+VIEWS_TIMING = $(or $(VIEWS_TIMER),$(OPENROAD)) $(or $(VIEWS_TIMING_SCRIPT),$(call stage_script,final_views))
+
 $(BUILD)/6_views.hash: $(BUILD)/6_final.odb FORCE
-	$(call stamp,$< $(call stage_script,final_views) flow/block_lef.tcl flow/timing_views.tcl $(SDC) $(COMMON) $(CLOSING_INPUTS),$(TOP)$(call own_settings,VIEWS))
+	$(call stamp,$< $(call stage_script,final_views) flow/block_lef.tcl flow/timing_views.tcl $(SDC) $(COMMON) $(CLOSING_INPUTS) $(VIEWS_INPUTS),$(TOP)$(call own_settings,VIEWS))
 
 $(BUILD)/6_views/$(TOP).lef: $(BUILD)/6_views.hash
 	$(call run,env VIEW=lef $(OPENROAD) $(call stage_script,final_views),6_views_lef)
 
 $(BUILD)/6_views/$(TOP)_SS.lib $(BUILD)/6_views/$(TOP)_SS_min.lib &: $(BUILD)/6_views.hash
-	$(call run,env VIEW=slow $(OPENROAD) $(call stage_script,final_views),6_views_SS)
+	$(call run,env VIEW=slow $(VIEWS_TIMING),6_views_SS)
 
 $(BUILD)/6_views/$(TOP)_TT.lib $(BUILD)/6_views/$(TOP)_TT_min.lib &: $(BUILD)/6_views.hash
-	$(call run,env VIEW=typical $(OPENROAD) $(call stage_script,final_views),6_views_TT)
+	$(call run,env VIEW=typical $(VIEWS_TIMING),6_views_TT)
 
 $(BUILD)/6_views/$(TOP)_FF.lib $(BUILD)/6_views/$(TOP)_FF_min.lib &: $(BUILD)/6_views.hash
-	$(call run,env VIEW=fast $(OPENROAD) $(call stage_script,final_views),6_views_FF)
+	$(call run,env VIEW=fast $(VIEWS_TIMING),6_views_FF)
 
 # A level whose hardened blocks have early views up to routing closes
 # against their final views from its ECO on: each early abstract must equal

@@ -211,5 +211,14 @@ VT_SETTINGS            = VT_SETUP_MARGIN VT_HOLD_MARGIN VT_ROUNDS
 # Timing views: the transition in ps on every data input in place of the
 # constraints' drivers (flow/rast_engine/final_views.tcl)
 VIEW_INPUT_TRANSITION  = 15
-VIEWS_SETTINGS         = VIEW_INPUT_TRANSITION
+# The timing views come from the flat hierarchy, each tile as its routed
+# netlist and parasitics (flow/rast_engine/flat_views.tcl), in OpenSTA
+VIEW_TILE_NETLIST      = build/rast_tile/6_final.v
+VIEW_TILE_SPEF         = build/rast_tile/6_final.spef
+VIEW_SRAM_LIBS         = $(SRAM_LIBS)
+VIEWS_TIMER            = sta -no_init -no_splash -threads $(THREADS) -exit
+VIEWS_TIMING_SCRIPT    = flow/rast_engine/flat_views.tcl
+VIEWS_INPUTS           = flow/rast_engine/flat_views.tcl flow/checks/timing_session.tcl \
+                         $(VIEW_TILE_NETLIST) $(VIEW_TILE_SPEF) $(VIEW_SRAM_LIBS)
+VIEWS_SETTINGS         = VIEW_INPUT_TRANSITION VIEW_TILE_NETLIST VIEW_TILE_SPEF
 rast_engine_FINAL_SOURCE = 6_3_vt

@@ -166,3 +166,27 @@ queues beside the sign-off. No driver lacks parasitics.
 The clock pins of the tiles at SS, from the extracted final database in a
 scratch session: arrival 288.4 to 304.5 ps (run 20: 278.7 to 324.5 ps),
 slew as above.
+
+Engine views from the flat hierarchy
+------------------------------------
+
+After the checks above, the engine's timing views were written again from
+the same final database by ``flow/rast_engine/flat_views.tcl`` (in OpenSTA,
+the engine's final netlist with each tile as its routed netlist and SPEF,
+in place of the tile's views), with ``make -j4 DESIGN=rast_engine
+final-views THREADS=3`` (5.8 minutes; 4.6 GB at most a corner), and
+``make check-models-engine THREADS=4`` ran again:
+
+=======  ==========================  ==========================
+Corner   Over the tile's views (ps)  From the flat hierarchy (ps)
+=======  ==========================  ==========================
+SS       10.8 (fails, 4 paths)       6.1 (pass)
+TT       7.6                         4.5
+FF       5.4                         4.8
+=======  ==========================  ==========================
+
+The early clock-to-output of every output now matches flat timing (0.0 ps
+worst at each corner); what is left is the setup and hold of the inputs,
+from the 15 ps transition that the views give every data input. The layout
+and its sign-off are unchanged; the engine's hand-off was built again from
+the new views.

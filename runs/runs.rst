@@ -113,16 +113,14 @@ sign-off's pending list with its figure.
   8 ps against 12 now).
 
 - Liberty views. The tile's views from ``flow/timing_views.tcl`` measured
-  4.8, 3.0 and 2.2 ps at SS, TT and FF (run 14, pass). The engine's,
-  written without port drivers and with a 15 ps transition on the data
-  inputs (commit bcd6019), measure 10.8, 7.6 and 5.4 ps on run 22's final
-  database (run 19: 11.4, 7.8 and 5.4 ps; run 17: 38.6, 24.2 and
-  16.7 ps): SS fails on the early clock-to-output of ``scan_out[14]`` and
-  ``scan_out[15]``, the scan outputs of tile 7, whose clock pin slews
-  74 ps, while the tile's views give a clock-to-output that depends on the
-  load alone. ``signoff`` times a top by one Liberty file a corner and
-  does not judge a block's views against its layout, so the project's
-  flat timing stands in for the hold of the tile's outputs at the top.
+  4.8, 3.0 and 2.2 ps at SS, TT and FF (run 14, pass). The engine's, now
+  written from the flat hierarchy (``flow/rast_engine/flat_views.tcl``),
+  measure 6.1, 4.5 and 4.8 ps on run 22's final database (pass); written
+  over the tile's views they measured 10.8, 7.6 and 5.4 ps, SS failing on
+  tile 7's scan outputs, whose clock pin slews 74 ps while a tile view's
+  clock-to-output follows the load alone (record 22). ``signoff`` times a
+  top by one Liberty file a corner and does not judge a block's views
+  against its layout, so the project's check stands in for that.
 
 - Engine DRC. Run 14's deck found 30 markers of ``M6.AUX.3`` at the core's
   south edge; commit 3ecfce7 moved the first M6 pair inside the core, and

@@ -1,5 +1,5 @@
 # ============================================================================
-# final_views.tcl : abstract and timing views of the routed engine
+# final_views.tcl : abstract of the routed engine
 # ============================================================================
 
 source flow/common.tcl
@@ -82,33 +82,5 @@ if {$view eq "lef"} {
 # Timing model
 # ----------------------------------------------------------------------------
 
-# One corner a session, since a view written with several corners loaded
-# takes the slow corner's clock-to-output. The constraints put a driver on
-# every input. write_timing_model counts a port's driver into the arcs from
-# that port (str_in_data[18]'s arcs at SS moved by 37.8 and 33.9 ps without
-# it, where flat timing gives a port's driver 7.6 ps at 6.1 fF), and the
-# level above drives the port again: run 17's views came out 23.9 ps
-# pessimistic in setup and 38.6 ps optimistic in hold against flat timing.
-# Without a driver the first cells see an ideal edge, and a scratch view of
-# run 17 came out 14.1 ps optimistic in setup. The drivers are therefore
-# left out and every data input takes VIEW_INPUT_TRANSITION, the slew that
-# the constraints' BUFx4 gives a port's load (6.8 and 15.8 ps at two of run
-# 17's stream ports): with 15 ps that view came within 8.5 ps in setup and
-# 7.4 ps in hold at SS. The clock is propagated from its port, so that the
-# port delays count from there.
-set tag [dict get $corner_files $view]
-open_stage $final.odb [list $view]
-read_spef $final.spef
-
-rename set_driving_cell set_driving_cell_ports
-proc set_driving_cell {args} {}
-
-set timing_view 1
-read_constraints
-set_propagated_clock [all_clocks]
-set_input_transition $::env(VIEW_INPUT_TRANSITION) [all_inputs -no_clocks]
-
-rename set_driving_cell {}
-rename set_driving_cell_ports set_driving_cell
-
-write_timing_views $::env(TOP)_$tag $::env(TOP) $folder
+# The timing views come from the flat hierarchy (flow/rast_engine/flat_views.tcl)
+utl::error FLW 76 "Views: VIEW $view is not the abstract; the timing views are written by flat_views.tcl"

@@ -26,10 +26,11 @@ The engine's layout of run 22 is signed off: `signoff run` ends
 (whose moved clock buffers had been balanced on the extraction of their
 old wires) through a second ECO pass on its own extraction. IR drop reads
 1.08% and 1.01%, and the deck found no DRC marker. The project's checks
-pass on it (flat timing in both modes at SS and FF, clock spread 75.1 ps
-over both levels, scan flush, layout) except the engine's SS Liberty view,
-10.8 ps from flat timing against 10 on two scan outputs of tile 7. The
-figures below are those of run 22 unless a row names another run.
+pass on it: flat timing in both modes at SS and FF, clock spread 75.1 ps
+over both levels, scan flush, layout, and the engine's Liberty views
+within 6.1 ps of flat timing once written from the flat hierarchy
+(record 22). The figures below are those of run 22
+unless a row names another run.
 
 That sign-off was not made by one clean `make signoff`: run 22's first ECO
 pass is run 20's database, kept under a stamp written again by hand, and a
@@ -38,9 +39,8 @@ session. There is no release yet.
 
 Only SIGNOFF PASS at every level, in one run of `make signoff` with the
 project's checks passing, counts as signed off. Both levels have reached
-SIGNOFF PASS, but not in one clean `make signoff`, and one project check
-(the engine's SS Liberty view) misses, so **the design is not yet signed
-off as a whole**.
+SIGNOFF PASS and the checks pass, but not in one clean `make signoff`, so
+**the design is not yet signed off as a whole**.
 
 The RTL was frozen at commit db34513. Commit 72ccd09 changed the stream,
 the output FIFO and the configuration queue, each for a clock-gate enable
@@ -90,7 +90,7 @@ sign-offs of run 14, d582fd6 in run 17's sign-off and in `make ci`.
 | Scan chains | <= 1,500 flops, flushed | tile 799 and 800, engine 24 chains of 25,308 flops (16 to 23 at 1,500, reordered along the tree), each flushed on the final netlists | runs 09, 22 | f14fea9, 9f3a049 |
 | Static IR drop | 0.5% tile, 1.5% engine | tile 0.202% VDD, 0.184% VSS; engine 1.08% VDD, 1.01% VSS in the sign-off (run 19: 1.96% and 1.80%) | runs 09, 22 | f14fea9, 9f3a049 |
 | Clock insertion, skew | <= 595 ps, <= 100 ps | tile mean 250.3 ps, port skew 32.7 ps; engine with its tiles 553.3 ps latest and 75.1 ps spread over all 25,308 registers at SS (FF: 58.1 ps); port skew and clock-pin slew pass in the sign-off | runs 09, 22 | f14fea9, 9f3a049 |
-| Liberty against flat timing | within 10 ps | tile 4.8, 3.0 and 2.2 ps at SS, TT and FF (pass); engine 10.8 (fails), 7.6 and 5.4 ps | runs 14, 22 | writer 169a533, bcd6019 |
+| Liberty against flat timing | within 10 ps | tile 4.8, 3.0 and 2.2 ps at SS, TT and FF (pass); engine 6.1, 4.5 and 4.8 ps from the flat hierarchy (pass; over the tile's views 10.8 ps at SS) | runs 14, 22 | writer 169a533, flat writer of record 22 |
 | X after reset | no unknown control output | 5 of 5 Icarus runs pass | `make check-xcheck` | not recorded |
 | Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (27 passed, also at 41124db with the outline goal); engine SIGNOFF PASS (29 passed), on a first ECO pass kept from run 20 | runs 09, 16, 22 | f14fea9, 41124db, 9f3a049 |
 
@@ -100,7 +100,6 @@ Each miss stands with its figure in the pending list of the sign-off, and
 its cause, fix and what remains are in the Open items section of the runs
 table.
 
-- Engine Liberty view at SS 10.8 ps from flat timing (run 22), on the scan outputs of tile 7, whose clock pin slews 74 ps; the tile's views' clock-to-output follows the load alone.
 - No clean `make signoff` has reached both sign-offs: run 22's first ECO pass is run 20's database, and a run from an empty build folder is longer than a session. No release.
 - Mutants left alive, the reset lag limit, the engine's chains at the 1,500-flop limit and the duplicate scripts not merged.
 
