@@ -188,5 +188,18 @@ FF       5.4                         4.8
 The early clock-to-output of every output now matches flat timing (0.0 ps
 worst at each corner); what is left is the setup and hold of the inputs,
 from the 15 ps transition that the views give every data input. The layout
-and its sign-off are unchanged; the engine's hand-off was built again from
-the new views.
+and its sign-off are unchanged.
+
+Hand-off
+--------
+
+``make rast_engine-handoff`` in the clean tree of commit f1d08eb (19 lines
+of manifest; the tile's hand-off of record 19 stands, its layout being
+unchanged). Excerpt of ``build/rast_engine/handoff/MANIFEST``::
+
+    design     rast_engine
+    commit     f1d08eb8158708526f9f024e6753a6831624d4b5 clean
+    filled     build/rast_engine/6_3_vt.odb
+    7af290c1...4446c02   199786150  build/rast_engine/handoff/rast_engine.gds
+    99389956...434e964f     169029  build/rast_engine/handoff/rast_engine.lef
+    d7965aa7...350c23af     901375  build/rast_engine/handoff/rast_engine_SS.lib

@@ -138,9 +138,10 @@ at a fixed `THREADS`.
 
 `make handoff` copies what the final stage and views wrote, rebuilds
 nothing, and stops when an input is missing or older than the final
-database. Run 19 built both levels' hand-offs from a clean checkout of
-commit 0313726 (record 19); the engine's is not a release, since the
-engine is not signed off. Each level's folder holds:
+database. The engine's hand-off was last built from run 22's signed-off
+final database and its flat-hierarchy views in the clean tree of commit
+f1d08eb (record 22), the tile's from a clean checkout of commit 0313726
+(record 19). Neither is a release. Each level's folder holds:
 
 - the GDS with fill and the LEF abstract
 - the final netlist without and with supply pins (`<level>.v`, `<level>_pg.v`)
