@@ -6,6 +6,8 @@
 # else runs beside it: the engine's synthesis beside the tile's first
 # stages, the tile's routing, sign-off and checks beside the engine's
 # placement, tree and routing, and the engine's checks beside its sign-off.
+# Each sign-off records its figures in runs/signoff.csv, which the release
+# run compares (commit the file after a run that passes).
 # Two make runs never work on one level at once. Each level's thread count
 # is pinned here, since a stage repeats exactly only at a fixed count.
 set -uo pipefail
@@ -42,28 +44,20 @@ step tile_early    make rast_tile-early-views THREADS="$tile_threads" &
 step engine_synth  make rast_engine-synth THREADS="$engine_threads" &
 wait
 
-# The tile's last stages, sign-off and own checks, beside the engine's
-# placement, tree and routing (which read the tile's early views)
+# The tile's last stages, then its sign-off and own checks, beside the
+# engine's placement, tree and routing (which read the tile's early views).
+# The engine's ECO waits for the routed tile's views alone.
 tile_lane() {
   after tile_early : tile_layout   make DESIGN=rast_tile final-views THREADS="$tile_late_threads"
-  after tile_layout : tile_signoff signoff_run signoff/rast_tile.toml build/signoff/rast_tile -j "$tile_late_threads"
+  after tile_layout : tile_signoff signoff_run signoff/rast_tile.toml build/signoff/rast_tile \
+    -j "$tile_late_threads" --record
   local check
   for check in scan-flush-tile scan-selftest layout-tile models-tile xcheck xcheck-selftest; do
     after tile_layout : "check_$check" make "check-$check" TIMING_THREADS="$tile_late_threads"
   done
 }
-engine_lane() {
-  after tile_early engine_synth : engine_route make DESIGN=rast_engine route THREADS="$engine_threads"
-}
-tile_lane &
-engine_lane &
-wait
 
-# The engine's ECO, final database and views, which read the routed tile
-after engine_route tile_layout : engine_layout make DESIGN=rast_engine final-views THREADS="$engine_threads"
-
-# The engine's sign-off, and the checks that read both routed levels
-# beside it
+# The engine's checks that read both routed levels, beside its sign-off
 engine_checks() {
   local check
   for check in flat-timing flat-timing-shift models-engine clock-tree timing-selftest \
@@ -71,9 +65,21 @@ engine_checks() {
     after engine_layout : "check_$check" make "check-$check" TIMING_THREADS=4
   done
 }
-after engine_layout : engine_signoff signoff_run signoff/rast_engine.toml build/signoff/rast_engine \
-  -j "$engine_signoff_threads" &
-engine_checks &
+
+# The engine to its detailed route; then, once the tile is routed, its
+# ECO, final database and views, its sign-off and its checks
+engine_lane() {
+  after tile_early engine_synth : engine_route make DESIGN=rast_engine route THREADS="$engine_threads"
+  while [ ! -e "$log_dir/tile_layout.status" ]; do sleep 20; done
+  after engine_route tile_layout : engine_layout make DESIGN=rast_engine final-views THREADS="$engine_threads"
+  after engine_layout : engine_signoff signoff_run signoff/rast_engine.toml build/signoff/rast_engine \
+    -j "$engine_signoff_threads" --record &
+  engine_checks &
+  wait
+}
+
+tile_lane &
+engine_lane &
 wait
 
 summary 21

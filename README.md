@@ -113,7 +113,7 @@ make and Python 3, with the ASAP7 platform of OpenROAD-flow-scripts in
 | Command | What it does |
 |---|---|
 | `make ci` | Testbench, coverage and mutants at both levels, the tile through global placement with its checks, early sign-off of both levels, floorplan checks |
-| `make signoff` | Every level from RTL to GDS and views, `signoff run` on each, and the project's checks with their self-tests, in lanes side by side at pinned thread counts (tile 8, then 3 beside the engine; engine 12; engine sign-off 10); about eight hours, outside CI |
+| `make signoff` | Every level from RTL to GDS and views, `signoff run` on each, and the project's checks with their self-tests, in lanes side by side at pinned thread counts (tile 8, then 3 beside the engine; engine 12; engine sign-off 10); each sign-off records its figures in `runs/signoff.csv`; about eight hours, outside CI |
 | `make handoff` | Each level's hand-off in `build/<level>/handoff/` (one level: `make rast_tile-handoff`, `make rast_engine-handoff`) |
 | `make rast_tile-final-views` | Tile from RTL to GDS, LEF and Liberty at SS, TT and FF |
 | `make rast_tile-early-views` | Tile to global route and the early views that the engine is placed, clocked and routed against |
