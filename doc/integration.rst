@@ -370,9 +370,12 @@ File                                Contents
                                     ``fakeregfile_128x64``
 ``<level>_pg.v``                    The same netlist with ``VDD`` and ``VSS``
 ``<level>.spef``                    Parasitics of the level's own nets
-``<level>_<mode>.sdc``              Constraints of ``func`` and ``shift`` as the
-                                    sign-off reads them, behind a header naming
-                                    the mode
+``<level>_<mode>_<corner>.sdc``     Constraints of ``func`` and ``shift`` as the
+                                    sign-off reads them, one file for each of
+                                    the corners ``slow``, ``typical`` and
+                                    ``fast``, behind a header naming the mode
+                                    and corner, with the budgets' reference
+                                    register named (below)
 ``<level>_<corner>.lib``            Timing model at SS, TT and FF
 ``<level>_<corner>_min.lib``        Min clock-to-output of each model, for
                                     ``read_liberty -min``
@@ -407,10 +410,19 @@ final database, written from the flat hierarchy (record 22), differ by at
 most 6.1, 4.5 and 4.8 ps; written over the tile's models they differed by
 10.8 ps at SS, on the scan outputs of tile 7.
 
-The SDC files read the sign-off installation's helper for the mean clock
-arrival. On a database with its clock tree, ``::clock_tree_built`` is set to
-1 before they are read. ``::timing_view`` is left unset, since it drops the
-clock's driving cell and the output loads, as for the models.
+The committed constraints count the port budgets from the register
+nearest the mean clock arrival, which a helper of the sign-off installation
+finds in the session that reads them. Chip integration does not have that
+helper, so the hand-off target reads the final layout at each corner as the
+sign-off reads it (the level's netlist and SPEF, and for the engine the
+tile's Liberty model of the corner), sources each mode's constraints with
+the clock tree built, and writes them again with the register that the
+helper chose named in its place and the clocks propagated, one file a mode
+and corner. A second session reads each written file alone, with the
+helper's procedures made to fail, and the target stops unless every port's
+setup and hold slack equals that of the first session. ``::timing_view``
+is left unset, since it drops the clock's driving cell and the output
+loads, as for the models.
 
 11. Open items
 ==============

@@ -33,22 +33,41 @@ HANDOFF_COMMIT := $(shell git rev-parse --verify HEAD 2>/dev/null)
 HANDOFF_STATE  := $(shell status=$$(git status --porcelain 2>/dev/null) && { test -z "$$status" && echo clean || echo dirty; })
 endif
 
-# Each mode's committed constraints behind a header that names the mode.
-# They carry the outside budgets against the register nearest the mean
-# clock arrival, which the sign-off's SDC helper finds.
+# Each mode's committed constraints at each corner, behind a header that
+# names the mode. They carry the outside budgets against the register
+# nearest the mean clock arrival, which the sign-off's SDC helper finds in
+# its session; flow/handoff_sdc.tcl names the register that the helper
+# chose on the final layout at the corner in place of the helper, and a
+# second session reads the written file alone and must give every port the
+# same slacks.
+HANDOFF_STA := sta -no_init -no_splash -threads $(THREADS) -exit
+
 define handoff_sdc
 	@sdc="$(call mode_sdc,$(1))"; \
 	test -n "$$sdc" || { echo "$(DESIGN): mode $(1) names no SDC in $(SIGNOFF_CONFIG)"; exit 1; }; \
 	for file in $$sdc; do \
 	  test -s $$file || { echo "$(DESIGN): $$file of mode $(1) is missing"; exit 1; }; \
 	done; \
-	{ echo "# $(DESIGN), mode $(1), from $$sdc as the sign-off reads it"; \
-	  echo "# Commit $(HANDOFF_COMMIT) ($(HANDOFF_STATE)); mode variables: $(call mode_vars,$(1))"; \
-	  echo "# Set ::clock_tree_built to 1 on a database with its clock tree, so that the"; \
-	  echo "# port delays count from the register nearest the mean clock arrival, and"; \
-	  echo "# leave ::timing_view unset, which would drop the clock driver and the loads."; \
-	  echo; \
-	  cat $$sdc; } > $(HANDOFF_NEW)/$(DESIGN)_$(1).sdc
+	test "$(call mode_vars,$(1))" = none || { echo "$(DESIGN): mode $(1) has variables, which flow/handoff_sdc.tcl does not set"; exit 1; }
+	$(foreach corner,slow typical fast,$(call handoff_sdc_corner,$(1),$(corner)))
+
+endef
+
+# The header's lines, separated by |
+handoff_header = \# $(DESIGN), mode $(1), corner $(2), from $(call mode_sdc,$(1)) as the sign-off reads it|\# Commit $(HANDOFF_COMMIT) ($(HANDOFF_STATE)); mode variables: none|\# Leave ::timing_view unset, which would drop the clock driver and the loads.|
+
+define handoff_sdc_corner
+	$(call run,env HANDOFF_STEP=write HANDOFF_LEVEL=$(TOP) HANDOFF_CORNER=$(2) HANDOFF_MODE=$(1) \
+	  HANDOFF_SDC="$(call mode_sdc,$(1))" HANDOFF_MACRO_LIBS="$(MACRO_LIBS_FINAL_$(2))" \
+	  HANDOFF_NETLIST=$(BUILD)/6_final.v HANDOFF_SPEF=$(BUILD)/6_final.spef \
+	  HANDOFF_OUT=$(HANDOFF_NEW)/$(DESIGN)_$(1)_$(2).sdc HANDOFF_SLACKS=$(BUILD)/handoff_sdc_$(1)_$(2).slacks \
+	  HANDOFF_HEADER="$(call handoff_header,$(1),$(2))" \
+	  $(HANDOFF_STA) flow/handoff_sdc.tcl,handoff_sdc_$(1)_$(2))
+	$(call run,env HANDOFF_STEP=compare HANDOFF_LEVEL=$(TOP) HANDOFF_CORNER=$(2) HANDOFF_MODE=$(1) \
+	  HANDOFF_SDC="$(call mode_sdc,$(1))" HANDOFF_MACRO_LIBS="$(MACRO_LIBS_FINAL_$(2))" \
+	  HANDOFF_NETLIST=$(BUILD)/6_final.v HANDOFF_SPEF=$(BUILD)/6_final.spef \
+	  HANDOFF_OUT=$(HANDOFF_NEW)/$(DESIGN)_$(1)_$(2).sdc HANDOFF_SLACKS=$(BUILD)/handoff_sdc_$(1)_$(2).slacks \
+	  HANDOFF_HEADER=none $(HANDOFF_STA) flow/handoff_sdc.tcl,handoff_sdc_$(1)_$(2)_alone)
 
 endef
 

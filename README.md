@@ -146,7 +146,7 @@ f1d08eb (record 22), the tile's from a clean checkout of commit 0313726
 - the GDS with fill and the LEF abstract
 - the final netlist without and with supply pins (`<level>.v`, `<level>_pg.v`)
 - the SPEF of the level's own nets
-- the SDC of each mode (`func`, `shift`), as the sign-off reads them
+- the SDC of each mode (`func`, `shift`) at each corner, as the sign-off reads them, with the port budgets' reference register named in place of the sign-off's helper, so that each file stands alone (a second session must give every port the same slacks)
 - Liberty models, max and min, at SS, TT and FF
 - the scan chains traced in the final netlists, with ports, lengths, inversions and flops in shift order (`<level>_scan_chains.txt`)
 - a `MANIFEST` with the commit, the database that the final stage filled and the SHA-256 of every file
