@@ -61,7 +61,7 @@ tile_lane() {
 engine_checks() {
   local check
   for check in flat-timing flat-timing-shift models-engine clock-tree timing-selftest \
-               layout-engine layout-selftest scan-flush-engine; do
+               pair-timing pair-selftest layout-engine layout-selftest scan-flush-engine; do
     after engine_layout : "check_$check" make "check-$check" TIMING_THREADS=4
   done
 }
@@ -82,4 +82,4 @@ tile_lane &
 engine_lane &
 wait
 
-summary 21
+summary 23

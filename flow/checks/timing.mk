@@ -149,3 +149,38 @@ check-timing-selftest:
 	  echo "selftest missing parasitics: caught"; \
 	fi; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Two abutted engines
+# ----------------------------------------------------------------------------
+
+TIMING_PAIR_NETLIST ?= $(TIMING_OUT)/pair/rast_pair.v
+export TIMING_PAIR_NETLIST
+
+.PHONY: check-pair-timing check-pair-selftest
+
+# Setup at SS and hold at FF across the stream's abutment
+check-pair-timing:
+	@mkdir -p $(dir $(TIMING_PAIR_NETLIST))
+	python3 flow/checks/pair_netlist.py --netlist $(TIMING_ENGINE_NETLIST) --out $(TIMING_PAIR_NETLIST)
+	@status=0; \
+	for corner in SS FF; do \
+	  TIMING_CORNER=$$corner $(TIMING_RUN) $(TIMING_OUT)/pair_timing_$$corner.rpt \
+	    $(TIMING_STA) flow/checks/pair_timing.tcl || status=1; \
+	done; \
+	exit $$status
+
+# The east engine clocked through twenty buffers must fail hold across the
+# abutment at FF, on a path from the west engine into the east one
+check-pair-selftest:
+	@mkdir -p $(TIMING_SELFTEST)
+	python3 flow/checks/pair_netlist.py --netlist $(TIMING_ENGINE_NETLIST) --late-east 20 \
+	  --out $(TIMING_SELFTEST)/rast_pair_late_east.v
+	@if TIMING_PAIR_NETLIST=$(TIMING_SELFTEST)/rast_pair_late_east.v TIMING_CORNER=FF \
+	    $(TIMING_RUN) $(TIMING_SELFTEST)/pair_timing.rpt $(TIMING_STA) flow/checks/pair_timing.tcl \
+	  || ! grep -q '^FAIL.*hold across the abutment' $(TIMING_SELFTEST)/pair_timing.rpt \
+	  || ! grep -q '^west to east, hold .* e1/' $(TIMING_SELFTEST)/pair_timing.rpt; then \
+	  echo "selftest pair timing: MISSED the late east engine"; exit 1; \
+	else \
+	  echo "selftest pair timing: caught the late east engine"; \
+	fi

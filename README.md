@@ -122,12 +122,13 @@ make and Python 3, with the ASAP7 platform of OpenROAD-flow-scripts in
 | `make check-scan-flush-tile`, `check-scan-flush-engine` | Scan shift simulation through every chain of the routed netlists |
 | `make check-flat-timing`, `check-flat-timing-shift` | Flat timing of the hierarchy in each mode |
 | `make check-models`, `check-clock-tree` | Liberty views against flat timing, insertion delay and skew |
+| `make check-pair-timing` | Two abutted engines with their tiles timed flat: setup at SS and hold at FF across the stream hop and the credit return |
 | `make check-layout-tile`, `check-layout-engine` | Utilization, channels, pin offsets, SLVT share and free M7 tracks |
 | `signoff run signoff/rast_engine.toml --only design,bench` | The testbench on the RTL |
 | `python3 model/make_cases.py` | Regenerates `tests/cases/` from the reference model |
 | `python3 flow/ir_map.py VOLTAGES PNG --rail 0.7 --vdd 0.7` | Static IR-drop map from a voltage file of the `ir` check |
 
-The self-test targets (`check-timing-selftest`, `check-scan-selftest`,
+The self-test targets (`check-timing-selftest`, `check-pair-selftest`, `check-scan-selftest`,
 `check-xcheck-selftest`, `check-layout-selftest`, `check-floorplan-selftest`)
 run the checks on broken inputs and pass only when they fail. `build/` is
 not committed. Every result is rebuilt from committed files, a stage is
