@@ -508,6 +508,15 @@ and the tree builder builds only the small trees at its leaves:
   own chain of the tree stage's delay buffers: on run 20's extracted
   result one leaf of ``clk_tap10``, behind three such buffers, sat 62.5 ps
   behind it (run 22) and set the top of the engine's spread.
+- Third ECO pass. In run 23 the second pass advanced the ``clk_tap10``
+  leaf of the output FIFO's address and data registers (two delay buffers
+  removed) beside the branch to that FIFO's SRAM clock, and judged the
+  change on estimated clock wires: its estimate read +10.0 ps of setup and
+  +12.0 ps of hold, its extraction -4.3 and -20.8 ps, the hold misses at
+  the SRAMs' address and data pins. A third pass repairs the second's
+  routed result on its own extraction and leaves the clock as it is (no
+  island move, balance or leaf advance), so that only data-path cells
+  change and the estimate rests on extracted clock wires.
 - Kept from repair. Once balanced, every net and cell of the clock network
   is marked dont_touch for the tree stage's repairs and every later stage,
   since repair had put long-wire buffers into trunk chains and moved trunk

@@ -69,8 +69,9 @@ $(BUILD)/6_route.odb: $(BUILD)/6_route.hash
 
 # Timing repair on the routed database, with its extracted parasitics. A
 # level with ECO_PASSES = 2 in its settings repairs the first pass's
-# database once more, on that database's own extraction (6_2_eco2).
-ECO_LAST := $(if $(filter 2,$(ECO_PASSES)),6_2_eco2,6_2_eco)
+# database once more, on that database's own extraction (6_2_eco2), and
+# with ECO_PASSES = 3 the second pass's as well (6_2_eco3).
+ECO_LAST := $(if $(filter 3,$(ECO_PASSES)),6_2_eco3,$(if $(filter 2,$(ECO_PASSES)),6_2_eco2,6_2_eco))
 ECO_FILES    = $(call stage_script,eco) $(wildcard flow/$(DESIGN)/clock_balance.tcl flow/$(DESIGN)/routed_nets.tcl flow/$(DESIGN)/tile_clock.tcl flow/$(DESIGN)/test_fanout.tcl flow/$(DESIGN)/clock_islands.tcl) $(SDC) $(COMMON) $(CLOSING_INPUTS)
 ECO_SETTINGS_ALL = $(ECO_EARLY_REGISTERS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ROUTE_END_ITERATION)$(call own_settings,ECO)
 
@@ -92,6 +93,13 @@ $(BUILD)/6_2_eco2.hash: $(BUILD)/6_2_eco.odb FORCE
 $(BUILD)/6_2_eco2.odb: $(BUILD)/6_2_eco2.hash
 	$(call run,env ECO_STEP=extract ECO_PASS=2 $(OPENROAD) $(call stage_script,eco),6_2_eco2_extract)
 	$(call run,env ECO_STEP=repair ECO_PASS=2 $(OPENROAD) $(call stage_script,eco),6_2_eco2)
+
+$(BUILD)/6_2_eco3.hash: $(BUILD)/6_2_eco2.odb FORCE
+	$(call stamp,$< $(ECO_FILES),$(ECO_SETTINGS_ALL))
+
+$(BUILD)/6_2_eco3.odb: $(BUILD)/6_2_eco3.hash
+	$(call run,env ECO_STEP=extract ECO_PASS=3 $(OPENROAD) $(call stage_script,eco),6_2_eco3_extract)
+	$(call run,env ECO_STEP=repair ECO_PASS=3 $(OPENROAD) $(call stage_script,eco),6_2_eco3)
 
 # Threshold swaps on the ECO's routed database, for a level that has the
 # script (flow/DESIGN/vt_swap.tcl); its final stage fills 6_3_vt
@@ -157,10 +165,10 @@ ifneq ($(strip $(MACRO_LIBS_FINAL_slow)),)
 CLOSING_INPUTS := $(foreach pair,$(MACRO_LEF_PAIRS),$(lastword $(subst :, ,$(pair)))) \
                   $(MACRO_LIBS_FINAL_slow) $(MACRO_LIBS_FINAL_typical) $(MACRO_LIBS_FINAL_fast) \
                   $(MACRO_MIN_LIBS_FINAL) flow/min_views.tcl
-$(BUILD)/6_2_eco.odb $(BUILD)/6_2_eco2.odb $(BUILD)/6_3_vt.odb $(BUILD)/6_final.odb $(FINAL_VIEWS): private MACRO_LIBS_slow    = $(MACRO_LIBS_FINAL_slow)
-$(BUILD)/6_2_eco.odb $(BUILD)/6_2_eco2.odb $(BUILD)/6_3_vt.odb $(BUILD)/6_final.odb $(FINAL_VIEWS): private MACRO_LIBS_typical = $(MACRO_LIBS_FINAL_typical)
-$(BUILD)/6_2_eco.odb $(BUILD)/6_2_eco2.odb $(BUILD)/6_3_vt.odb $(BUILD)/6_final.odb $(FINAL_VIEWS): private MACRO_LIBS_fast    = $(MACRO_LIBS_FINAL_fast)
-$(BUILD)/6_2_eco.odb $(BUILD)/6_2_eco2.odb $(BUILD)/6_3_vt.odb $(BUILD)/6_final.odb $(FINAL_VIEWS): private MACRO_MIN_LIBS     = $(MACRO_MIN_LIBS_FINAL)
+$(BUILD)/6_2_eco.odb $(BUILD)/6_2_eco2.odb $(BUILD)/6_2_eco3.odb $(BUILD)/6_3_vt.odb $(BUILD)/6_final.odb $(FINAL_VIEWS): private MACRO_LIBS_slow    = $(MACRO_LIBS_FINAL_slow)
+$(BUILD)/6_2_eco.odb $(BUILD)/6_2_eco2.odb $(BUILD)/6_2_eco3.odb $(BUILD)/6_3_vt.odb $(BUILD)/6_final.odb $(FINAL_VIEWS): private MACRO_LIBS_typical = $(MACRO_LIBS_FINAL_typical)
+$(BUILD)/6_2_eco.odb $(BUILD)/6_2_eco2.odb $(BUILD)/6_2_eco3.odb $(BUILD)/6_3_vt.odb $(BUILD)/6_final.odb $(FINAL_VIEWS): private MACRO_LIBS_fast    = $(MACRO_LIBS_FINAL_fast)
+$(BUILD)/6_2_eco.odb $(BUILD)/6_2_eco2.odb $(BUILD)/6_2_eco3.odb $(BUILD)/6_3_vt.odb $(BUILD)/6_final.odb $(FINAL_VIEWS): private MACRO_MIN_LIBS     = $(MACRO_MIN_LIBS_FINAL)
 endif
 
 # Global-route estimate against the routed extraction of the same netlist

@@ -177,11 +177,12 @@ ECO_ISLAND_MASTERS     = BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 ECO_ISLAND_ROW         = 5
 ECO_ISLAND_REACH       = 5
 ECO_ISLAND_SPREAD      = 3
-# Two ECO passes: the second repairs the first's database on its own
+# Three ECO passes: the second repairs the first's database on its own
 # extraction (flow/rast_engine/eco.tcl), and advances there the leaves whose
 # registers' mean lies more than ECO_LEAF_EXCESS ps behind the balance's
-# target (flow/rast_engine/clock_balance.tcl)
-ECO_PASSES             = 2
+# target (flow/rast_engine/clock_balance.tcl); the third repairs the
+# second's database on its own extraction with the clock left as it is
+ECO_PASSES             = 3
 ECO_LEAF_EXCESS        = 30
 ECO_SETTINGS           = ECO_CLOCK_ROUNDS ECO_TILE_REGISTERS ECO_TILE_LATENCY ECO_TILE_LAG \
                          CTS_DELAY_BUFFER CTS_DELAY_ESTIMATE CTS_TILE_BUFFER CTS_WIRE_LAYER \

@@ -6,13 +6,23 @@
 # read, and the router's incremental mode's end (see there). It stands apart
 # so that the signed-off tile's ECO keeps its inputs.
 #
-# It runs in two passes (ECO_PASS). The first repairs the routed database
-# and makes the tile clocks and the clock island moves; the second repairs
-# the first's result again on that result's own extraction. In run 20 the
-# first pass judged the moved clock buffers on the extraction of their old
-# wires: its estimate read +10.0 ps of setup and +12.0 ps of hold, and its
-# extracted result -17.0 ps and -9.2 ps, with the taps below the moved
+# It runs in up to three passes (ECO_PASS). The first repairs the routed
+# database and makes the tile clocks and the clock island moves; the second
+# repairs the first's result again on that result's own extraction. In run
+# 20 the first pass judged the moved clock buffers on the extraction of their
+# old wires: its estimate read +10.0 ps of setup and +12.0 ps of hold, and
+# its extracted result -17.0 ps and -9.2 ps, with the taps below the moved
 # buffers 30 ps early (clock-tree spread 120.4 ps at SS).
+#
+# The third repairs the second's result on its own extraction and leaves the
+# clock as it is: no island move, no balance and no leaf advance, so that
+# only data-path cells change. In run 23 the second pass advanced the leaf
+# of clk_tap10 that clocks the output FIFO's address and data registers
+# (two delay buffers removed) beside the branch to that FIFO's SRAM clock;
+# its estimate read +10.0 ps of setup and +12.0 ps of hold, and its
+# extracted result -4.3 ps and -20.8 ps, the hold misses at the SRAMs'
+# address and data pins (u_out_fifo.u_ram1 raddr_in[1]: the registers at
+# 263.3 ps, the SRAM's clock at 354.9 ps at FF).
 
 source flow/common.tcl
 source flow/min_views.tcl
@@ -24,8 +34,11 @@ if {$pass == 1} {
 } elseif {$pass == 2} {
   set source $::env(BUILD)/6_2_eco.odb
   set eco    $::env(BUILD)/6_2_eco2
+} elseif {$pass == 3} {
+  set source $::env(BUILD)/6_2_eco2.odb
+  set eco    $::env(BUILD)/6_2_eco3
 } else {
-  utl::error FLW 145 "ECO: pass $pass, 1 or 2 expected"
+  utl::error FLW 145 "ECO: pass $pass, 1, 2 or 3 expected"
 }
 
 # ----------------------------------------------------------------------------
@@ -137,9 +150,13 @@ if {$pass == 1} {
   tile_clock
 }
 
-# Large clock buffers off the short rows at the channel heads (see there)
-source flow/rast_engine/clock_islands.tcl
-set island_moves [clock_islands]
+# Large clock buffers off the short rows at the channel heads (see there),
+# before the third pass
+set island_moves {}
+if {$pass < 3} {
+  source flow/rast_engine/clock_islands.tcl
+  set island_moves [clock_islands]
+}
 
 # The moved clock pins are missing from the extracted networks of their new
 # nets, and the split tile clocks' nets are new, so the extraction is read
@@ -154,8 +171,10 @@ foreach corner {slow fast} {
 }
 report_stage ${eco}_skew.rpt
 
-# Taps and tile pins evened out on the routed wires
-source flow/rast_engine/clock_balance.tcl
+# Taps and tile pins evened out on the routed wires, before the third pass
+if {$pass < 3} {
+  source flow/rast_engine/clock_balance.tcl
+}
 report_stage ${eco}_clock.rpt
 
 # Slew and capacitance on the routed wires. Run 14's sign-off, on the
