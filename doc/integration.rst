@@ -73,8 +73,11 @@ Two abutted engines share one clock cycle between the output register of
 the west engine and the input register of the east engine. Each side keeps
 320 ps inside, so 222 ps remain for the difference between the two
 engines' clock arrivals and their own variation (Specification, section 8).
-Section 5 gives what this asks of the chip's clock tree. No run has timed
-two abutted engines together.
+Section 5 gives what this asks of the chip's clock tree. ``make
+check-pair-timing`` times two abutted engines with their tiles flat, with
+one clock port for both; it has run only in development, on run 23's
+global-route netlist without the engine's parasitics (record 23), not on a
+routed engine.
 
 2.2 Ends of a row
 -----------------
@@ -200,7 +203,12 @@ plus the variation of their trees (the 5% derate on a mean of about 515 ps
 is about 26 ps for each). Hold across the hop rests on the min delays inside
 both engines, because each engine's constraints ask 0 ps outside, so a clock
 that reaches the east engine later than the west one takes from that
-margin. No run has measured either across two engines.
+margin. The project's check of two abutted engines reports both slacks
+across the hop with no skew between the engines' ``clk`` pins: the setup
+slack is what an east engine clocked early may take, the hold slack what
+one clocked late may take. Its only run so far, in development on run 23's
+global-route netlist without the engine's parasitics, read +469.8 ps and
++4.8 ps; a routed engine has not been measured.
 
 6. Port budgets
 ===============
@@ -429,6 +437,8 @@ loads, as for the models.
 
 The misses that remain, each with its figure, stand in the sign-off's
 pending list, and every run is in the Runs table with its record. The
-engine's layout of run 22 reached SIGNOFF PASS, but not yet in one clean
-``make signoff`` of a single commit, so there is no release. Flat timing
-of two abutted engines has not been run.
+engine's layout of run 22 reached SIGNOFF PASS, but not in one clean
+``make signoff`` of a single commit: from an empty build folder (run 23)
+the engine stopped at the threshold swaps after its second ECO pass, and
+the third pass that followed has not yet run to its end. There is no
+release. Flat timing of two abutted engines has run only in development.

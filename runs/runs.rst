@@ -42,6 +42,11 @@ its ECO database extracted, ahead of the threshold swaps, which stopped.
 Run 22 took run 20's ECO database through the second ECO pass of commit
 9f3a049, the threshold swaps and the final stage; its figures are those
 of its final report, its DRC column the sign-off's DRC count.
+Run 23 is ``make signoff`` from an empty build folder at the flow of
+f1d08eb; its engine stopped at the threshold swaps, so its engine figures
+are those of the second ECO pass extracted, and its tile's are those of
+its final report (tile: +15.9 ps, +9.2 ps, SIGNOFF PASS). Its rerun with
+the third ECO pass of commit 876ab7a is recorded in the same record.
 
 ===  =====================  ===========  ========  ===========  ========  ========  ========  =====  =====  ==========
 No.  Run                    Commit       Level     Stage        WNS       TNS       Hold      Ovfl.  DRC    Cell area
@@ -69,13 +74,14 @@ No.  Run                    Commit       Level     Stage        WNS       TNS   
 20   Engine, islands        d3b3dbe      engine    final        -17.0     -59.0     -9.2      0      --     77,608 um2
 21   Engine, moved nets     52e0888      engine    ECO          -36.4     -4,310    -24.8     0      --     77,599 um2
 22   Engine, second pass    9f3a049      engine    final        +11.1     0         +6.9      0      0      77,621 um2
+23   Clean make signoff     f1d08eb      engine    ECO          -4.3      -14.6     -20.8     0      --     77,625 um2
 ===  =====================  ===========  ========  ===========  ========  ========  ========  =====  =====  ==========
 
 Open items
 ----------
 
-The engine is signed off on run 22's layout, not yet by a clean ``make
-signoff``. The specification, the interface description
+The engine passed its sign-off on run 22's layout, which the committed
+flow has not yet reproduced from an empty build folder (run 23). The specification, the interface description
 and the design review's table (R1 to R9, S1 to S5, V1, L1 and L2) are
 complete, and so are the reference model and the self-checking testbench.
 All of the testbench's runs pass at both levels (15 of 15 in the engine's
@@ -89,6 +95,18 @@ sign-off (run 14, fail) to SIGNOFF PASS (run 22). ``make signoff`` and the proje
 are in place. Every miss of a sign-off or a check below also stands in the
 sign-off's pending list with its figure.
 
+- Clean ``make signoff`` (run 23). From an empty build folder, the tile
+  repeated runs 09 and 16 to the figure and passed its sign-off and
+  checks, but the engine's second ECO pass left -4.3 ps setup and -20.8 ps
+  hold on extraction, and the threshold swaps stopped (record 23). The
+  hold misses lie at the output FIFO's SRAM pins, behind a ``clk_tap10``
+  leaf that the second pass had advanced on estimated clock wires.
+  Commit 876ab7a adds a third ECO pass that repairs the second's result
+  on its own extraction with the clock left as it is; its ``make
+  signoff`` was started at 876ab7a and had not ended when this table was
+  written. So run 22's sign-off is not reproduced by the committed flow
+  yet, and the design is not signed off.
+
 - Engine sign-off (run 22). Run 22 (record 22) took run 20's ECO
   database through a second ECO pass on its own extraction (commit
   9f3a049), the threshold swaps (none needed), the final stage and a
@@ -98,6 +116,12 @@ sign-off's pending list with its figure.
   (record 22), so a clean ``make signoff`` has not yet reproduced it; a
   run from an empty build folder takes longer than a session (about eight
   hours, most of it the engine's route and two ECO passes).
+
+- Two abutted engines. ``make check-pair-timing`` times two engines with
+  their tiles flat across the stream hop and the credit return. It has run
+  only in development on run 23's global-route netlist without the
+  engine's parasitics (+469.8 ps setup at SS, +4.8 ps hold at FF across
+  the hop), not on a routed engine.
 
 - Engine clock tree. The project's check reads 75.1 ps spread over all
   25,308 registers at SS and 553.3 ps latest (pass; run 19: 117.3 ps, run

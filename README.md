@@ -15,32 +15,28 @@ macro: eight `rast_tile` partitions, one per sample index, under the
 
 ## Status
 
-The tile is signed off. `signoff run` ends `SIGNOFF PASS rast_tile: 27
-passed` on the layout of run 09 (commit f14fea9), again in run 14 (commit
-9a06685) and on its rebuild in run 16 (commit 41124db, with the outline
-goal).
+**The design is not signed off.** Only SIGNOFF PASS at every level, in one
+run of `make signoff` with the project's checks passing, counts, and no
+such run exists yet.
 
-The engine's layout of run 22 is signed off: `signoff run` ends
-`SIGNOFF PASS rast_engine: 29 passed` at +11.1 ps setup and +6.9 ps hold
-(record 22, flow of commit 9f3a049). Run 22 took run 20's ECO database
-(whose moved clock buffers had been balanced on the extraction of their
-old wires) through a second ECO pass on its own extraction. IR drop reads
-1.08% and 1.01%, and the deck found no DRC marker. The project's checks
-pass on it: flat timing in both modes at SS and FF, clock spread 75.1 ps
-over both levels, scan flush, layout, and the engine's Liberty views
-within 6.1 ps of flat timing once written from the flat hierarchy
-(record 22). The figures below are those of run 22
-unless a row names another run.
+- Tile: signed off. `make signoff` from an empty build folder (run 23,
+  flow of commit f1d08eb) rebuilt it to the same figures as runs 09 and 16
+  (+15.9 ps setup, +9.2 ps hold) and ended `SIGNOFF PASS rast_tile: 26
+  passed`; its own checks passed.
+- Engine: run 22's layout passed its sign-off (`SIGNOFF PASS rast_engine:
+  29 passed`, +11.1 ps setup, +6.9 ps hold, IR 1.08% and 1.01%, no DRC
+  marker, record 22), but its first ECO pass was an older run's database.
+  From an empty build folder (run 23) the committed flow's second ECO pass
+  left -4.3 ps setup and -20.8 ps hold on extraction, at the output FIFO's
+  SRAM pins behind a clock leaf that the pass had advanced, and the run
+  stopped at the threshold swaps (record 23).
+- Commit 876ab7a adds a third ECO pass that repairs the second's result on
+  its own extraction with the clock left as it is. Its `make signoff` was
+  started in the same build folder and had not ended when this was written.
+- There is no release.
 
-That sign-off was not made by one clean `make signoff`: run 22's first ECO
-pass is run 20's database, kept under a stamp written again by hand, and a
-run from an empty build folder takes about eight hours, longer than a
-session. There is no release yet.
-
-Only SIGNOFF PASS at every level, in one run of `make signoff` with the
-project's checks passing, counts as signed off. Both levels have reached
-SIGNOFF PASS and the checks pass, but not in one clean `make signoff`, so
-**the design is not yet signed off as a whole**.
+The figures below are those of run 22 for the engine and of runs 09, 16
+and 23 for the tile, unless a row names another run.
 
 The RTL was frozen at commit db34513. Commit 72ccd09 changed the stream,
 the output FIFO and the configuration queue, each for a clock-gate enable
@@ -74,7 +70,7 @@ sign-offs of run 14, d582fd6 in run 17's sign-off and in `make ci`.
 
 | Target | Specification | Measured | Source | Commit |
 |---|---|---|---|---|
-| Clock at SS, tile | 888.9 ps, slack >= 0 | +15.9 ps setup at SS, +9.2 ps hold at FF, signed off with extracted parasitics (layout repeated in run 16, signed off again at 41124db) | runs 09, 16 | f14fea9, 41124db |
+| Clock at SS, tile | 888.9 ps, slack >= 0 | +15.9 ps setup at SS, +9.2 ps hold at FF, signed off with extracted parasitics (layout repeated in runs 16 and 23, signed off again at 41124db and in run 23's `make signoff`) | runs 09, 16, 23 | f14fea9, 41124db, f1d08eb |
 | Clock at SS, engine | 888.9 ps, slack >= 0 | sign-off slack passes in both modes at SS, TT and FF (+11.1 ps setup, +6.9 ps hold); flat timing with the tiles' netlists +7.6 ps setup at SS, +6.6 ps hold at FF (func and shift) | run 22 | 9f3a049 |
 | Footprint rate | >= 97% | 101.07% (`TILE_PIXELS` = 8) | bench, workload | 72ccd09, d582fd6 |
 | Footprint to coverage | <= 28 cycles | 17 cycles in the workload, 21 worst over all runs | bench | 72ccd09, d582fd6 |
@@ -92,7 +88,7 @@ sign-offs of run 14, d582fd6 in run 17's sign-off and in `make ci`.
 | Clock insertion, skew | <= 595 ps, <= 100 ps | tile mean 250.3 ps, port skew 32.7 ps; engine with its tiles 553.3 ps latest and 75.1 ps spread over all 25,308 registers at SS (FF: 58.1 ps); port skew and clock-pin slew pass in the sign-off | runs 09, 22 | f14fea9, 9f3a049 |
 | Liberty against flat timing | within 10 ps | tile 4.8, 3.0 and 2.2 ps at SS, TT and FF (pass); engine 6.1, 4.5 and 4.8 ps from the flat hierarchy (pass; over the tile's views 10.8 ps at SS) | runs 14, 22 | writer 169a533, flat writer of record 22 |
 | X after reset | no unknown control output | 5 of 5 Icarus runs pass | `make check-xcheck` | not recorded |
-| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (27 passed, also at 41124db with the outline goal); engine SIGNOFF PASS (29 passed), on a first ECO pass kept from run 20 | runs 09, 16, 22 | f14fea9, 41124db, 9f3a049 |
+| Sign-off | SIGNOFF PASS at both levels in one `make signoff` | tile SIGNOFF PASS (27 passed, also at 41124db with the outline goal, and 26 in run 23's `make signoff`, where the lock was out of reach); engine SIGNOFF PASS (29 passed) on a first ECO pass kept from run 20; run 23's engine stopped at the threshold swaps (-4.3 ps, -20.8 ps) | runs 09, 16, 22, 23 | f14fea9, 41124db, 9f3a049, f1d08eb |
 
 ## Open
 
@@ -100,7 +96,8 @@ Each miss stands with its figure in the pending list of the sign-off, and
 its cause, fix and what remains are in the Open items section of the runs
 table.
 
-- No clean `make signoff` has reached both sign-offs: run 22's first ECO pass is run 20's database, and a run from an empty build folder is longer than a session. No release.
+- No clean `make signoff` has reached both sign-offs: run 22's first ECO pass was run 20's database, and run 23, from an empty build folder, stopped at the engine's threshold swaps (-4.3 ps, -20.8 ps after the second ECO pass); the third pass of 876ab7a has not yet run to its end. No release.
+- Flat timing of two abutted engines has run only in development, on a global-route netlist (record 23).
 - Mutants left alive, the reset lag limit, the engine's chains at the 1,500-flop limit and the duplicate scripts not merged.
 
 ## Using the repository
