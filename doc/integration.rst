@@ -75,9 +75,9 @@ the west engine and the input register of the east engine. Each side keeps
 engines' clock arrivals and their own variation (Specification, section 8).
 Section 5 gives what this asks of the chip's clock tree. ``make
 check-pair-timing`` times two abutted engines with their tiles flat, with
-one clock port for both; it has run only in development, on run 23's
-global-route netlist without the engine's parasitics (record 23), not on a
-routed engine.
+one clock port for both. On run 23's routed second-pass engine, which is
+not a final database, it read +315.6 ps setup at SS and +60.8 ps hold at
+FF across the stream hop (record 23).
 
 2.2 Ends of a row
 -----------------
@@ -206,9 +206,11 @@ that reaches the east engine later than the west one takes from that
 margin. The project's check of two abutted engines reports both slacks
 across the hop with no skew between the engines' ``clk`` pins: the setup
 slack is what an east engine clocked early may take, the hold slack what
-one clocked late may take. Its only run so far, in development on run 23's
-global-route netlist without the engine's parasitics, read +469.8 ps and
-+4.8 ps; a routed engine has not been measured.
+one clocked late may take. On run 23's routed second-pass engine it read
++315.6 ps and +60.8 ps (+399.1 and +144.9 ps on the credit return); the
+wires of the hop's nets inside each engine may be missing from those
+paths, since the timer lists them without parasitics at the pair's level
+(record 23). A final engine has not been measured.
 
 6. Port budgets
 ===============
@@ -441,4 +443,4 @@ engine's layout of run 22 reached SIGNOFF PASS, but not in one clean
 ``make signoff`` of a single commit: from an empty build folder (run 23)
 the engine stopped at the threshold swaps after its second ECO pass, and
 the third pass that followed has not yet run to its end. There is no
-release. Flat timing of two abutted engines has run only in development.
+release. Flat timing of two abutted engines has not run on a final engine.

@@ -161,13 +161,20 @@ Other work of this run
 ----------------------
 
 - Flat timing of two abutted engines (``make check-pair-timing``, commit
-  dad5e1c). A development run on this run's global-route netlist of the
-  engine, without the engine's parasitics and with the routed tile's,
-  read across the stream hop +469.8 ps setup at SS and +4.8 ps hold at FF,
-  and across the credit return +636.7 and +47.5 ps. Its self-test (the
-  east engine clocked through 20 buffers) failed as it should, on hold
-  across the hop (-338.9 ps at FF). These figures are not those of a
-  routed engine.
+  dad5e1c, reading of nets that leave an engine changed in the commit of
+  this record). On this run's second-pass engine (its routed netlist and
+  extraction, which failed the threshold swaps above) and its routed tile,
+  the check read across the stream hop +315.6 ps setup at SS and +60.8 ps
+  hold at FF, and across the credit return +399.1 ps at SS and +144.9 ps
+  at FF, with one clock port for both engines. The timer lists the
+  drivers of the 1,234 nets that leave an engine (617 a copy) without
+  parasitics, since those nets continue at the pair's level with no wire;
+  the check reports them apart, and their wires inside the engine may be
+  left out of the hop's paths (not measured). Its self-test (the east
+  engine clocked through 20 buffers) failed as it should, on hold across
+  the hop (-282.9 ps at FF). A development run on the global-route netlist
+  without the engine's parasitics had read +469.8 and +4.8 ps. Neither
+  engine is a final database.
 - The hand-off's constraints stand alone (commit 437eb93): one file a mode
   and corner, with the register that the sign-off's helper chooses named
   in its place. On this run's tile, all six files gave every one of the

@@ -118,10 +118,11 @@ sign-off's pending list with its figure.
   hours, most of it the engine's route and two ECO passes).
 
 - Two abutted engines. ``make check-pair-timing`` times two engines with
-  their tiles flat across the stream hop and the credit return. It has run
-  only in development on run 23's global-route netlist without the
-  engine's parasitics (+469.8 ps setup at SS, +4.8 ps hold at FF across
-  the hop), not on a routed engine.
+  their tiles flat across the stream hop and the credit return. On run
+  23's routed second-pass engine it read +315.6 ps setup at SS and
+  +60.8 ps hold at FF across the hop; the hop's nets are listed without
+  parasitics at the pair's level, so their wires inside each engine may
+  be missing from those paths. It has not run on a final engine.
 
 - Engine clock tree. The project's check reads 75.1 ps spread over all
   25,308 registers at SS and 553.3 ps latest (pass; run 19: 117.3 ps, run

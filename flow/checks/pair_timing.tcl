@@ -103,10 +103,12 @@ foreach side {w e} {
 # Checks
 # ----------------------------------------------------------------------------
 
-# Drivers without parasitics, other than the abutment's own nets (no wire:
-# the pins meet at the common edge) and, in a development run, the engines'
-# nets and the tiles' nets that cross into an engine
+# Drivers without parasitics, other than those of nets that leave an
+# engine (below) and, in a development run, the engines' nets and the
+# tiles' nets that cross into an engine
 set missing 0
+set crossing 0
+set missing_names {}
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set text [sta::redirect_string_end]
@@ -125,6 +127,23 @@ foreach line [split [string trim $text] "\n"] {
   }
   set net [$pin net]
   if {$net eq "NULL" || $net eq "" || ![llength [sta::net_load_pins $net]]} continue
+  # A net that leaves its engine continues at the pair's level with no wire
+  # (the pins meet at the common edge or at a port of the pair). The timer
+  # lists its driver without parasitics although the engine's SPEF holds
+  # the wire inside the engine, so that wire may be left out of the paths
+  # across the abutment (not measured). These are counted and reported
+  # apart.
+  if {[regexp {^(e[01])/} $name -> own]} {
+    set leaving 0
+    foreach load [sta::net_load_pins $net] {
+      if {![string match $own/* [get_full_name $load]]} { set leaving 1 }
+    }
+    if {$leaving} {
+      incr crossing
+      continue
+    }
+  }
+  if {$missing < 10} { lappend missing_names $name }
   incr missing
 }
 set unclocked [unclocked_registers]
@@ -181,6 +200,10 @@ report_line [format "%-28s %s" "tile netlist"       [setting TIMING_TILE_NETLIST
 report_line [format "%-28s %s" "tile parasitics"    "$tile_spef, on [llength $tiles] tiles"]
 report_line [format "%-28s %s" "constraints"        "clock, uncertainty and derates of $sdc"]
 report_line [format "%-28s %d" "unannotated drivers" $missing]
+report_line [format "%-28s %d, listed without parasitics (see the script)" "nets leaving an engine" $crossing]
+foreach name $missing_names {
+  report_line [format "%-28s %s" "  without parasitics" $name]
+}
 report_line [format "%-28s %d" "unclocked registers" [llength $unclocked]]
 set late [llength [get_cells -quiet late_buf_*]]
 report_line [format "%-28s %s" "clock" [expr {$late ? "port clk to e0/clk, and through $late buffers to e1/clk (self-test)" : "port clk to e0/clk and e1/clk, no skew between them"}]]

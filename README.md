@@ -97,7 +97,7 @@ its cause, fix and what remains are in the Open items section of the runs
 table.
 
 - No clean `make signoff` has reached both sign-offs: run 22's first ECO pass was run 20's database, and run 23, from an empty build folder, stopped at the engine's threshold swaps (-4.3 ps, -20.8 ps after the second ECO pass); the third pass of 876ab7a has not yet run to its end. No release.
-- Flat timing of two abutted engines has run only in development, on a global-route netlist (record 23).
+- Flat timing of two abutted engines has run only on run 23's routed second-pass engine (+315.6 ps setup, +60.8 ps hold across the hop), not on a final engine (record 23).
 - Mutants left alive, the reset lag limit, the engine's chains at the 1,500-flop limit and the duplicate scripts not merged.
 
 ## Using the repository
