@@ -442,5 +442,6 @@ pending list, and every run is in the Runs table with its record. The
 engine's layout of run 22 reached SIGNOFF PASS, but not in one clean
 ``make signoff`` of a single commit: from an empty build folder (run 23)
 the engine stopped at the threshold swaps after its second ECO pass, and
-the third pass that followed has not yet run to its end. There is no
+the third pass that followed reached the final stage at +10.2 ps setup
+and +10.5 ps hold (run 23b) without a sign-off yet. There is no
 release. Flat timing of two abutted engines has not run on a final engine.

@@ -153,9 +153,41 @@ leaf advance. Only data-path cells then change, and the pass's estimate
 rests on extracted clock wires. The threshold swaps and the final stage
 take its database.
 
-``make signoff`` was started again at commit 876ab7a in the same clone;
-this changes the ECO's script and settings, so all three passes run. The
-record is completed with its figures when it ends.
+Rerun with the third pass
+-------------------------
+
+``make signoff`` was started again at commit 876ab7a in the same clone.
+The change reaches the ECO's script and settings, so all three passes ran.
+The first and second passes repeated their figures exactly (-11.3/-14.0 ps
+and -4.3/-20.8 ps extracted; 2,211 s and 1,987 s). The third pass took
+1,684 s at twelve threads, peak 28.5 GB:
+
+=====================================  ==========  ==========  ==========================================
+Step                                   Setup (ps)  Hold (ps)   Note
+=====================================  ==========  ==========  ==========================================
+Second pass's database, extracted      -4.3        -20.8       as above
+Repairs (estimate)                     to +10.3    to +12.0    slew 3 violations; setup 35 endpoints, 21
+                                                               resized (19 to another flavour); hold 144
+                                                               endpoints, 267 buffers; 573 nets routed
+                                                               again, 882 to 0 violations in seven
+                                                               passes
+Third pass, extracted (6_3_vt)         +10.2       +10.5       TNS 0 and 0; 64,191 instances, 77,644 um2
+=====================================  ==========  ==========  ==========================================
+
+The estimate and the extraction now agree within 1.5 ps, against 24.8
+and 32.8 ps in the second pass. The threshold swaps found nothing to do
+(``VT swaps: 0 cells, 0 undone for hold; setup 10.2 ps at SS, hold 10.5 ps
+at FF``) and the final stage filled their database (+10.2 ps, +10.5 ps in
+its report).
+
+.. image:: img/engine_run23_final.png
+   :width: 600
+   :alt: the final rast_engine of run 23 with fill
+
+The engine's views, sign-off and checks were still to run when this
+session's work had to land, so the run stopped there, with the final
+database in the build folder. Whether ``make signoff`` of commit 876ab7a
+ends with SIGNOFF PASS at both levels is not known yet.
 
 Other work of this run
 ----------------------

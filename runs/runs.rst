@@ -46,7 +46,8 @@ Run 23 is ``make signoff`` from an empty build folder at the flow of
 f1d08eb; its engine stopped at the threshold swaps, so its engine figures
 are those of the second ECO pass extracted, and its tile's are those of
 its final report (tile: +15.9 ps, +9.2 ps, SIGNOFF PASS). Its rerun with
-the third ECO pass of commit 876ab7a is recorded in the same record.
+the third ECO pass of commit 876ab7a (23b) is recorded in the same record;
+its figures are those of its final report, and no sign-off ran on it.
 
 ===  =====================  ===========  ========  ===========  ========  ========  ========  =====  =====  ==========
 No.  Run                    Commit       Level     Stage        WNS       TNS       Hold      Ovfl.  DRC    Cell area
@@ -75,6 +76,7 @@ No.  Run                    Commit       Level     Stage        WNS       TNS   
 21   Engine, moved nets     52e0888      engine    ECO          -36.4     -4,310    -24.8     0      --     77,599 um2
 22   Engine, second pass    9f3a049      engine    final        +11.1     0         +6.9      0      0      77,621 um2
 23   Clean make signoff     f1d08eb      engine    ECO          -4.3      -14.6     -20.8     0      --     77,625 um2
+23b  Third ECO pass         876ab7a      engine    final        +10.2     0         +10.5     0      --     77,644 um2
 ===  =====================  ===========  ========  ===========  ========  ========  ========  =====  =====  ==========
 
 Open items
@@ -102,10 +104,11 @@ sign-off's pending list with its figure.
   hold misses lie at the output FIFO's SRAM pins, behind a ``clk_tap10``
   leaf that the second pass had advanced on estimated clock wires.
   Commit 876ab7a adds a third ECO pass that repairs the second's result
-  on its own extraction with the clock left as it is; its ``make
-  signoff`` was started at 876ab7a and had not ended when this table was
-  written. So run 22's sign-off is not reproduced by the committed flow
-  yet, and the design is not signed off.
+  on its own extraction with the clock left as it is. In the same build
+  folder it gave +10.2 ps setup and +10.5 ps hold extracted and in the
+  final report (run 23b), but the engine's sign-off and checks had not
+  run when this table was written. So no clean ``make signoff`` has
+  reached both sign-offs yet, and the design is not signed off.
 
 - Engine sign-off (run 22). Run 22 (record 22) took run 20's ECO
   database through a second ECO pass on its own extraction (commit

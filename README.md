@@ -31,8 +31,10 @@ such run exists yet.
   SRAM pins behind a clock leaf that the pass had advanced, and the run
   stopped at the threshold swaps (record 23).
 - Commit 876ab7a adds a third ECO pass that repairs the second's result on
-  its own extraction with the clock left as it is. Its `make signoff` was
-  started in the same build folder and had not ended when this was written.
+  its own extraction with the clock left as it is. In the same build
+  folder it gave +10.2 ps setup and +10.5 ps hold, extracted and in the
+  final report (run 23b); the engine's views, sign-off and checks had not
+  run when this was written, so its sign-off is not known.
 - There is no release.
 
 The figures below are those of run 22 for the engine and of runs 09, 16
@@ -96,7 +98,7 @@ Each miss stands with its figure in the pending list of the sign-off, and
 its cause, fix and what remains are in the Open items section of the runs
 table.
 
-- No clean `make signoff` has reached both sign-offs: run 22's first ECO pass was run 20's database, and run 23, from an empty build folder, stopped at the engine's threshold swaps (-4.3 ps, -20.8 ps after the second ECO pass); the third pass of 876ab7a has not yet run to its end. No release.
+- No clean `make signoff` has reached both sign-offs: run 22's first ECO pass was run 20's database, and run 23, from an empty build folder, stopped at the engine's threshold swaps (-4.3 ps, -20.8 ps after the second ECO pass); the third pass of 876ab7a reached the final stage at +10.2/+10.5 ps, but its sign-off has not run. No release.
 - Flat timing of two abutted engines has run only on run 23's routed second-pass engine (+315.6 ps setup, +60.8 ps hold across the hop), not on a final engine (record 23).
 - Mutants left alive, the reset lag limit, the engine's chains at the 1,500-flop limit and the duplicate scripts not merged.
 
