@@ -17,12 +17,17 @@ passes from engine to engine. Ports, formats and port rules are given in the
 Cahors-RAST Engine Interface Description, and the structure behind them in
 the Cahors-RAST Engine Specification.
 
-The engine is not signed off. The tile passed its sign-off (runs 09 and 14).
-The engine's only full sign-off (run 14) failed setup, hold, slew, IR drop,
-clock-pin slew, port skew, DRC and equivalence, and the fixes made since
-have been taken to global route only (run 15). Figures below name the run
-that made them, and a figure that no run has measured on the current design
-is marked as such.
+The engine is not signed off. The tile passed its sign-off (runs 09, 16
+and 23, SIGNOFF PASS, 26 passed in run 23). Run 22's engine passed its
+sign-off (SIGNOFF PASS, 29 passed, record 22), with a first ECO pass kept
+from an earlier run. From an empty build folder ``make signoff`` (run 23)
+stopped at the engine's threshold swaps after its second ECO pass (-4.3 ps
+setup, -20.8 ps hold), and a third pass reached the final stage at +10.2 ps
+setup and +10.5 ps hold (run 23b) with no sign-off run on it. The
+configuration queue has since changed (four packets in place of two,
+Specification, section 3.2), and no layout of the present RTL exists.
+Figures below name the run that made them; those of the engine's layout
+are of run 22 unless another run is named.
 
 The macro's main figures are listed below.
 
@@ -137,10 +142,8 @@ Tiles   West half (um)       Spine (um)           East half (um)
 ======  ===================  ===================  ===================
 
 The eight halves total 153.728 um, 34.8% of the die width, against the
-specification's third of the M7 tracks. This grid (commit 3ecfce7) has not
-yet been routed. On run 14's grid, with one corridor a column and no spine,
-82.8% of the M7 tracks were free in the routed database and 34.9% in the
-abstract.
+specification's third of the M7 tracks. In run 22's routed engine 80.4% of
+the M7 tracks were free in the final database and 34.5% in the abstract.
 
 4. Supply pins
 ==============
@@ -331,8 +334,8 @@ listed below. They rest on the SRAMs' typical-only views and are estimates.
 ===============  ==========  ===========================================  =====
 Level            Mode        Power                                        Run
 ===============  ==========  ===========================================  =====
-``rast_tile``    ``func``    15.68 mW                                     14
-``rast_engine``  ``func``    205.6 mW, with 15.68 mW for each tile and    14
+``rast_tile``    ``func``    15.68 mW                                     23
+``rast_engine``  ``func``    206.86 mW, with 15.68 mW for each tile and   22
                              the specification's 5 mW for each 256x128
                              SRAM and 3 mW for each 128x64
 Both             ``shift``   Not measured                                 none
@@ -340,11 +343,8 @@ Both             ``shift``   Not measured                                 none
 
 The static IR-drop limit of 2% per rail is shared as 0.5% in the tile and
 1.5% in the engine (Specification, section 7.3). The tile's drop was 0.202%
-on VDD and 0.184% on VSS (run 09). The engine's was 3.59% on VDD and 3.87%
-on VSS on run 14's grid, which fails. The current grid has not been
-measured by the sign-off. A probe with the SRAMs' currents alone gave
-0.53% on it against 3.22% on the earlier grid (run 15). The engine's power on the
-current design has not been measured.
+on VDD and 0.184% on VSS (run 09). The engine's was 1.08% on VDD and 1.01%
+on VSS (run 22).
 
 10. Views
 =========
@@ -356,11 +356,11 @@ final database, and writes ``MANIFEST`` there with the commit,
 whether the checkout was clean, the database that the final stage filled
 (after the ECO or, where the ECO could not end, the routed one) and the
 SHA-256 and size of every file. It rebuilds nothing and stops when a view
-is missing or older than the final database. Both levels' hand-offs were
-built in run 19 (record 19) from a clean checkout of commit 0313726: the
-tile from its final database of run 16, the engine from run 19's, filled
-from the threshold-swap stage (24 chains and 25,308 flops described). The
-engine is not signed off, so that hand-off is not a release.
+is missing or older than the final database. The engine's hand-off was
+built from run 22's final database in a clean checkout of commit f1d08eb
+(record 22); the tile's was built in run 19 from its final database of run
+16 (record 19), whose layout later runs repeated. Neither is a release,
+since no single ``make signoff`` has passed at both levels.
 
 The files of each level are listed below.
 
@@ -438,10 +438,6 @@ loads, as for the models.
 ==============
 
 The misses that remain, each with its figure, stand in the sign-off's
-pending list, and every run is in the Runs table with its record. The
-engine's layout of run 22 reached SIGNOFF PASS, but not in one clean
-``make signoff`` of a single commit: from an empty build folder (run 23)
-the engine stopped at the threshold swaps after its second ECO pass, and
-the third pass that followed reached the final stage at +10.2 ps setup
-and +10.5 ps hold (run 23b) without a sign-off yet. There is no
-release. Flat timing of two abutted engines has not run on a final engine.
+pending list, and every run is in the Runs table with its record. Section
+1 gives the state of each level. There is no release. Flat timing of two
+abutted engines has not run on a final engine.

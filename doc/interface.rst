@@ -155,8 +155,10 @@ Every primitive beat takes the next 16-bit primitive number, counting from 0
 after ``str_rst_n`` and wrapping at 2^16. Configuration beats take no number.
 A complete packet is tagged with the number that the next primitive will
 take, and it applies to every footprint whose primitive number is at or
-after its tag, up to the tag of a newer packet. A footprint evaluated with
-no packet since the last reset uses the reset configuration. Setup and every
+after its tag, up to the tag of a newer packet. The packet in force stays
+in force until a newer packet applies, however many primitives follow. A
+footprint evaluated with no packet since the last reset uses the reset
+configuration. Setup and every
 coarse rasterizer count primitives in the same way.
 
 Numbers are compared modulo 2^16, always between the number S of a
@@ -175,8 +177,9 @@ sender holds 5 credits and the engine holds 5 credits for its east receiver.
 A sender spends one credit for each beat and regains one for each cycle in
 which the receiver's credit line is high. The engine raises
 ``str_in_credit`` for one cycle for each beat that has left its input
-buffer, once the beat has been forwarded east and either written to the
-primitive buffer or skipped.
+buffer, once the beat is on its way east (it appears on ``str_out_valid``
+at most one cycle later) and either written to the primitive buffer or
+skipped.
 
 Every beat, primitive or configuration, valid or discarded, is forwarded
 unchanged on ``str_out_*`` in arrival order. A beat that finds an east credit
@@ -227,10 +230,12 @@ produces no coverage.
 * A footprint or marker never names a primitive more than 2^15 - 1 numbers
   beyond the last primitive that has entered the stream.
 * A retire marker is sent whenever 128 primitives have entered the stream
-  without a footprint for this engine, and whenever the coarse rasterizer has
-  handled every primitive that it has received.
+  without a footprint for this engine, and once, each time the coarse
+  rasterizer has handled every primitive that it has received.
 * Every primitive reaches the coarse rasterizers no later than it enters the
   stream.
+* ``fp_valid`` may fall and ``fp_data`` may change in any cycle without a
+  transfer.
 
 5.3 Retirement and waiting
 --------------------------
@@ -265,14 +270,19 @@ the read always returns the primitive that the footprint names.
 5.5 Configuration order
 -----------------------
 
-The engine holds up to two packets that are not yet used, in flops. When a
+The engine holds up to four packets in flops, in stream order. When a
 footprint or marker with number S has reached the head of the read stage,
 every packet with a tag at or before S is reduced to the newest of them,
 including packets that arrive later with such a tag, so these packets never
-hold the stream. A packet whose tag is after the head's number takes the
-second place. A third packet with a later tag than that of the second holds
-the stream until the head's number reaches the second packet's tag. A packet
-with the same tag as a queued one replaces it.
+hold the stream. A packet with the same tag as the newest held replaces it.
+Any other packet whose tag is after the head's number takes a free place:
+three wait beside the packet in force, four while the reset configuration
+is in force. With four held, such a packet holds the stream until the
+head's number reaches the tag of the second oldest, which lets the oldest
+go. Section 5.2 does not oblige the coarse rasterizer to send that
+footprint or marker, so a stream that brings more packets after the head
+than the free places, before a footprint or marker for this engine moves the
+head, can stop the row.
 
 Each footprint is evaluated with the configuration that applies to its
 primitive number (4.2), whichever order footprints and packets arrive in.
@@ -386,7 +396,8 @@ After it ends:
   after R. This keeps a lead over R of up to 2^15 + 4,096, enough for the
   lead bound of 5.2 with a full ring and beats in flight from the west. The
   coarse rasterizer must therefore not present after the end a footprint or
-  marker that lags R by more than 28,671.
+  marker that lags R by more than 28,671. The rule applies until the first
+  footprint or marker at or after R has been taken.
 * A primitive whose beat arrives in the first cycle after the end, or later,
   is written as usual.
 * The configuration is the reset one until the next complete packet.
@@ -397,7 +408,8 @@ After it ends:
 8. Performance
 ==============
 
-The figures below hold with ``cov_ready`` held high and east credits
+The figures below hold with ``cov_ready`` held high since the engine last
+held no footprint, and east credits
 returned as an engine returns them, two cycles after each beat (4.3). A
 receiver that returns credits later slows the stream, and a beat that finds
 no east credit on arrival waits for one.
@@ -409,13 +421,16 @@ Footprint rate                      One footprint per clock, less one clock
                                     for each primitive written
 Footprint to coverage               At most 28 cycles, from the cycle of the
                                     footprint transfer to the cycle of the
-                                    coverage transfer
+                                    coverage transfer, for a footprint taken
+                                    after the credits of its primitive and of
+                                    the primitives of all earlier footprints
+                                    were returned
 West to east                        3 cycles, from the arrival cycle to the
                                     cycle with ``str_out_valid`` high
 ==================================  =========================================
 
 With ``TILE_PIXELS`` = 8 the footprint rate is one footprint every two
-clocks.
+clocks, and each primitive written can cost one clock more.
 
 9. Tile ports
 =============

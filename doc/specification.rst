@@ -91,7 +91,7 @@ halves.
 
 ``TILE_PIXELS`` is 8. Trial synthesis put the tile at 54,827 cells with 16
 pixels and 34,316 with 8, and 8 is nearer the planned 24,000 (run 01). At 8
-pixels a primitive write takes a ring slot that no footprint needs, so the
+pixels a primitive write can take a ring slot that no footprint needs, so the
 rate figure of section 9, which charges every write, can exceed 100%.
 
 3. Sequencing and configuration
@@ -116,15 +116,23 @@ cannot be full while it waits and its primitive can always be written.
 -----------------------
 
 A complete packet is tagged with the number of the next primitive. The queue
-holds two packets in flops. Packets whose tag is at or before the head's
-number are reduced to the newest of them, because no later footprint can
-use an older one. The queue compares tags with the head's number of the
-cycle before, from registers, so a reduction comes one cycle after the
-head passes a tag; the number only grows, so a late reduction can only
-hold the stream one cycle longer. Only a packet whose tag lies after the
-head's number takes the second place, and only a third such packet can hold
-the stream. It is released when the head reaches the second packet's tag,
-which the coarse rasterizer's retire markers guarantee.
+holds four packets in flops, in four slots used as a ring in stream order.
+Packets whose tag is at or before the head's number are reduced to the
+newest of them, because no later footprint can use an older one; the older
+places are dropped in one cycle by moving the ring's start. The queue
+compares tags with the head's number of the cycle before, from registers,
+so a reduction comes one cycle after the head passes a tag; the number only
+grows, so a late reduction can only hold the stream one cycle longer. A
+packet whose tag lies after the head's number takes the next free slot, so
+three such packets wait beside the packet in force, and four while the
+reset configuration is in force. The next such packet, unless it repeats
+the newest tag, holds the stream until the head reaches the tag of the
+second oldest packet. Only a footprint or marker for this engine moves the
+head, and the rules of the coarse rasterizer (Interface Description,
+section 5.2) do not oblige it to send one before more packets arrive, so a
+stream with more packets after the head than the free slots can stop the
+row until one comes. A footprint uses the newest packet whose tag is at or
+before its number, or the reset configuration when there is none.
 
 The feeder keeps the last configuration it broadcast. When the footprint at
 its input needs a newer one, it sends that packet (four beats) before the

@@ -1,5 +1,5 @@
 // ============================================================================
-// rast_cfg_queue.sv : two configuration packets awaiting broadcast
+// rast_cfg_queue.sv : configuration packets, up to four, in stream order
 // ============================================================================
 
 module rast_cfg_queue
@@ -26,7 +26,8 @@ module rast_cfg_queue
   output logic [CONFIG_BITS-1:0] beat_data
 );
 
-  localparam int SLOTS       = 2;
+  localparam int SLOTS       = 4;
+  localparam int SLOT_BITS   = 2;
   localparam int SAMPLE_BITS = 256;
   localparam int AFTER_SPAN  = 16384;
 
@@ -42,12 +43,12 @@ module rast_cfg_queue
   // Slots
   // ==========================================================================
 
-  // The two packets sit in two fixed slots. Moving a packet from the second
-  // place to the first only turns the pointer, so a slot that a broadcast is
-  // reading never changes under it.
-  logic                   current;
-  logic                   current_valid;
-  logic                   next_valid;
+  // The packets sit in four fixed slots, used as a ring in stream order:
+  // the oldest at first, the newest at first + queued - 1. Dropping a packet
+  // only moves the pointer, so a slot that a broadcast is reading never
+  // changes under it.
+  logic [SLOT_BITS-1:0]   first;
+  logic [SLOT_BITS:0]     queued;
   logic [15:0]            slot_tag     [SLOTS];
   logic [1:0]             slot_count   [SLOTS];
   logic [8*128-1:0]       slot_samples [SLOTS];
@@ -77,23 +78,37 @@ module rast_cfg_queue
     assign slot_samples[s] = samples;
   end
 
+  // Slot of each place in stream order, and whether the place is taken
+  logic [SLOT_BITS-1:0] place_slot  [SLOTS];
+  logic [SLOTS-1:0]     place_taken;
+
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      place_slot[i]  = first + SLOT_BITS'(i);
+      place_taken[i] = queued > (SLOT_BITS+1)'(i);
+    end
+  end
+
   // ==========================================================================
   // Collapse and arrival
   // ==========================================================================
 
-  logic [SLOTS-1:0] slot_after_retire;
-  logic [SLOTS-1:0] slot_after_now;
-  logic             tag_after_retire;
-  logic             tag_after_now;
-  logic [SLOTS-1:0] slot_same_tag;
-  logic             collapse;
-  logic             current_after;
-  logic             next_valid_after;
-  logic             at_or_before_head;
-  logic             same_as_next;
-  logic             hold;
-  logic             target;
-  logic             accept;
+  logic [SLOTS-1:0]     slot_after_retire;
+  logic [SLOTS-1:0]     slot_after_now;
+  logic                 tag_after_retire;
+  logic                 tag_after_now;
+  logic [SLOTS-1:0]     slot_same_tag;
+  logic [SLOT_BITS-1:0] dropped;
+  logic [SLOT_BITS-1:0] first_after;
+  logic [SLOT_BITS:0]   queued_after;
+  logic [SLOT_BITS-1:0] newest;
+  logic [SLOT_BITS-1:0] append_slot;
+  logic                 at_or_before_head;
+  logic                 same_as_newest;
+  logic                 queue_full;
+  logic                 hold;
+  logic [SLOT_BITS-1:0] target;
+  logic                 accept;
 
   // The queue sees the retire pointer one cycle late, as registered compares:
   // the compares ahead of the slot-gate enables took about 710 ps, and the
@@ -116,16 +131,41 @@ module rast_cfg_queue
       slot_after_retire[s] <= slot_write[s] ? tag_after_now : slot_after_now[s];
   end
 
-  // Packets at or before the head's number reduce to the newest
-  assign collapse         = next_valid && !slot_after_retire[!current];
-  assign current_after    = collapse ? !current : current;
-  assign next_valid_after = next_valid && !collapse;
+  // Packets at or before the head's number reduce to the newest of them.
+  // Tags are in stream order, so those packets are the oldest places, and
+  // every place before the newest of them is dropped in one cycle.
+  always_comb begin
+    dropped = '0;
+    for (int i = 1; i < SLOTS; i++)
+      if (place_taken[i] && !slot_after_retire[place_slot[i]])
+        dropped = SLOT_BITS'(i);
+  end
 
+  assign first_after = first + dropped;
+  assign queued_after = queued - (SLOT_BITS+1)'(dropped);
+
+  // Dropping places moves neither the newest packet nor the next free slot
+  assign newest      = first + SLOT_BITS'(queued - 1'b1);
+  assign append_slot = first + SLOT_BITS'(queued);
+
+  // A packet at or before the head replaces the packet in force; one with
+  // the newest packet's tag replaces it; any other takes the next free slot
+  // and holds the stream while all four are taken. Tags arrive in stream
+  // order, so a tag at or before the head finds no packet after it.
   assign at_or_before_head = !tag_after_retire;
-  assign same_as_next      = next_valid_after && slot_same_tag[!current];
-  assign hold              = !at_or_before_head && next_valid_after && !same_as_next;
+  assign same_as_newest    = queued != '0 && slot_same_tag[newest];
+  assign queue_full        = queued_after == (SLOT_BITS+1)'(SLOTS);
+  assign hold              = !at_or_before_head && !same_as_newest && queue_full;
   assign accept            = packet_valid && !packet_hold;
-  assign target            = at_or_before_head ? current_after : !current_after;
+
+  always_comb begin
+    if (at_or_before_head)
+      target = first_after;
+    else if (same_as_newest)
+      target = newest;
+    else
+      target = append_slot;
+  end
 
   // The hold is taken from the cycle before. While a packet waits its tag is
   // fixed, the retire pointer only grows and the packet before it was written
@@ -140,18 +180,22 @@ module rast_cfg_queue
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++)
-      slot_write[s] = accept && target == 1'(s);
+      slot_write[s] = accept && target == SLOT_BITS'(s);
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      current       <= 1'b0;
-      current_valid <= 1'b0;
-      next_valid    <= 1'b0;
+      first <= '0;
+      queued <= '0;
+    end else if (accept && at_or_before_head) begin
+      first <= first_after;
+      queued <= (SLOT_BITS+1)'(1);
+    end else if (accept && !same_as_newest) begin
+      first <= first_after;
+      queued <= queued_after + 1'b1;
     end else begin
-      current       <= current_after;
-      current_valid <= current_valid || collapse || (accept && at_or_before_head);
-      next_valid    <= next_valid_after || (accept && !at_or_before_head);
+      first <= first_after;
+      queued <= queued_after;
     end
   end
 
@@ -159,36 +203,52 @@ module rast_cfg_queue
   // Configuration of the head footprint
   // ==========================================================================
 
-  logic [SLOTS-1:0] slot_after_head;
-  logic             use_next;
-  logic             needed_slot;
-  logic             needed_reset;
-  logic             broadcast_slot;
-  logic             broadcast_live;
-  logic             next_missing;
-  logic             current_missing;
+  logic [SLOTS-1:0]     slot_taken;
+  logic [SLOTS-1:0]     slot_after_head;
+  logic [SLOTS-1:0]     slot_needed;
+  logic [SLOTS-1:0]     slot_missing;
+  logic [SLOT_BITS-1:0] needed_slot;
+  logic                 broadcast_live;
+  logic [SLOT_BITS-1:0] broadcast_slot;
 
-  // The newest packet at or before the footprint's number. Both tags are
-  // compared with both entries of the read stage before the head and the
-  // pointer pick one, and everything but the compares comes from flops.
+  // The newest packet at or before the footprint's number. Every tag is
+  // compared with both entries of the read stage before the head picks one,
+  // and everything but the compares comes from flops. Tags are in stream
+  // order, so a slot holds that packet when its tag is not after the number
+  // and the slot after it in the ring holds none or a tag after the number.
+  // With no such packet since the last reset, the reset configuration
+  // applies and no slot is needed.
+  logic [SLOT_BITS-1:0] slot_place [SLOTS];
+
   always_comb begin
-    for (int s = 0; s < SLOTS; s++)
+    for (int s = 0; s < SLOTS; s++) begin
+      slot_place[s]      = SLOT_BITS'(s) - first;
+      slot_taken[s]      = (SLOT_BITS+1)'(slot_place[s]) < queued;
       slot_after_head[s] = head_held ? after(slot_tag[s], hold_number) : after(slot_tag[s], input_number);
+    end
+    for (int s = 0; s < SLOTS; s++) begin
+      slot_needed[s]  = slot_taken[s] && !slot_after_head[s]
+                        && (SLOT_BITS'(s) == newest || slot_after_head[(s+1)%SLOTS]);
+      slot_missing[s] = !(broadcast_live && broadcast_slot == SLOT_BITS'(s));
+    end
   end
 
-  assign use_next          = next_valid && !slot_after_head[!current];
-  assign needed_slot       = use_next ? !current : current;
-  assign needed_reset      = !use_next && !current_valid;
-  assign needed_count_log2 = needed_reset ? 2'd0 : slot_count[needed_slot];
+  always_comb begin
+    needed_slot       = '0;
+    needed_count_log2 = 2'd0;
+    for (int s = 0; s < SLOTS; s++)
+      if (slot_needed[s]) begin
+        needed_slot       = SLOT_BITS'(s);
+        needed_count_log2 = slot_count[s];
+      end
+  end
 
   // The tiles hold the reset configuration until the first broadcast
-  assign next_missing    = !(broadcast_live && broadcast_slot == !current);
-  assign current_missing = current_valid && !(broadcast_live && broadcast_slot == current);
-  assign needs_broadcast = use_next ? next_missing : current_missing;
+  assign needs_broadcast = |(slot_needed & slot_missing);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      broadcast_slot <= 1'b0;
+      broadcast_slot <= '0;
       broadcast_live <= 1'b0;
     end else if (broadcast_start) begin
       broadcast_slot <= needed_slot;
@@ -215,21 +275,25 @@ module rast_cfg_queue
 
 `ifndef SYNTHESIS
   // Registers power up with any value, so the checks start once a reset
-  // has reached them
+  // has reached them. Scan shift and capture open every clock gate and
+  // load state that no functional rule covers, so the checks stop while
+  // test_enable is high and start again after the next reset.
   logic reset_seen = 1'b0;
 
   always_ff @(posedge clk)
-    if (!reset_n)
+    if (test_enable)
+      reset_seen <= 1'b0;
+    else if (!reset_n)
       reset_seen <= 1'b1;
 
   // The registered hold agrees with the present state
-  hold_in_step : assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
+  hold_in_step : assert property (@(posedge clk) disable iff (!reset_n || !reset_seen || test_enable)
     packet_valid && !packet_hold |-> !hold);
 
   // Tags arrive in stream order, so a packet at or before the head finds no
-  // packet in the second place
-  packet_order : assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
-    accept && at_or_before_head |-> !next_valid_after);
+  // packet after the head
+  packet_order : assert property (@(posedge clk) disable iff (!reset_n || !reset_seen || test_enable)
+    accept && at_or_before_head |-> queued_after <= (SLOT_BITS+1)'(1));
 
   // A tag changes only with a primitive, and a packet needs beats 0 to 2
   // after it, so the registered tag compare always holds the present tag
@@ -241,14 +305,18 @@ module rast_cfg_queue
     tag_before[1] <= tag_before[0];
   end
 
-  tag_steady : assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
+  tag_steady : assert property (@(posedge clk) disable iff (!reset_n || !reset_seen || test_enable)
     packet_valid |-> packet_tag == tag_before[0] && packet_tag == tag_before[1]);
 
+  // Tags are in stream order, so at most one slot holds the head's packet
+  one_needed : assert property (@(posedge clk) disable iff (!reset_n || !reset_seen || test_enable)
+    $onehot0(slot_needed));
+
   // A broadcast never reads a slot that is being rewritten
-  broadcast_stable : assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
+  broadcast_stable : assert property (@(posedge clk) disable iff (!reset_n || !reset_seen || test_enable)
     broadcast_start |-> !slot_write[needed_slot]);
 
-  broadcast_kept : assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
+  broadcast_kept : assert property (@(posedge clk) disable iff (!reset_n || !reset_seen || test_enable)
     slot_write[broadcast_slot] |->
       !$past(broadcast_start, 1) && !$past(broadcast_start, 2) && !$past(broadcast_start, 3));
 `endif

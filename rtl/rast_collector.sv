@@ -421,19 +421,23 @@ module rast_collector
 
 `ifndef SYNTHESIS
   // Registers power up with any value, so the checks start once a reset
-  // has reached them
+  // has reached them. Scan shift and capture open every clock gate and
+  // load state that no functional rule covers, so the checks stop while
+  // test_enable is high and start again after the next reset.
   logic reset_seen = 1'b0;
 
   always_ff @(posedge clk)
-    if (!rst_n)
+    if (test_enable)
+      reset_seen <= 1'b0;
+    else if (!rst_n)
       reset_seen <= 1'b1;
 
   // The feeder's count code agrees with the table taken from its beats
-  count_in_step : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+  count_in_step : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || test_enable)
     line_footprint[NORTH_CYCLE] |-> line_count == table_count);
 
   // Every tile below the sample count returns coverage in step
-  tiles_in_step : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+  tiles_in_step : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || test_enable)
     gather_footprint |-> &(gather_valid | ~gather_active));
 `endif
 

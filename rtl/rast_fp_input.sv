@@ -334,34 +334,38 @@ module rast_fp_input
 
 `ifndef SYNTHESIS
   // Registers power up with any value, so the checks start once a reset
-  // has reached them
+  // has reached them. Scan shift and capture open every clock gate and
+  // load state that no functional rule covers, so the checks stop while
+  // test_enable is high and start again after the next reset.
   logic reset_seen = 1'b0;
 
   always_ff @(posedge clk)
-    if (!engine_reset_n)
+    if (test_enable)
+      reset_seen <= 1'b0;
+    else if (!engine_reset_n)
       reset_seen <= 1'b1;
 
   // Never a write while 256 primitives are unretired
-  ring_not_full : assert property (@(posedge clk) disable iff (!engine_reset_n || !reset_seen)
+  ring_not_full : assert property (@(posedge clk) disable iff (!engine_reset_n || !reset_seen || test_enable)
     ring_write |-> behind || unretired < 16'(UNRETIRED_LIMIT));
 
   // Never a skip of a primitive that is not retired
-  skip_retired : assert property (@(posedge clk) disable iff (!engine_reset_n || !reset_seen)
+  skip_retired : assert property (@(posedge clk) disable iff (!engine_reset_n || !reset_seen || test_enable)
     prim_done && !ring_write |-> behind);
 
   // The write grant above relies on this
-  lost_requests : assert property (@(posedge clk) disable iff (!engine_reset_n || !reset_seen)
+  lost_requests : assert property (@(posedge clk) disable iff (!engine_reset_n || !reset_seen || test_enable)
     lost |-> read_request);
 
   // A held footprint is never overwritten
-  input_kept : assert property (@(posedge clk) disable iff (!engine_reset_n || !reset_seen)
+  input_kept : assert property (@(posedge clk) disable iff (!engine_reset_n || !reset_seen || test_enable)
     fp_ready && input_valid |-> consume || move);
 
   // The read register takes one beat per cycle
-  one_beat : assert property (@(posedge clk) disable iff (!engine_reset_n || !reset_seen)
+  one_beat : assert property (@(posedge clk) disable iff (!engine_reset_n || !reset_seen || test_enable)
     !(config_load && read_issued));
 
-  reservation_bounded : assert property (@(posedge clk) disable iff (!engine_reset_n || !reset_seen)
+  reservation_bounded : assert property (@(posedge clk) disable iff (!engine_reset_n || !reset_seen || test_enable)
     reserved <= 8'(OUTPUT_CAPACITY) && reserved + 8'(read_issued) >= 8'(col_empty) + 8'(cov_release));
 `endif
 

@@ -175,24 +175,28 @@ module rast_out_fifo
 
 `ifndef SYNTHESIS
   // Registers power up with any value, so the checks start once a reset
-  // has reached them
+  // has reached them. Scan shift and capture open every clock gate and
+  // load state that no functional rule covers, so the checks stop while
+  // test_enable is high and start again after the next reset.
   logic reset_seen = 1'b0;
 
   always_ff @(posedge clk)
-    if (!rst_n)
+    if (test_enable)
+      reset_seen <= 1'b0;
+    else if (!rst_n)
       reset_seen <= 1'b1;
 
   // The unit holds DEPTH + 3 beats, and the front end reserves a place for
   // every footprint in flight
-  no_overflow : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+  no_overflow : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || test_enable)
     write_request |-> stored < (ADDRESS_BITS+1)'(DEPTH) || read_request);
 
   // The skid register is filled only behind a full output register
-  skid_behind_output : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+  skid_behind_output : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || test_enable)
     skid_valid |-> cov_valid);
 
   // A beat on offer stays until taken
-  beat_held : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+  beat_held : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || test_enable)
     cov_valid && !cov_ready |=> cov_valid && $stable(cov_data));
 `endif
 

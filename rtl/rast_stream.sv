@@ -434,27 +434,31 @@ module rast_stream
 
 `ifndef SYNTHESIS
   // Registers power up with any value, so the checks start once a reset
-  // has reached them
+  // has reached them. Scan shift and capture open every clock gate and
+  // load state that no functional rule covers, so the checks stop while
+  // test_enable is high and start again after the next reset.
   logic reset_seen = 1'b0;
 
   always_ff @(posedge clk)
-    if (!stream_reset_n)
+    if (test_enable)
+      reset_seen <= 1'b0;
+    else if (!stream_reset_n)
       reset_seen <= 1'b1;
 
   // The west sender never overruns the five entries
-  no_overflow : assert property (@(posedge clk) disable iff (!stream_reset_n || !reset_seen)
+  no_overflow : assert property (@(posedge clk) disable iff (!stream_reset_n || !reset_seen || test_enable)
     arrival |-> capture_enabled);
 
-  credits_bounded : assert property (@(posedge clk) disable iff (!stream_reset_n || !reset_seen)
+  credits_bounded : assert property (@(posedge clk) disable iff (!stream_reset_n || !reset_seen || test_enable)
     east_credits <= 3'(CREDITS));
 
-  occupancy_bounded : assert property (@(posedge clk) disable iff (!stream_reset_n || !reset_seen)
+  occupancy_bounded : assert property (@(posedge clk) disable iff (!stream_reset_n || !reset_seen || test_enable)
     filled <= 3'(DEPTH) && forward_done <= filled && local_done <= filled);
 
-  capture_select_tracks : assert property (@(posedge clk) disable iff (!stream_reset_n || !reset_seen)
+  capture_select_tracks : assert property (@(posedge clk) disable iff (!stream_reset_n || !reset_seen || test_enable)
     capture_select == ((filled < 3'(DEPTH)) ? DEPTH'(1) << capture_index : '0));
 
-  local_index_tracks : assert property (@(posedge clk) disable iff (!stream_reset_n || !reset_seen)
+  local_index_tracks : assert property (@(posedge clk) disable iff (!stream_reset_n || !reset_seen || test_enable)
     local_index == wrap(4'(oldest) + 4'(local_done)) && local_select == DEPTH'(1) << local_index);
 `endif
 
