@@ -49,6 +49,7 @@ module rast_cfg_queue
   // changes under it.
   logic [SLOT_BITS-1:0]   first;
   logic [SLOT_BITS:0]     queued;
+  logic                   in_force;
   logic [15:0]            slot_tag     [SLOTS];
   logic [1:0]             slot_count   [SLOTS];
   logic [8*128-1:0]       slot_samples [SLOTS];
@@ -148,12 +149,14 @@ module rast_cfg_queue
   assign newest      = first + SLOT_BITS'(queued - 1'b1);
   assign append_slot = first + SLOT_BITS'(queued);
 
-  // A packet at or before the head replaces the packet in force; one with
-  // the newest packet's tag replaces it; any other takes the next free slot
-  // and holds the stream while all four are taken. Tags arrive in stream
-  // order, so a tag at or before the head finds no packet after it.
+  // A packet at or before the head replaces the packet in force. One with
+  // the tag of the newest packet after the head replaces it; a packet in
+  // force is never replaced so, since numbers wrap. Any other takes the
+  // next free slot and holds the stream while all four are taken. Tags
+  // arrive in stream order, so a tag at or before the head finds no packet
+  // after it.
   assign at_or_before_head = !tag_after_retire;
-  assign same_as_newest    = queued != '0 && slot_same_tag[newest];
+  assign same_as_newest    = queued != '0 && slot_same_tag[newest] && !(in_force && newest == first);
   assign queue_full        = queued_after == (SLOT_BITS+1)'(SLOTS);
   assign hold              = !at_or_before_head && !same_as_newest && queue_full;
   assign accept            = packet_valid && !packet_hold;
@@ -183,6 +186,20 @@ module rast_cfg_queue
       slot_write[s] = accept && target == SLOT_BITS'(s);
   end
 
+  // The oldest packet is in force once the retire pointer has reached its
+  // tag, and stays in force however far the pointer moves on, so its tag is
+  // never compared again. Until then the reset configuration is in force,
+  // and the oldest tag lies within the primitives in flight, where the
+  // compare holds.
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      in_force <= 1'b0;
+    else if ((accept && at_or_before_head) || dropped != '0)
+      in_force <= 1'b1;
+    else if (queued != '0 && !slot_after_retire[first])
+      in_force <= 1'b1;
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       first <= '0;
@@ -205,6 +222,7 @@ module rast_cfg_queue
 
   logic [SLOTS-1:0]     slot_taken;
   logic [SLOTS-1:0]     slot_after_head;
+  logic [SLOTS-1:0]     slot_reached;
   logic [SLOTS-1:0]     slot_needed;
   logic [SLOTS-1:0]     slot_missing;
   logic [SLOT_BITS-1:0] needed_slot;
@@ -216,8 +234,9 @@ module rast_cfg_queue
   // and everything but the compares comes from flops. Tags are in stream
   // order, so a slot holds that packet when its tag is not after the number
   // and the slot after it in the ring holds none or a tag after the number.
-  // With no such packet since the last reset, the reset configuration
-  // applies and no slot is needed.
+  // The oldest packet in force counts as reached without its compare. With
+  // no such packet since the last reset, the reset configuration applies
+  // and no slot is needed.
   logic [SLOT_BITS-1:0] slot_place [SLOTS];
 
   always_comb begin
@@ -227,7 +246,8 @@ module rast_cfg_queue
       slot_after_head[s] = head_held ? after(slot_tag[s], hold_number) : after(slot_tag[s], input_number);
     end
     for (int s = 0; s < SLOTS; s++) begin
-      slot_needed[s]  = slot_taken[s] && !slot_after_head[s]
+      slot_reached[s] = !slot_after_head[s] || (in_force && SLOT_BITS'(s) == first);
+      slot_needed[s]  = slot_taken[s] && slot_reached[s]
                         && (SLOT_BITS'(s) == newest || slot_after_head[(s+1)%SLOTS]);
       slot_missing[s] = !(broadcast_live && broadcast_slot == SLOT_BITS'(s));
     end
