@@ -56,11 +56,11 @@
       "+test=latency",
       "+test=edges",
       "+test=window",
-      "+test=row_reset",
-      "+test=engine_reset",
+      "+test=row_reset,engine_reset",
       "+test=reset_mix",
       "+test=mixed +seed=1",
-      "+test=mixed +seed=2"
+      "+test=mixed +seed=2",
+      "+test=queue_reset,queue_lead,scan_shift"
     ]
   },
   "spec": "doc/specification.rst",

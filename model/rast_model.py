@@ -11,6 +11,7 @@ SEQ_BITS     = 16
 SEQ_MODULUS  = 1 << SEQ_BITS
 RING_ENTRIES = 256
 INPUT_BEATS  = 5
+QUEUE_PLACES = 4
 SAMPLES      = 8
 ENTRIES      = 16
 
@@ -257,8 +258,7 @@ class Engine:
         self.ring     = {}
         self.input    = deque()
         self.reads    = deque()
-        self.current  = Config()
-        self.pending  = None
+        self.packets  = []
         self.assembly = None
         self.expect   = 0
 
@@ -337,14 +337,27 @@ class Engine:
         return moved
 
     def queue_packet(self, tag, packet):
-        """Places a complete packet; False while it must hold the stream."""
+        """Places a complete packet; False while it must hold the stream.
+
+        Packets stay in arrival order, so their tags never decrease.
+        """
         if at_or_before(tag, self.retire):
-            self.current = packet
+            self.packets = [(tag, packet)]
             return True
-        if self.pending is not None and self.pending[0] != tag:
+        if self.packets and self.packets[-1][0] == tag:
+            self.packets[-1] = (tag, packet)
+            return True
+        if len(self.packets) >= QUEUE_PLACES:
             return False
-        self.pending = (tag, packet)
+        self.packets.append((tag, packet))
         return True
+
+    def config(self, number):
+        """The newest packet at or before number, else the reset configuration."""
+        for tag, packet in reversed(self.packets):
+            if at_or_before(tag, number):
+                return packet
+        return Config()
 
     def read(self):
         moved = False
@@ -355,7 +368,7 @@ class Engine:
                 entry = self.ring.get(footprint.seq % RING_ENTRIES)
                 if entry is None or entry[0] != footprint.seq:
                     break
-                beat = coverage_beat(entry[1], footprint, self.current)
+                beat = coverage_beat(entry[1], footprint, self.config(footprint.seq))
                 if beat is not None:
                     self.output.append((key, beat))
             self.reads.popleft()
@@ -375,8 +388,9 @@ class Engine:
                 if before(written, number):
                     del self.ring[entry]
             self.retire = number
-        if self.pending is not None and at_or_before(self.pending[0], self.retire):
-            self.current = self.pending[1]
-            self.pending = None
-            changed      = True
+        # Packets at or before the head reduce to the newest of them
+        due = [place for place, (tag, _) in enumerate(self.packets) if at_or_before(tag, self.retire)]
+        if len(due) > 1:
+            del self.packets[:due[-1]]
+            changed = True
         return changed

@@ -43,11 +43,14 @@ module rast_engine_tb;
   localparam int EAST_SLOW    = 2;
   localparam int ROW_RESET    = 1;
   localparam int ENGINE_RESET = 2;
+  localparam int SCAN_SHIFT   = 3;
 
-  // Reset sequencing
+  // Reset and scan shift sequencing
   localparam int PHASE_IDLE      = 0;
   localparam int PHASE_ASSERTED  = 1;
   localparam int PHASE_RELEASING = 2;
+  localparam int PHASE_STALLED   = 3;
+  localparam int PHASE_SHIFT     = 4;
 
   // Interface figures and run limits
   localparam int CREDITS        = 5;
@@ -154,89 +157,98 @@ module rast_engine_tb;
   // State of the testbench
   // --------------------------------------------------------------------------
 
-  longint cycle = 0;
   bit     failed = 1'b0;
+  longint cycle;
   bit     progress;
-  longint last_progress = 0;
-  int     drain_left = DRAIN_CYCLES;
-  logic [31:0] random_state = 32'h1;
+  longint last_progress;
+  int     drain_left;
+  logic [31:0] random_state;
 
   // Resets: status of the cycle that ends at this edge. The cycle before the
   // first edge counts as a reset cycle, since no reset has yet reached the
   // port registers and they hold their power-up values.
-  bit     row_in_reset    = 1'b1;
-  bit     engine_in_reset = 1'b1;
-  int     reset_number    = 0;
-  int     reset_phase     = PHASE_IDLE;
-  longint reset_asserted  = 0;
-  int     reset_kind      = 0;
-  int     reset_trigger   = 0;
-  int     reset_resume    = 0;
-  int     reset_resume_fp = 0;
-  int     reset_minimum   = 0;
-  int     engine_epoch    = 0;
-  bit     force_ready     = 1'b0;
-  int     first_cycle_fp_taken = 0;
-  bit     first_cycle_after    = 1'b0;
+  bit     row_in_reset;
+  bit     engine_in_reset;
+  int     reset_number;
+  int     reset_phase;
+  longint reset_asserted;
+  int     reset_kind;
+  int     reset_trigger;
+  int     reset_resume;
+  int     reset_resume_fp;
+  int     reset_minimum;
+  int     engine_epoch;
+  bit     force_ready;
+  int     first_cycle_fp_taken;
+  bit     first_cycle_after;
+
+  // Scan shift: outputs carry no information in a shift cycle, nor in the
+  // cycle after it, whose outputs come from shifted registers
+  bit     shift_before;
+  bit     outputs_shifted;
 
   // West sender
-  int          line_pointer = 0;
-  int          copies_sent  = 0;
-  longint      send_from    = 0;
-  int          west_credits = CREDITS;
-  longint      beats_sent   = 0;
-  longint      credits_returned = 0;
-  logic [15:0] primitive_number = 16'd0;
+  int          line_pointer;
+  int          copies_sent;
+  longint      send_from;
+  int          west_credits;
+  longint      beats_sent;
+  longint      credits_returned;
+  logic [15:0] primitive_number;
   longint      primitive_beat [65536];
-  longint      primitives_total = 0;
-  int          driven_line  = 0;
-  int          credit_wait  = 0;
-  int          longest_credit_wait = 0;
+  longint      primitives_total;
+  int          driven_line;
+  int          credit_wait;
+  int          longest_credit_wait;
 
   // Beats in the west input buffer, and what can hold their local write
   held_beat_t  input_queue [$];
-  longint      reads_quiet_from = 0;
+  longint      reads_quiet_from;
   logic [15:0] waiting_numbers [$];
-  logic [15:0] retire_number = 16'd0;
-  longint      prompt_credits = 0;
+  logic [15:0] retire_number;
+  longint      prompt_credits;
 
   // East receiver
   forwarded_t forward_queue [$];
-  int         east_credits = CREDITS;
-  int         credits_held = CREDITS;
-  int         beats_ahead  = 0;
-  bit         credit_now   = 1'b0;
+  int         east_credits;
+  int         credits_held;
+  int         beats_ahead;
+  bit         credit_now;
   longint     credit_due [$];
-  longint     east_pause_until = 0;
-  int         longest_stream_latency = 0;
-  int         longest_forward = 0;
-  longint     beats_forwarded = 0;
+  longint     east_pause_until;
+  int         longest_stream_latency;
+  int         longest_forward;
+  longint     beats_forwarded;
 
   // Coarse rasterizer
-  int     footprint_pointer = 0;
-  bit     presenting = 1'b0;
-  longint present_from = 0;
-  longint footprints_taken = 0;
-  longint markers_taken = 0;
+  int     footprint_pointer;
+  bit     presenting;
+  longint present_from;
+  longint footprints_taken;
+  longint markers_taken;
 
   // Shader dispatch
   expected_t    expected_queue [$];
-  bit           hold_pending = 1'b0;
-  logic [255:0] hold_data    = '0;
-  longint       ready_stall_until = 0;
-  int           longest_footprint_latency = 0;
-  longint       timed_footprints = 0;
-  longint       coverage_seen = 0;
+  bit           hold_pending;
+  logic [255:0] hold_data;
+  longint       ready_stall_until;
+  int           longest_footprint_latency;
+  longint       timed_footprints;
+  longint       coverage_seen;
 
   // Footprint rate window
-  bit     rate_started = 1'b0;
-  bit     rate_ended   = 1'b0;
-  longint rate_start_cycle      = 0;
-  longint rate_start_primitives = 0;
-  longint rate_start_footprints = 0;
-  longint rate_end_cycle        = 0;
-  longint rate_end_primitives   = 0;
-  longint rate_end_footprints   = 0;
+  bit     rate_started;
+  bit     rate_ended;
+  longint rate_start_cycle;
+  longint rate_start_primitives;
+  longint rate_start_footprints;
+  longint rate_end_cycle;
+  longint rate_end_primitives;
+  longint rate_end_footprints;
+
+  // Latency figures over every case of the run
+  int run_stream_latency    = 0;
+  int run_footprint_latency = 0;
 
   // Inputs for the next cycle
   logic         next_rst_n;
@@ -248,11 +260,19 @@ module rast_engine_tb;
   logic         next_fp_valid;
   logic [44:0]  next_fp_data;
   logic         next_cov_ready;
+  logic         next_scan_en;
+  logic [23:0]  next_scan_in;
 
   // --------------------------------------------------------------------------
   // Run settings
   // --------------------------------------------------------------------------
 
+  // A run takes one case or several in turn (+test=NAME or +test=NAME,NAME), each
+  // after both resets as at power-on
+  string  test_list;
+  string  case_names [$];
+  int     case_index = 0;
+  bit     next_case  = 1'b0;
   string  test_name;
   int     seed = 1;
   real    period_ns = 0.8889;
@@ -269,7 +289,8 @@ module rast_engine_tb;
   int     reset_count;
 
   initial begin
-    if (!$value$plusargs("test=%s", test_name)) begin
+    int first;
+    if (!$value$plusargs("test=%s", test_list)) begin
       $display("no +test=NAME given");
       $display("BENCH FAIL");
       $finish;
@@ -277,6 +298,25 @@ module rast_engine_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
 
+    first = 0;
+    for (int position = 0; position <= test_list.len(); position++) begin
+      if (position == test_list.len() || test_list[position] == ",") begin
+        case_names.push_back(test_list.substr(first, position - 1));
+        first = position + 1;
+      end
+    end
+
+    load_case();
+    clear_state();
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // --------------------------------------------------------------------------
+  // Start of a case
+  // --------------------------------------------------------------------------
+
+  task automatic load_case();
+    test_name = case_names[case_index];
     $readmemh({"tests/cases/", test_name, ".control.hex"}, control);
     if (control[CONTROL_MAGIC] !== MAGIC) begin
       $display("case files for test %s are missing", test_name);
@@ -304,17 +344,112 @@ module rast_engine_tb;
     $readmemh({"tests/cases/", test_name, ".footprints.hex"}, footprint_memory);
     $readmemh({"tests/cases/", test_name, ".coverage.hex"}, coverage_memory);
 
-    random_state = 32'h9E3779B9 ^ (32'(seed) * 32'h85EBCA6B);
-    if (random_state == 0) random_state = 32'h1;
     $display("test %s seed %0d: %0d stream lines, %0d footprint lines, %0d coverage beats, %0d resets",
              test_name, seed, stream_count, footprint_count, coverage_count, reset_count);
+  endtask
 
-    forever #(period_ns / 2.0) clk = ~clk;
-  end
+  task automatic clear_state();
+    cycle         = 0;
+    last_progress = 0;
+    drain_left    = DRAIN_CYCLES;
+    random_state  = 32'h9E3779B9 ^ (32'(seed) * 32'h85EBCA6B);
+    if (random_state == 0) random_state = 32'h1;
 
-  initial begin
+    // Resets
+    row_in_reset         = 1'b1;
+    engine_in_reset      = 1'b1;
+    reset_number         = 0;
+    reset_phase          = PHASE_IDLE;
+    reset_asserted       = 0;
+    reset_kind           = 0;
+    reset_trigger        = 0;
+    reset_resume         = 0;
+    reset_resume_fp      = 0;
+    reset_minimum        = 0;
+    engine_epoch         = 0;
+    force_ready          = 1'b0;
+    first_cycle_fp_taken = 0;
+    first_cycle_after    = 1'b0;
+    shift_before         = 1'b0;
+    outputs_shifted      = 1'b0;
+
+    // West sender
+    line_pointer        = 0;
+    copies_sent         = 0;
+    send_from           = 0;
+    west_credits        = CREDITS;
+    beats_sent          = 0;
+    credits_returned    = 0;
+    primitive_number    = 16'd0;
+    primitives_total    = 0;
+    driven_line         = 0;
+    credit_wait         = 0;
+    longest_credit_wait = 0;
     for (int number = 0; number < 65536; number++) primitive_beat[number] = -1;
-  end
+    input_queue.delete();
+    reads_quiet_from = 0;
+    waiting_numbers.delete();
+    retire_number    = 16'd0;
+    prompt_credits   = 0;
+
+    // East receiver
+    forward_queue.delete();
+    east_credits           = CREDITS;
+    credits_held           = CREDITS;
+    beats_ahead            = 0;
+    credit_now             = 1'b0;
+    credit_due.delete();
+    east_pause_until       = 0;
+    longest_stream_latency = 0;
+    longest_forward        = 0;
+    beats_forwarded        = 0;
+
+    // Coarse rasterizer
+    footprint_pointer = 0;
+    presenting        = 1'b0;
+    present_from      = 0;
+    footprints_taken  = 0;
+    markers_taken     = 0;
+
+    // Shader dispatch
+    expected_queue.delete();
+    hold_pending              = 1'b0;
+    hold_data                 = '0;
+    ready_stall_until         = 0;
+    longest_footprint_latency = 0;
+    timed_footprints          = 0;
+    coverage_seen             = 0;
+
+    // Footprint rate window
+    rate_started          = 1'b0;
+    rate_ended            = 1'b0;
+    rate_start_cycle      = 0;
+    rate_start_primitives = 0;
+    rate_start_footprints = 0;
+    rate_end_cycle        = 0;
+    rate_end_primitives   = 0;
+    rate_end_footprints   = 0;
+  endtask
+
+  // The next case starts as the first did: every input low, both resets included
+  task automatic start_next_case();
+    case_index++;
+    next_case = 1'b0;
+    load_case();
+    clear_state();
+    rst_n          <= 1'b0;
+    str_rst_n      <= 1'b0;
+    str_in_valid   <= 1'b0;
+    str_in_type    <= 1'b0;
+    str_in_data    <= '0;
+    str_out_credit <= 1'b0;
+    fp_valid       <= 1'b0;
+    fp_data        <= '0;
+    cov_ready      <= 1'b0;
+    scan_en        <= 1'b0;
+    test_mode      <= 1'b0;
+    scan_in        <= '0;
+  endtask
 
   // --------------------------------------------------------------------------
   // Helpers
@@ -349,7 +484,7 @@ module rast_engine_tb;
   endfunction
 
   task automatic fail(input string message);
-    $display("cycle %0d: %s", cycle, message);
+    $display("test %s, cycle %0d: %s", test_name, cycle, message);
     $display("state: line %0d of %0d, footprint %0d of %0d, %0d beats expected on the coverage port, %0d east, %0d west credits",
              line_pointer, stream_count, footprint_pointer, footprint_count, expected_queue.size(),
              forward_queue.size(), west_credits);
@@ -406,6 +541,8 @@ module rast_engine_tb;
     stream_line_t line;
     held_beat_t   oldest;
     bit           forwarded_at_once;
+
+    if (outputs_shifted) return;
 
     // Credits come back in arrival order, two cycles after arrival for a beat that can leave at once
     if (str_in_credit === 1'b1 && !row_in_reset) begin
@@ -465,7 +602,7 @@ module rast_engine_tb;
     int           latency;
 
     credit_now = 1'b0;
-    if (row_in_reset || cycle == 0) return;
+    if (row_in_reset || outputs_shifted || cycle == 0) return;
 
     // Credits the engine holds in this cycle, the credit it sees now, and beats it has yet to forward
     credits_held = east_credits;
@@ -528,7 +665,7 @@ module rast_engine_tb;
     logic [15:0]     distance;
     bit              timed;
 
-    if (!(fp_valid && fp_ready === 1'b1 && !row_in_reset && !engine_in_reset)) return;
+    if (!(fp_valid && fp_ready === 1'b1 && !row_in_reset && !engine_in_reset && !outputs_shifted)) return;
 
     entry = footprint_line(footprint_pointer);
     seq   = entry.data[43:28];
@@ -578,7 +715,7 @@ module rast_engine_tb;
     expected_t    expected;
     logic [255:0] beat;
 
-    if (row_in_reset || engine_in_reset || cycle == 0) begin
+    if (row_in_reset || engine_in_reset || outputs_shifted || cycle == 0) begin
       hold_pending = 1'b0;
       return;
     end
@@ -638,7 +775,7 @@ module rast_engine_tb;
       credits_returned = 0;
       primitive_number = 16'd0;
       for (int number = 0; number < 65536; number++) primitive_beat[number] = -1;
-      if (reset_phase == PHASE_ASSERTED && reset_kind == ROW_RESET) begin
+      if (reset_phase == PHASE_ASSERTED && reset_kind != ENGINE_RESET) begin
         line_pointer      = reset_resume;
         copies_sent       = 0;
         footprint_pointer = reset_resume_fp;
@@ -679,6 +816,12 @@ module rast_engine_tb;
       next_rst_n     = 1'b1;
       next_str_rst_n = 1'b1;
       if (reset_count > 0) load_reset();
+    end else if (reset_phase == PHASE_ASSERTED && reset_kind == SCAN_SHIFT) begin
+      if (cycle - reset_asserted + 1 >= INITIAL_RESET) begin
+        next_rst_n     = 1'b1;
+        next_str_rst_n = 1'b1;
+        reset_phase    = PHASE_RELEASING;
+      end
     end else if (reset_phase == PHASE_ASSERTED && cycle - reset_asserted + 1 >= reset_minimum) begin
       if (reset_kind == ROW_RESET) begin
         next_str_rst_n = 1'b1;
@@ -688,7 +831,28 @@ module rast_engine_tb;
         reset_phase = PHASE_RELEASING;
       end
     end
+
+    // Scan shift: the stream stops at the trigger line and cov_ready stays low until a coverage
+    // beat waits. The shift then runs for the case's cycles, and both resets follow as at power-on.
+    if (reset_phase == PHASE_IDLE && reset_number < reset_count && reset_kind == SCAN_SHIFT
+        && line_pointer >= reset_trigger && cycle + 1 > INITIAL_RESET) begin
+      reset_phase = PHASE_STALLED;
+    end else if (reset_phase == PHASE_STALLED && cov_valid === 1'b1 && !cov_ready) begin
+      reset_phase    = PHASE_SHIFT;
+      reset_asserted = cycle + 1;
+      $display("scan shift from cycle %0d for %0d cycles, with a coverage beat waiting", cycle + 1, reset_minimum);
+    end else if (reset_phase == PHASE_SHIFT && cycle - reset_asserted + 1 >= reset_minimum) begin
+      reset_phase    = PHASE_ASSERTED;
+      reset_asserted = cycle + 1;
+      next_rst_n     = 1'b0;
+      next_str_rst_n = 1'b0;
+    end
   endtask
+
+  // In the shift and in the cycle after it every functional input is low
+  function automatic bit inputs_held_for_shift();
+    return reset_kind == SCAN_SHIFT && (reset_phase == PHASE_SHIFT || reset_phase == PHASE_ASSERTED);
+  endfunction
 
   // --------------------------------------------------------------------------
   // Inputs of the next cycle
@@ -701,7 +865,8 @@ module rast_engine_tb;
 
     // Nothing is sent in a row reset, nor in the last cycle of an engine reset
     hold = !str_rst_n || reset_phase == PHASE_RELEASING
-           || (reset_phase == PHASE_ASSERTED && reset_kind == ENGINE_RESET && line_pointer >= reset_resume);
+           || (reset_phase == PHASE_ASSERTED && reset_kind == ENGINE_RESET && line_pointer >= reset_resume)
+           || (reset_kind == SCAN_SHIFT && reset_phase != PHASE_IDLE);
     wanted = !hold && line_pointer < stream_count && cycle + 1 >= send_from;
 
     next_str_in_valid = wanted && west_credits >= 1;
@@ -714,8 +879,8 @@ module rast_engine_tb;
       driven_line       = line_pointer;
 
       // The trigger line goes out in the cycle the reset is driven low
-      if (reset_phase == PHASE_IDLE && reset_number < reset_count && line_pointer == reset_trigger
-          && cycle + 1 > INITIAL_RESET) begin
+      if (reset_phase == PHASE_IDLE && reset_number < reset_count && reset_kind != SCAN_SHIFT
+          && line_pointer == reset_trigger && cycle + 1 > INITIAL_RESET) begin
         reset_phase    = PHASE_ASSERTED;
         reset_asserted = cycle + 1;
         if (reset_kind == ROW_RESET) next_str_rst_n = 1'b0;
@@ -738,7 +903,9 @@ module rast_engine_tb;
   endtask
 
   task automatic drive_east();
-    if (east_mode == EAST_TIED) begin
+    if (inputs_held_for_shift() && str_rst_n) begin
+      next_str_out_credit = 1'b0;
+    end else if (east_mode == EAST_TIED) begin
       next_str_out_credit = 1'b1;
     end else if (!str_rst_n) begin
       // Ignored in a row reset
@@ -762,6 +929,12 @@ module rast_engine_tb;
       next_fp_data  = 45'(random_payload());
       return;
     end
+    if (inputs_held_for_shift()) begin
+      presenting    = 1'b0;
+      next_fp_valid = 1'b0;
+      next_fp_data  = '0;
+      return;
+    end
 
     if (!presenting && footprint_pointer < footprint_count && cycle + 1 >= present_from) begin
       entry = footprint_line(footprint_pointer);
@@ -772,7 +945,9 @@ module rast_engine_tb;
   endtask
 
   task automatic drive_south();
-    if (ready_mode == READY_ALWAYS || force_ready) begin
+    if (reset_phase == PHASE_STALLED || inputs_held_for_shift()) begin
+      next_cov_ready = 1'b0;
+    end else if (ready_mode == READY_ALWAYS || force_ready) begin
       next_cov_ready = 1'b1;
     end else if (cycle + 1 < ready_stall_until) begin
       next_cov_ready = 1'b0;
@@ -781,6 +956,11 @@ module rast_engine_tb;
       next_cov_ready = (random_next() % 100) < 32'(ready_percent);
     end
     force_ready = 1'b0;
+  endtask
+
+  task automatic drive_scan();
+    next_scan_en = reset_phase == PHASE_SHIFT;
+    next_scan_in = next_scan_en ? 24'(random_next()) : '0;
   endtask
 
   // --------------------------------------------------------------------------
@@ -819,11 +999,14 @@ module rast_engine_tb;
     if (longest_stream_latency == 0) fail("no beat was forwarded with an east credit free");
     if (east_mode == EAST_SLOW) $display("stream latency counts only beats that found an east credit on arrival");
 
-    $display("FIGURE stream_latency_cycles %0d", longest_stream_latency);
+    // A figure printed again keeps its last value, so each print holds the longest of the run
+    if (longest_stream_latency > run_stream_latency) run_stream_latency = longest_stream_latency;
+    $display("FIGURE stream_latency_cycles %0d", run_stream_latency);
     if (ready_mode == READY_ALWAYS) begin
       if (timed_footprints == 0) fail("no footprint latency was measured");
+      if (longest_footprint_latency > run_footprint_latency) run_footprint_latency = longest_footprint_latency;
       $display("timed footprints %0d", timed_footprints);
-      $display("FIGURE footprint_latency_cycles %0d", longest_footprint_latency);
+      $display("FIGURE footprint_latency_cycles %0d", run_footprint_latency);
     end
     if (rate_last > 0) begin
       if (!rate_ended) fail("footprint rate window not reached");
@@ -836,7 +1019,13 @@ module rast_engine_tb;
       if (rate < RATE_LIMIT)
         fail($sformatf("footprint rate %0.2f%% is below the limit of %0.1f%%", rate, RATE_LIMIT));
     end
-    if (!failed) $display("BENCH PASS");
+    if (failed) return;
+    if (case_index + 1 < case_names.size()) begin
+      $display("test %s passed", test_name);
+      next_case = 1'b1;
+      return;
+    end
+    $display("BENCH PASS");
     $finish;
   endtask
 
@@ -845,8 +1034,11 @@ module rast_engine_tb;
   // --------------------------------------------------------------------------
 
   always @(posedge clk) begin
-    if (!failed) begin
-      progress = 1'b0;
+    if (next_case) begin
+      start_next_case();
+    end else if (!failed) begin
+      progress        = 1'b0;
+      outputs_shifted = scan_en || shift_before;
 
       // Transfers of the cycle that ends here
       report_first_cycle();
@@ -862,6 +1054,7 @@ module rast_engine_tb;
       drive_east();
       drive_north();
       drive_south();
+      drive_scan();
       watch();
 
       rst_n          <= next_rst_n;
@@ -873,9 +1066,13 @@ module rast_engine_tb;
       fp_valid       <= next_fp_valid;
       fp_data        <= next_fp_data;
       cov_ready      <= next_cov_ready;
+      scan_en        <= next_scan_en;
+      test_mode      <= next_scan_en;
+      scan_in        <= next_scan_in;
 
       row_in_reset    = !str_rst_n;
       engine_in_reset = !rst_n;
+      shift_before    = scan_en;
       cycle++;
     end
   end
