@@ -60,7 +60,7 @@
       "+test=reset_mix",
       "+test=mixed +seed=1",
       "+test=mixed +seed=2",
-      "+test=queue_reset,queue_lead,scan_shift"
+      "+test=queue_reset,queue_lead,scan_shift,queue_wrap,queue_dense"
     ]
   },
   "spec": "doc/specification.rst",

@@ -6,6 +6,7 @@ import bisect
 import os
 import random
 import sys
+from collections import deque
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
@@ -1164,8 +1165,188 @@ def scan_shift():
     return case
 
 
+def telling(rng, center, configs):
+    """A triangle and a footprint of it whose coverage under configs[0] differs from the others."""
+    for _ in range(200):
+        primitive, vertices = triangle(rng, *center, 6)
+        for fx, fy in footprints_of(primitive, vertices):
+            beats = [coverage_beat(primitive, Footprint(0, fx, fy), config) for config in configs]
+            if beats[0] is not None and beats[0] not in beats[1:]:
+                return primitive, (fx, fy)
+    raise CaseError("no footprint tells the configurations apart")
+
+
+def unnamed(case, filler, end):
+    """Primitives up to end that no footprint names, with a marker after every 128."""
+    while case.number < end:
+        case.primitive(filler, copies=min(128, end - case.number))
+        case.marker(case.number)
+
+
+def queue_wrap():
+    """A packet in force across more than 49,152 primitives, and a later packet with its tag.
+
+    Packet A, tagged 0, is in force from the first footprint on. 50,000 primitives that no
+    footprint names follow, so that tag 0 compares as after the footprints that come next, which
+    must still use A. Unnamed primitives go on to 65,528, the last marker names 65,528, and packet
+    B arrives with tag 65,536, which is A's tag again. B is after the retire point, so it must
+    take a new place and leave A in force. The footprints of primitives 65,528 to 65,541 are
+    presented once B has arrived, and those before 65,536 must use A. Last, rst_n clears the
+    packet in force: after it, footprints before the tag of a packet that has already arrived
+    use the reset configuration.
+    """
+    case = Case("queue_wrap", 116)
+    rng  = case.random
+    case.settings["stall_limit"] = 40
+    center = (2200.0, 3400.0)
+    first  = random_config(rng, 3)
+    second = random_config(rng, 2)
+    filler, _ = triangle(rng, *center, 6)
+
+    # Packet A in force
+    case.packet(first)
+    for _ in range(6):
+        center = wander(rng, center)
+        primitive, (fx, fy) = telling(rng, center, [first, Config()])
+        case.footprint(case.primitive(primitive), fx, fy)
+
+    # Tag 0 compares as after these footprints
+    unnamed(case, filler, 50000)
+    for _ in range(6):
+        center = wander(rng, center)
+        primitive, (fx, fy) = telling(rng, center, [first, Config()])
+        case.footprint(case.primitive(primitive), fx, fy)
+
+    # Packet B repeats tag 0 while the retire point lies 8 before it
+    wrap = SEQ_MODULUS
+    unnamed(case, filler, wrap - 8)
+    picks = []
+    while case.number < wrap + 6:
+        if case.number == wrap:
+            case.packet(second, gap=40)
+        center = wander(rng, center)
+        configs = [first, second, Config()] if case.number < wrap else [second, first, Config()]
+        primitive, footprint = telling(rng, center, configs)
+        picks.append((case.primitive(primitive), footprint))
+    for number, (fx, fy) in picks:
+        case.footprint(number, fx, fy, wait=len(case.lines))
+    unnamed(case, filler, case.number + 100)
+
+    # rst_n, then packet C after three primitives, and footprints presented after C
+    third = random_config(rng, 3)
+    case.engine_reset(minimum=4)
+    case.primitive(filler, gap=150)
+    case.primitive(filler)
+    case.engine_reset_end()
+    picks = []
+    for count in range(6):
+        if count == 3:
+            case.packet(third)
+        center = wander(rng, center)
+        configs = [Config(), third] if count < 3 else [third, Config()]
+        primitive, footprint = telling(rng, center, configs)
+        picks.append((case.primitive(primitive), footprint))
+    for number, (fx, fy) in picks:
+        case.footprint(number, fx, fy, wait=len(case.lines))
+    case.marker(case.number)
+    return case
+
+
+def queue_dense():
+    """Random traffic that keeps the four places of the configuration queue busy.
+
+    A packet comes before most primitives, some twice with one tag, and some partial packets are
+    discarded. The coarse rasterizer lags the stream by a random number of primitives, so packets
+    queue up after the retire point and one more holds the stream until footprints move the head.
+    A copy of the model follows the case as it is written, and whenever the next beat would find
+    the input buffer full, the coarse rasterizer catches up before that beat is sent, which keeps
+    every hold short of a stop.
+    """
+    case = Case("queue_dense", 117)
+    rng  = case.random
+    case.settings.update(ready_mode=READY_RANDOM, ready_percent=80, east_mode=EAST_SLOW)
+    shadow = Engine()
+    center = (-3600.0, -1200.0)
+    lag    = deque()
+    named  = 0
+    quiet  = 0
+
+    def present(number, fx=0, fy=0, retire=False):
+        nonlocal named, quiet
+        if retire:
+            case.marker(number, wait=len(case.lines))
+        else:
+            case.footprint(number, fx, fy, wait=len(case.lines))
+        shadow.footprint(case.entries[-1].footprint.encode())
+        named = number
+        quiet = 0
+
+    def catch_up(keep):
+        while len(lag) > keep:
+            number, shape = lag.popleft()
+            for fx, fy in shape:
+                present(number, fx, fy)
+
+    def send(kind, data, gap=0):
+        nonlocal quiet
+        # Footprints it lags by, then a marker for the last primitive sent
+        while shadow.full():
+            if lag:
+                catch_up(len(lag) - 1)
+            elif named < case.number:
+                present(case.number, retire=True)
+            else:
+                raise CaseError("queue_dense: the stream stops with nothing left to present")
+        shadow.beat(kind, data)
+        case.line(kind, data, gap)
+        if kind == PRIMITIVE:
+            quiet += 1
+
+    def packet(config, indices=range(4)):
+        for index in indices:
+            send(CONFIGURATION, config.beat(index))
+
+    for _ in range(700):
+        roll = rng.random()
+        if roll < 0.7:
+            packet(random_config(rng, rng.randrange(4)))
+            if rng.random() < 0.15:
+                packet(random_config(rng, rng.randrange(4)))
+        elif roll < 0.8:
+            packet(random_config(rng, rng.randrange(4)), rng.choice([[0, 1], [0, 1, 2], [1, 2, 3], [0, 2, 3], [0, 1, 3]]))
+            if rng.random() < 0.5:
+                packet(random_config(rng, rng.randrange(4)))
+
+        # One primitive, with the footprints that the coarse rasterizer will send for it
+        center = wander(rng, center)
+        primitive, vertices = triangle(rng, *center, rng.choice([3, 5, 8]), random_mask(rng) if rng.random() < 0.2 else 0xFF)
+        shape  = footprints_of(primitive, vertices)[:rng.randint(1, 4)]
+        number = case.number
+        ahead  = rng.random() < 0.05
+        if ahead:
+            catch_up(0)
+            for fx, fy in shape:
+                present(number, fx, fy)
+        send(PRIMITIVE, primitive.encode(), gap=rng.randint(1, 20) if rng.random() < 0.05 else 0)
+        if not ahead:
+            lag.append((number, shape))
+
+        # The coarse rasterizer catches up to a random lag, or sends a marker
+        roll = rng.random()
+        if roll < 0.3:
+            catch_up(rng.choice([0, 1, 2, 3, rng.randint(4, 12)]))
+        elif roll < 0.33:
+            present(lag[0][0] if lag else case.number, retire=True)
+        if quiet >= 128:
+            present(lag[0][0] if lag else case.number, retire=True)
+
+    catch_up(0)
+    present(case.number, retire=True)
+    return case
+
+
 TESTS = [workload, markers, ahead, ring, latency, edges, window, row_reset, engine_reset, mixed, reset_mix,
-         queue_reset, queue_lead, scan_shift]
+         queue_reset, queue_lead, scan_shift, queue_wrap, queue_dense]
 
 
 def main():

@@ -259,6 +259,7 @@ class Engine:
         self.input    = deque()
         self.reads    = deque()
         self.packets  = []
+        self.in_force = False
         self.assembly = None
         self.expect   = 0
 
@@ -339,12 +340,14 @@ class Engine:
     def queue_packet(self, tag, packet):
         """Places a complete packet; False while it must hold the stream.
 
-        Packets stay in arrival order, so their tags never decrease.
+        Packets stay in arrival order, so their tags never decrease. A tag can repeat the tag of
+        the packet in force only after 2^16 primitives, and that packet then takes a new place.
         """
         if at_or_before(tag, self.retire):
-            self.packets = [(tag, packet)]
+            self.packets  = [(tag, packet)]
+            self.in_force = True
             return True
-        if self.packets and self.packets[-1][0] == tag:
+        if self.packets and self.packets[-1][0] == tag and not (self.in_force and len(self.packets) == 1):
             self.packets[-1] = (tag, packet)
             return True
         if len(self.packets) >= QUEUE_PLACES:
@@ -352,11 +355,19 @@ class Engine:
         self.packets.append((tag, packet))
         return True
 
+    def reached(self, place, number):
+        """Whether the packet at place applies at number or before it.
+
+        The packet in force counts without a compare, because once more than 49,152 primitives
+        have followed it, its tag compares as after the number.
+        """
+        return (place == 0 and self.in_force) or at_or_before(self.packets[place][0], number)
+
     def config(self, number):
         """The newest packet at or before number, else the reset configuration."""
-        for tag, packet in reversed(self.packets):
-            if at_or_before(tag, number):
-                return packet
+        for place in reversed(range(len(self.packets))):
+            if self.reached(place, number):
+                return self.packets[place][1]
         return Config()
 
     def read(self):
@@ -388,9 +399,11 @@ class Engine:
                 if before(written, number):
                     del self.ring[entry]
             self.retire = number
-        # Packets at or before the head reduce to the newest of them
-        due = [place for place, (tag, _) in enumerate(self.packets) if at_or_before(tag, self.retire)]
-        if len(due) > 1:
+        # Packets at or before the head reduce to the newest of them, which is then in force
+        due = [place for place in range(len(self.packets)) if self.reached(place, self.retire)]
+        if due and due[-1] > 0:
             del self.packets[:due[-1]]
             changed = True
+        if due:
+            self.in_force = True
         return changed
