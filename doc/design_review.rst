@@ -162,6 +162,30 @@ run that shows the fix working. Run names are those of the engine testbench
      - ``window``: a full ring with a packet queued, then a marker and,
        after ``rst_n``, a footprint 2^15 - 1 beyond the last primitive
        sent, and a packet after each.
+   * - V2
+     - The configuration queue kept one packet after the head and held the
+       stream at the second, and only a footprint or marker moving the head
+       released it. The coarse rasterizer's rules do not oblige one: a
+       marker taken before ``rst_n`` is lost with the reset, and a coarse
+       rasterizer at the lead bound waits for primitives to enter. The row
+       stopped for good.
+     - High
+     - Four slots used as a ring in stream order: three packets wait after
+       the head beside the packet in force, four after a reset. More
+       packets than that before a footprint or marker still hold the
+       stream; this stays open in the pending list.
+     - ``queue_reset``, ``queue_lead`` and ``queue_dense``; ``queue_wrap``
+       for the packet in force past 49,152 primitives.
+   * - V3
+     - In scan shift every clock gate is open, so the output FIFO and the
+       collector load state that no functional rule covers, and their
+       assertions (``beat_held``, ``count_in_step``) stopped a simulation of
+       a legal mode.
+     - Low
+     - Every module's assertions are disabled while ``test_enable`` is high
+       and start again after the next reset.
+     - ``scan_shift``: shift entered while a coverage beat waits, then both
+       resets and checked traffic.
    * - L1
      - One M7 corridor over the whole middle of each tile column leaves
        the tiles' M6 strap pins, and the south band below them, fed only
