@@ -98,6 +98,7 @@ module rast_cfg_queue
   logic [SLOTS-1:0]     slot_after_now;
   logic                 tag_after_retire;
   logic                 tag_after_now;
+  logic [SLOTS-1:0]     slot_same_now;
   logic [SLOTS-1:0]     slot_same_tag;
   logic [SLOT_BITS-1:0] dropped;
   logic [SLOT_BITS-1:0] first_after;
@@ -116,20 +117,25 @@ module rast_cfg_queue
   // enables missed setup at the gate copies by up to 138 ps at the tree stage
   // (run 10). A later retirement only delays collapses, since the pointer
   // only grows. Each slot's compare follows a write into it, and the tag
-  // compare holds for the present tag because a tag never changes in the
-  // two cycles before a packet is offered (tag_steady).
+  // compares hold for the present tag because a tag never changes in the
+  // two cycles before a packet is offered (tag_steady). The same-tag
+  // compares are registered too: taken from the slots' tags they ran 16
+  // gates deep ahead of the enables' wires to the gate copies, and missed
+  // setup there by 65.8 ps after the tree stage (run 24).
   always_comb begin
     tag_after_now = after(packet_tag, retire_number);
     for (int s = 0; s < SLOTS; s++) begin
       slot_after_now[s] = after(slot_tag[s], retire_number);
-      slot_same_tag[s]  = slot_tag[s] == packet_tag;
+      slot_same_now[s]  = slot_tag[s] == packet_tag;
     end
   end
 
   always_ff @(posedge clk) begin
     tag_after_retire <= tag_after_now;
-    for (int s = 0; s < SLOTS; s++)
+    for (int s = 0; s < SLOTS; s++) begin
       slot_after_retire[s] <= slot_write[s] ? tag_after_now : slot_after_now[s];
+      slot_same_tag[s]     <= slot_write[s] || slot_same_now[s];
+    end
   end
 
   // Packets at or before the head's number reduce to the newest of them.
@@ -324,6 +330,10 @@ module rast_cfg_queue
     tag_before[0] <= packet_tag;
     tag_before[1] <= tag_before[0];
   end
+
+  // The registered same-tag compares hold for a packet on offer
+  same_tag_in_step : assert property (@(posedge clk) disable iff (!reset_n || !reset_seen || test_enable)
+    packet_valid |-> slot_same_tag == slot_same_now);
 
   tag_steady : assert property (@(posedge clk) disable iff (!reset_n || !reset_seen || test_enable)
     packet_valid |-> packet_tag == tag_before[0] && packet_tag == tag_before[1]);
