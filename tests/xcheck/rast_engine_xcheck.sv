@@ -370,13 +370,13 @@ module rast_engine_xcheck;
     expect_known("u_fp_input.ring_write", 64'(dut.u_fp_input.ring_write), 1);
     expect_known_beat("u_fp_input.ring_address", dut.u_fp_input.ring_enable, 512'(dut.u_fp_input.ring_address));
 
-    expect_known("u_cfg_queue.current", 64'(dut.u_cfg_queue.current), 1);
-    expect_known("u_cfg_queue.current_valid", 64'(dut.u_cfg_queue.current_valid), 1);
-    expect_known("u_cfg_queue.next_valid", 64'(dut.u_cfg_queue.next_valid), 1);
+    expect_known("u_cfg_queue.first", 64'(dut.u_cfg_queue.first), 2);
+    expect_known("u_cfg_queue.queued", 64'(dut.u_cfg_queue.queued), 3);
+    expect_known("u_cfg_queue.in_force", 64'(dut.u_cfg_queue.in_force), 1);
     expect_known("u_cfg_queue.packet_hold", 64'(dut.u_cfg_queue.packet_hold), 1);
-    expect_known("u_cfg_queue.broadcast_slot", 64'(dut.u_cfg_queue.broadcast_slot), 1);
+    expect_known("u_cfg_queue.broadcast_slot", 64'(dut.u_cfg_queue.broadcast_slot), 2);
     expect_known("u_cfg_queue.broadcast_live", 64'(dut.u_cfg_queue.broadcast_live), 1);
-    expect_known("u_cfg_queue.slot_write", 64'(dut.u_cfg_queue.slot_write), 2);
+    expect_known("u_cfg_queue.slot_write", 64'(dut.u_cfg_queue.slot_write), 4);
 
     expect_known("u_prim_buffer.read_pending", 64'(dut.u_prim_buffer.read_pending), 1);
     expect_known("u_prim_buffer.item_valid", 64'(dut.u_prim_buffer.item_valid), 1);
