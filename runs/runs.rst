@@ -48,6 +48,11 @@ are those of the second ECO pass extracted, and its tile's are those of
 its final report (tile: +15.9 ps, +9.2 ps, SIGNOFF PASS). Its rerun with
 the third ECO pass of commit 876ab7a (23b) is recorded in the same record;
 its figures are those of its final report, and no sign-off ran on it.
+Run 24 is the engine with the four-packet configuration queue: 24a is
+``make signoff`` of 3487d19 from an empty build folder, whose engine was
+stopped after its tree stage (figures of that stage); 24b is the engine
+started again at 3f8dd5d, whose figures are those of the last stage that
+it reached in the session (record 24).
 
 ===  =====================  ===========  ========  ===========  ========  ========  ========  =====  =====  ==========
 No.  Run                    Commit       Level     Stage        WNS       TNS       Hold      Ovfl.  DRC    Cell area
@@ -77,6 +82,8 @@ No.  Run                    Commit       Level     Stage        WNS       TNS   
 22   Engine, second pass    9f3a049      engine    final        +11.1     0         +6.9      0      0      77,621 um2
 23   Clean make signoff     f1d08eb      engine    ECO          -4.3      -14.6     -20.8     0      --     77,625 um2
 23b  Third ECO pass         876ab7a      engine    final        +10.2     0         +10.5     0      --     77,644 um2
+24a  Queue RTL, 1st start   3487d19      engine    clock tree   -65.8     -3,045.6  -10.4     --     --     78,941 um2
+24b  Queue RTL, restarted   3f8dd5d      engine    ECO, est.    -44.0     -112.4    +12.0     0      0      --
 ===  =====================  ===========  ========  ===========  ========  ========  ========  =====  =====  ==========
 
 Open items
@@ -96,6 +103,20 @@ and 14), and the engine from RTL to GDS, through its first full
 sign-off (run 14, fail) to SIGNOFF PASS (run 22). ``make signoff`` and the project's own checks, each with a self-test,
 are in place. Every miss of a sign-off or a check below also stands in the
 sign-off's pending list with its figure.
+
+- Configuration queue (run 24). The queue keeps four packets in a ring
+  (commits f670e91, a714150 and 3f8dd5d; design review V2 and V3), and
+  no layout of it has reached the final stage. Run 24's engine read
+  -65.8 ps after its tree at the slot gates' enables, behind the
+  same-tag compares, which 3f8dd5d registers; started again it met
+  timing after its tree (+5.1 ps, +12.8 ps) and nearly at global route
+  (-6.9 ps, +11.1 ps, no overflow), routed clean at -62.8 ps and
+  -50.5 ps extracted, and its first ECO pass estimated -44.0 ps setup at
+  a slot gate's enable and +12.0 ps hold (record 24). Each slot's enable
+  reaches 92 to 97 gate copies spread over the die through about 330 ps
+  of wire buffers, from the stream's packet-valid logic; that path has no
+  margin left. The hold that remains with more packets than free places
+  stands in the pending list.
 
 - Clean ``make signoff`` (run 23). From an empty build folder, the tile
   repeated runs 09 and 16 to the figure and passed its sign-off and

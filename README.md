@@ -17,28 +17,49 @@ macro: eight `rast_tile` partitions, one per sample index, under the
 
 **The design is not signed off.** Only SIGNOFF PASS at every level, in one
 run of `make signoff` with the project's checks passing, counts, and no
-such run exists yet.
+such run exists yet. There is no release.
 
-- Tile: signed off. `make signoff` from an empty build folder (run 23,
-  flow of commit f1d08eb) rebuilt it to the same figures as runs 09 and 16
-  (+15.9 ps setup, +9.2 ps hold) and ended `SIGNOFF PASS rast_tile: 26
-  passed`; its own checks passed.
-- Engine: run 22's layout passed its sign-off (`SIGNOFF PASS rast_engine:
-  29 passed`, +11.1 ps setup, +6.9 ps hold, IR 1.08% and 1.01%, no DRC
-  marker, record 22), but its first ECO pass was an older run's database.
-  From an empty build folder (run 23) the committed flow's second ECO pass
-  left -4.3 ps setup and -20.8 ps hold on extraction, at the output FIFO's
-  SRAM pins behind a clock leaf that the pass had advanced, and the run
-  stopped at the threshold swaps (record 23).
-- Commit 876ab7a adds a third ECO pass that repairs the second's result on
-  its own extraction with the clock left as it is. In the same build
-  folder it gave +10.2 ps setup and +10.5 ps hold, extracted and in the
-  final report (run 23b); the engine's views, sign-off and checks had not
-  run when this was written, so its sign-off is not known.
-- There is no release.
+- RTL: the configuration queue changed after the last layout runs. It
+  keeps four packets in a ring of slots (three after the head beside the
+  packet in force, four after a reset) where it kept two, so that a marker
+  lost to `rst_n` or a coarse rasterizer waiting at the lead bound no
+  longer stops the row (commits f670e91, a714150, 3f8dd5d); the RTL's
+  assertions stop in scan shift and capture. The engine's bench passes
+  (15 of 15, with the new runs `queue_reset`, `queue_lead`, `scan_shift`,
+  `queue_wrap` and `queue_dense`). More packets after the head than the
+  free places, before a footprint or marker, still hold the stream: this
+  stays open in the pending list.
+- Tile: unchanged by that RTL and signed off. `make signoff` from an empty
+  build folder (run 23, flow of commit f1d08eb) rebuilt it to the same
+  figures as runs 09 and 16 (+15.9 ps setup, +9.2 ps hold) and ended
+  `SIGNOFF PASS rast_tile: 26 passed`; its own checks passed.
+- Engine: no layout of the present RTL has reached sign-off (run 24,
+  below). Run 22's layout, of the earlier RTL, passed its sign-off
+  (`SIGNOFF PASS rast_engine: 29 passed`, +11.1 ps setup, +6.9 ps hold,
+  IR 1.08% and 1.01%, no DRC marker, record 22), with a first ECO pass
+  taken from an older run's database. Run 23, from an empty build folder,
+  stopped at the threshold swaps after the second ECO pass (-4.3 ps,
+  -20.8 ps); the third ECO pass of commit 876ab7a reached the final stage
+  at +10.2 ps and +10.5 ps (run 23b) with no sign-off run on it.
+- Run 24 (record 24), from an empty build folder: `make signoff` of
+  commit 3487d19 rebuilt the tile to the same figures and ended `SIGNOFF
+  PASS rast_tile: 26 passed`. The engine's tree stage ended at -65.8 ps,
+  at the enables of the queue's slot gates behind the new same-tag
+  compares; commit 3f8dd5d registers those compares. Started again, the
+  engine met +5.1 ps setup and +12.8 ps hold after its tree and -6.9 ps
+  and +11.1 ps at global route with no overflow, and routed with no DRC
+  violation at -62.8 ps and -50.5 ps extracted. Its first ECO pass
+  estimated -44.0 ps setup, again at a slot gate's enable (the gate's
+  copies across the die take about 330 ps of wire from one enable), and
+  +12.0 ps hold. The run ended there with the session, so the engine has
+  no final stage, sign-off or checks of the present RTL.
 
-The figures below are those of run 22 for the engine and of runs 09, 16
-and 23 for the tile, unless a row names another run.
+The figures below are those of run 22 for the engine, of the RTL before
+commit f670e91, and of runs 09, 16 and 23 for the tile, unless a row names
+another run. No flow script, setting or ECO script changed for the new
+RTL, since the engine's flow finds the queue's slots and gates by query:
+runs 22 and 23 ran at commits 9f3a049 and 876ab7a with the scripts that
+run 24 used, and none of them is left unused.
 
 The RTL was frozen at commit db34513. Commit 72ccd09 changed the stream,
 the output FIFO and the configuration queue, each for a clock-gate enable
@@ -53,8 +74,13 @@ register into the primitive buffer's SRAM write data. Commit d582fd6 takes
 the stream's capture select from registers, since the clock-tree stage of
 run 15's first start clocked two stream registers 165 and 94 ps early for
 the entry gates' enables. Each carries an assertion that holds the new
-registers equal to the logic that they replace. Later RTL changes need a
-reason from a report, a review finding or a failing test.
+registers equal to the logic that they replace. Commits f670e91 and
+a714150 replace the queue's two packets by a ring of four (a failing test
+of a lost marker and of the lead bound, design review V2) and stop the
+assertions in scan shift (V3); commit 3f8dd5d registers the ring's
+same-tag compares, since run 24's tree stage read -65.8 ps at the slot
+gates' enables behind them (same_tag_in_step holds them equal). Later RTL
+changes need a reason from a report, a review finding or a failing test.
 
 The outlines of the two levels are given below.
 
@@ -74,11 +100,11 @@ sign-offs of run 14, d582fd6 in run 17's sign-off and in `make ci`.
 |---|---|---|---|---|
 | Clock at SS, tile | 888.9 ps, slack >= 0 | +15.9 ps setup at SS, +9.2 ps hold at FF, signed off with extracted parasitics (layout repeated in runs 16 and 23, signed off again at 41124db and in run 23's `make signoff`) | runs 09, 16, 23 | f14fea9, 41124db, f1d08eb |
 | Clock at SS, engine | 888.9 ps, slack >= 0 | sign-off slack passes in both modes at SS, TT and FF (+11.1 ps setup, +6.9 ps hold); flat timing with the tiles' netlists +7.6 ps setup at SS, +6.6 ps hold at FF (func and shift) | run 22 | 9f3a049 |
-| Footprint rate | >= 97% | 101.07% (`TILE_PIXELS` = 8) | bench, workload | 72ccd09, d582fd6 |
+| Footprint rate | >= 97% | 101.07% (`TILE_PIXELS` = 8), the same with the four-packet queue | bench, workload | 72ccd09, d582fd6, 3f8dd5d |
 | Footprint to coverage | <= 28 cycles | 17 cycles in the workload, 21 worst over all runs | bench | 72ccd09, d582fd6 |
 | West to east | <= 3 cycles | 3 cycles in every run | bench | 72ccd09, d582fd6 |
 | Coverage of the RTL | >= 90% lines and branches | 100% and 100% at both levels | CI, run 14 | 72ccd09, d582fd6 |
-| Mutants caught | 85% of 30, 70% of 20 | tile 28/30 and 18/20; engine 28/30 and 17/20 | CI, run 14 | 72ccd09, d582fd6 |
+| Mutants caught | 85% of 30, 70% of 20 | tile 28/30 and 18/20; engine 27/30 and 17/20 with the four-packet queue (28/30 before) | CI, run 14; sign-off's mutants check | 72ccd09, d582fd6, 3487d19 |
 | Tile utilization | 58%, square | 58.90% placed in an 86.40 um square core (within the rounding band) | run 09 | f14fea9 |
 | Engine outline | about 1.7:1 | 441.126 x 259.470 um (1.70:1) | run 11 | f43560c |
 | Channels between tiles | <= 10 um | 6.048 um between columns, 6.000 between rows, 6.048 east to the core edge | run 14 | 25e1a30 |
@@ -90,7 +116,7 @@ sign-offs of run 14, d582fd6 in run 17's sign-off and in `make ci`.
 | Clock insertion, skew | <= 595 ps, <= 100 ps | tile mean 250.3 ps, port skew 32.7 ps; engine with its tiles 553.3 ps latest and 75.1 ps spread over all 25,308 registers at SS (FF: 58.1 ps); port skew and clock-pin slew pass in the sign-off | runs 09, 22 | f14fea9, 9f3a049 |
 | Liberty against flat timing | within 10 ps | tile 4.8, 3.0 and 2.2 ps at SS, TT and FF (pass); engine 6.1, 4.5 and 4.8 ps from the flat hierarchy (pass; over the tile's views 10.8 ps at SS) | runs 14, 22 | writer 169a533, flat writer of record 22 |
 | X after reset | no unknown control output | 5 of 5 Icarus runs pass | `make check-xcheck` | not recorded |
-| Sign-off | SIGNOFF PASS at both levels in one `make signoff` | tile SIGNOFF PASS (27 passed, also at 41124db with the outline goal, and 26 in run 23's `make signoff`, where the lock was out of reach); engine SIGNOFF PASS (29 passed) on a first ECO pass kept from run 20; run 23's engine stopped at the threshold swaps (-4.3 ps, -20.8 ps) | runs 09, 16, 22, 23 | f14fea9, 41124db, 9f3a049, f1d08eb |
+| Sign-off | SIGNOFF PASS at both levels in one `make signoff` | tile SIGNOFF PASS (27 passed, also at 41124db with the outline goal, and 26 in run 23's `make signoff`, where the lock was out of reach, and again in run 24); engine SIGNOFF PASS (29 passed) on a first ECO pass kept from run 20, of the RTL before f670e91; run 23's engine stopped at the threshold swaps (-4.3 ps, -20.8 ps); run 24's engine, of the present RTL, reached its first ECO pass (-44.0 ps setup, estimate) with no sign-off | runs 09, 16, 22, 23, 24 | f14fea9, 41124db, 9f3a049, f1d08eb, 3f8dd5d |
 
 ## Open
 
@@ -98,9 +124,10 @@ Each miss stands with its figure in the pending list of the sign-off, and
 its cause, fix and what remains are in the Open items section of the runs
 table.
 
-- No clean `make signoff` has reached both sign-offs: run 22's first ECO pass was run 20's database, and run 23, from an empty build folder, stopped at the engine's threshold swaps (-4.3 ps, -20.8 ps after the second ECO pass); the third pass of 876ab7a reached the final stage at +10.2/+10.5 ps, but its sign-off has not run. No release.
+- No clean `make signoff` has reached both sign-offs, and no layout of the present RTL has reached the engine's final stage: run 24's engine reached its first ECO pass at -44.0 ps setup (estimate), at the enables of the configuration queue's slot gates (record 24). Run 22's sign-off and run 23's passes are of the RTL before f670e91. No release.
+- The configuration queue still holds the stream when more packets with tags after the head arrive than it has free places (three, four after a reset) before a footprint or marker for this engine; the coarse rasterizer's rules do not oblige one (Interface Description, section 5.5).
 - Flat timing of two abutted engines has run only on run 23's routed second-pass engine (+315.6 ps setup, +60.8 ps hold across the hop), not on a final engine (record 23).
-- Mutants left alive, the reset lag limit, the engine's chains at the 1,500-flop limit and the duplicate scripts not merged.
+- Mutants left alive (in the new queue, one that widens the count code of slot 0 changes no port; only the RTL assertion `count_in_step` sees it, and the mutation run compiles without assertions), the reset lag limit, the engine's chains at the 1,500-flop limit and the duplicate scripts not merged.
 
 ## Using the repository
 
