@@ -133,9 +133,14 @@ earlier. Each slot's gate has 92 to 97 copies spread over the die (the
 tree stage makes one for each group of at most 16 registers in a tap
 region), all on one enable net.
 
-The session ended during the first pass's detailed route, so there are no
-extracted figures of it, no final stage, no sign-off and no engine checks
-of the present RTL. What follows from it, for the next run: the slot
+The first pass took 2,560 s (30.7 GB). The second pass's extraction of it
+(``6_2_eco2_before``) read -30.7 ps setup (TNS -292.7 ps) and -25.2 ps
+hold (TNS -2,531.7 ps). A session on that database and extraction listed
+29 failing setup endpoints: 22 at the slot gates' enables from
+``engine_reset_n_reg`` (-30.7 ps), one from ``broadcast_slot`` into the
+primitive buffer's item data (-14.8 ps) and six from ``beat_data``
+(-6.3 ps). The session ended in the second pass, so there is no final
+stage, no sign-off and no engine check of the present RTL. What follows from it, for the next run: the slot
 gates' enables have no margin, and either fewer, nearer copies (the slot
 registers kept together) or an enable taken from registers a cycle
 earlier is needed before the engine can close; neither was tried.

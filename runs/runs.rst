@@ -83,7 +83,7 @@ No.  Run                    Commit       Level     Stage        WNS       TNS   
 23   Clean make signoff     f1d08eb      engine    ECO          -4.3      -14.6     -20.8     0      --     77,625 um2
 23b  Third ECO pass         876ab7a      engine    final        +10.2     0         +10.5     0      --     77,644 um2
 24a  Queue RTL, 1st start   3487d19      engine    clock tree   -65.8     -3,045.6  -10.4     --     --     78,941 um2
-24b  Queue RTL, restarted   3f8dd5d      engine    ECO, est.    -44.0     -112.4    +12.0     0      0      --
+24b  Queue RTL, restarted   3f8dd5d      engine    ECO          -30.7     -292.7    -25.2     0      0      --
 ===  =====================  ===========  ========  ===========  ========  ========  ========  =====  =====  ==========
 
 Open items
@@ -112,7 +112,9 @@ sign-off's pending list with its figure.
   timing after its tree (+5.1 ps, +12.8 ps) and nearly at global route
   (-6.9 ps, +11.1 ps, no overflow), routed clean at -62.8 ps and
   -50.5 ps extracted, and its first ECO pass estimated -44.0 ps setup at
-  a slot gate's enable and +12.0 ps hold (record 24). Each slot's enable
+  a slot gate's enable and +12.0 ps hold, and read -30.7 ps and -25.2 ps
+  on its extraction, 22 of 29 setup misses at the slot gates' enables
+  (record 24). Each slot's enable
   reaches 92 to 97 gate copies spread over the die through about 330 ps
   of wire buffers, from the stream's packet-valid logic; that path has no
   margin left. The hold that remains with more packets than free places

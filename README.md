@@ -51,8 +51,10 @@ such run exists yet. There is no release.
   violation at -62.8 ps and -50.5 ps extracted. Its first ECO pass
   estimated -44.0 ps setup, again at a slot gate's enable (the gate's
   copies across the die take about 330 ps of wire from one enable), and
-  +12.0 ps hold. The run ended there with the session, so the engine has
-  no final stage, sign-off or checks of the present RTL.
+  +12.0 ps hold; its extraction read -30.7 ps and -25.2 ps, 22 of 29
+  setup misses at those enables. The run ended in the second pass with
+  the session, so the engine has no final stage, sign-off or checks of
+  the present RTL.
 
 The figures below are those of run 22 for the engine, of the RTL before
 commit f670e91, and of runs 09, 16 and 23 for the tile, unless a row names
@@ -116,7 +118,7 @@ sign-offs of run 14, d582fd6 in run 17's sign-off and in `make ci`.
 | Clock insertion, skew | <= 595 ps, <= 100 ps | tile mean 250.3 ps, port skew 32.7 ps; engine with its tiles 553.3 ps latest and 75.1 ps spread over all 25,308 registers at SS (FF: 58.1 ps); port skew and clock-pin slew pass in the sign-off | runs 09, 22 | f14fea9, 9f3a049 |
 | Liberty against flat timing | within 10 ps | tile 4.8, 3.0 and 2.2 ps at SS, TT and FF (pass); engine 6.1, 4.5 and 4.8 ps from the flat hierarchy (pass; over the tile's views 10.8 ps at SS) | runs 14, 22 | writer 169a533, flat writer of record 22 |
 | X after reset | no unknown control output | 5 of 5 Icarus runs pass | `make check-xcheck` | not recorded |
-| Sign-off | SIGNOFF PASS at both levels in one `make signoff` | tile SIGNOFF PASS (27 passed, also at 41124db with the outline goal, and 26 in run 23's `make signoff`, where the lock was out of reach, and again in run 24); engine SIGNOFF PASS (29 passed) on a first ECO pass kept from run 20, of the RTL before f670e91; run 23's engine stopped at the threshold swaps (-4.3 ps, -20.8 ps); run 24's engine, of the present RTL, reached its first ECO pass (-44.0 ps setup, estimate) with no sign-off | runs 09, 16, 22, 23, 24 | f14fea9, 41124db, 9f3a049, f1d08eb, 3f8dd5d |
+| Sign-off | SIGNOFF PASS at both levels in one `make signoff` | tile SIGNOFF PASS (27 passed, also at 41124db with the outline goal, and 26 in run 23's `make signoff`, where the lock was out of reach, and again in run 24); engine SIGNOFF PASS (29 passed) on a first ECO pass kept from run 20, of the RTL before f670e91; run 23's engine stopped at the threshold swaps (-4.3 ps, -20.8 ps); run 24's engine, of the present RTL, passed its first ECO pass (-30.7 ps setup, -25.2 ps hold, extracted) with no sign-off | runs 09, 16, 22, 23, 24 | f14fea9, 41124db, 9f3a049, f1d08eb, 3f8dd5d |
 
 ## Open
 
@@ -124,7 +126,7 @@ Each miss stands with its figure in the pending list of the sign-off, and
 its cause, fix and what remains are in the Open items section of the runs
 table.
 
-- No clean `make signoff` has reached both sign-offs, and no layout of the present RTL has reached the engine's final stage: run 24's engine reached its first ECO pass at -44.0 ps setup (estimate), at the enables of the configuration queue's slot gates (record 24). Run 22's sign-off and run 23's passes are of the RTL before f670e91. No release.
+- No clean `make signoff` has reached both sign-offs, and no layout of the present RTL has reached the engine's final stage: run 24's engine passed its first ECO pass at -30.7 ps setup and -25.2 ps hold extracted, mostly at the enables of the configuration queue's slot gates (record 24). Run 22's sign-off and run 23's passes are of the RTL before f670e91. No release.
 - The configuration queue still holds the stream when more packets with tags after the head arrive than it has free places (three, four after a reset) before a footprint or marker for this engine; the coarse rasterizer's rules do not oblige one (Interface Description, section 5.5).
 - Flat timing of two abutted engines has run only on run 23's routed second-pass engine (+315.6 ps setup, +60.8 ps hold across the hop), not on a final engine (record 23).
 - Mutants left alive (in the new queue, one that widens the count code of slot 0 changes no port; only the RTL assertion `count_in_step` sees it, and the mutation run compiles without assertions), the reset lag limit, the engine's chains at the 1,500-flop limit and the duplicate scripts not merged.
