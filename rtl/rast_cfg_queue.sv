@@ -47,6 +47,16 @@ module rast_cfg_queue
   // the oldest at first, the newest at first + queued - 1. Dropping a packet
   // only moves the pointer, so a slot that a broadcast is reading never
   // changes under it.
+  //
+  // A slot takes a packet's tag and count when the packet is accepted, and
+  // its samples at the end of the next cycle, from the stream's held beats,
+  // under an enable taken from a register. The sample registers' gate has a
+  // copy near each group of them over the die, and an enable computed in
+  // the cycle of the accept missed setup at those copies by up to 30.7 ps
+  // after the first ECO pass (run 24). A broadcast reads samples from the
+  // cycle after its start at the earliest, and starts on a slot at the
+  // earliest in the cycle after the slot's write (broadcast_stable), so it
+  // never sees the samples before they land (samples_settled).
   logic [SLOT_BITS-1:0]   first;
   logic [SLOT_BITS:0]     queued;
   logic                   in_force;
@@ -54,9 +64,18 @@ module rast_cfg_queue
   logic [1:0]             slot_count   [SLOTS];
   logic [8*128-1:0]       slot_samples [SLOTS];
   logic [SLOTS-1:0]       slot_write;
+  logic [SLOTS-1:0]       sample_write;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      sample_write <= '0;
+    else
+      sample_write <= slot_write;
+  end
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
     logic             slot_clk;
+    logic             sample_clk;
     logic [15:0]      tag;
     logic [1:0]       count;
     logic [8*128-1:0] samples;
@@ -68,11 +87,20 @@ module rast_cfg_queue
       .gated_clk   (slot_clk)
     );
 
+    rast_clock_gate u_sample_gate (
+      .clk         (clk),
+      .enable      (sample_write[s]),
+      .test_enable (test_enable),
+      .gated_clk   (sample_clk)
+    );
+
     always_ff @(posedge slot_clk) begin
-      tag     <= packet_tag;
-      count   <= packet_count;
-      samples <= packet_samples;
+      tag   <= packet_tag;
+      count <= packet_count;
     end
+
+    always_ff @(posedge sample_clk)
+      samples <= packet_samples;
 
     assign slot_tag[s]     = tag;
     assign slot_count[s]   = count;
@@ -348,6 +376,12 @@ module rast_cfg_queue
 
   broadcast_kept : assert property (@(posedge clk) disable iff (!reset_n || !reset_seen || test_enable)
     slot_write[broadcast_slot] |->
+      !$past(broadcast_start, 1) && !$past(broadcast_start, 2) && !$past(broadcast_start, 3));
+
+  // The beats of a broadcast, read in the four cycles after its start, see
+  // the samples of one packet: none lands in their slot during them
+  samples_settled : assert property (@(posedge clk) disable iff (!reset_n || !reset_seen || test_enable)
+    sample_write[broadcast_slot] |->
       !$past(broadcast_start, 1) && !$past(broadcast_start, 2) && !$past(broadcast_start, 3));
 `endif
 

@@ -30,7 +30,7 @@ module rast_stream
   output logic                     packet_valid,
   output logic [15:0]              packet_tag,
   output logic [1:0]               packet_count,
-  output logic [8*128-1:0]         packet_samples,
+  output logic [8*128-1:0]         packet_samples,   // the cycle after the accept
   input  logic                     packet_hold
 );
 
@@ -323,17 +323,20 @@ module rast_stream
     end
   end
 
-  // Beats 0 to 2 held until beat 3. A held beat is written by any local
-  // configuration beat of its index, stored or not: a beat that is not
-  // stored ends the assembly, and the next packet writes beats 0 to 2 again
-  // before its beat 3. The enable so leaves out the freshness and reset
-  // terms, which came 41 ps late at the tree stage (run 10).
+  // Beats 0 to 3 held. A held beat is written by any local configuration
+  // beat of its index, stored or not: a beat that is not stored ends the
+  // assembly, and the next packet writes beats 0 to 2 again before its
+  // beat 3. The enable so leaves out the freshness and reset terms, which
+  // came 41 ps late at the tree stage (run 10). The four beats stay in
+  // place for the cycle after a packet is accepted, since the next beat of
+  // any index is written at the end of that cycle at the earliest, and the
+  // configuration queue takes the samples then.
   logic                   config_local;
-  logic [SAMPLE_BITS-1:0] held_samples [3];
+  logic [SAMPLE_BITS-1:0] held_samples [4];
 
   assign config_local = local_valid && local_type;
 
-  for (genvar b = 0; b < 3; b++) begin : g_held
+  for (genvar b = 0; b < 4; b++) begin : g_held
     logic                   held_clk;
     logic [SAMPLE_BITS-1:0] samples;
 
@@ -362,7 +365,7 @@ module rast_stream
   always_ff @(posedge count_clk)
     packet_count <= prim_data[257:256];
 
-  assign packet_samples = {prim_data[SAMPLE_BITS-1:0], held_samples[2], held_samples[1],
+  assign packet_samples = {held_samples[3], held_samples[2], held_samples[1],
                            held_samples[0]};
 
   // Primitive numbers

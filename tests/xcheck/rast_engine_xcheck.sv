@@ -377,6 +377,7 @@ module rast_engine_xcheck;
     expect_known("u_cfg_queue.broadcast_slot", 64'(dut.u_cfg_queue.broadcast_slot), 2);
     expect_known("u_cfg_queue.broadcast_live", 64'(dut.u_cfg_queue.broadcast_live), 1);
     expect_known("u_cfg_queue.slot_write", 64'(dut.u_cfg_queue.slot_write), 4);
+    expect_known("u_cfg_queue.sample_write", 64'(dut.u_cfg_queue.sample_write), 4);
 
     expect_known("u_prim_buffer.read_pending", 64'(dut.u_prim_buffer.read_pending), 1);
     expect_known("u_prim_buffer.item_valid", 64'(dut.u_prim_buffer.item_valid), 1);
