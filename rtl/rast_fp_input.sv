@@ -266,10 +266,11 @@ module rast_fp_input
 
   // Room and retirement are taken from the numbers of the cycle before, as
   // the local number grows by at most one and the retire pointer only grows
-  // between its loads. The local number is never more than 256 past the
-  // pointer, so a distance of 2^14 or more puts it before the pointer. A
-  // primitive one short of the pointer (distance all ones) counts as live and
-  // is written, which disturbs no unretired entry. A load can lower the
+  // between its loads. With 255 unretired there is room unless a primitive
+  // is taken in that cycle. The local number is never more than 256 past
+  // the pointer, so a distance of 2^14 or more puts it before the pointer.
+  // A primitive one short of the pointer (distance all ones) counts as live
+  // and is written, which disturbs no unretired entry. A load can lower the
   // pointer, so the flags restart from it.
   assign unretired = prim_number - retire;
   assign behind    = unretired >= 16'(AFTER_SPAN);
@@ -279,7 +280,8 @@ module rast_fp_input
       room    <= 1'b1;
       retired <= 1'b0;
     end else begin
-      room    <= unretired < 16'(UNRETIRED_LIMIT - 1) || behind;
+      room    <= unretired < 16'(UNRETIRED_LIMIT - 1) || behind
+                 || (unretired == 16'(UNRETIRED_LIMIT - 1) && !prim_done);
       retired <= behind && unretired != 16'hFFFF;
     end
   end
@@ -348,6 +350,12 @@ module rast_fp_input
   // Never a write while 256 primitives are unretired
   ring_not_full : assert property (@(posedge clk) disable iff (!engine_reset_n || !reset_seen || test_enable)
     ring_write |-> behind || unretired < 16'(UNRETIRED_LIMIT));
+
+  // Never a wait with fewer than 256 unretired, but for the cycle after the
+  // pointer moves, since room is taken from the numbers of the cycle before
+  ring_room : assert property (@(posedge clk) disable iff (!engine_reset_n || !reset_seen || test_enable
+                                                           || load_retire)
+    !behind && unretired < 16'(UNRETIRED_LIMIT) && $stable(retire) |-> room);
 
   // Never a skip of a primitive that is not retired
   skip_retired : assert property (@(posedge clk) disable iff (!engine_reset_n || !reset_seen || test_enable)
