@@ -117,6 +117,10 @@ cannot be full while it waits and its primitive can always be written.
 
 A complete packet is tagged with the number of the next primitive. The queue
 holds four packets in flops, in four slots used as a ring in stream order.
+A slot takes a packet's tag and count in the cycle that the packet is
+accepted and its samples in the next cycle, from the stream's four held
+beats. A broadcast reads a slot two cycles after the slot's write at the
+earliest, so it never sees a packet's samples before they have landed.
 Packets whose tag is at or before the head's number are reduced to the
 newest of them, because no later footprint can use an older one; the older
 places are dropped in one cycle by moving the ring's start. The queue
