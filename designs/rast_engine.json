@@ -56,11 +56,11 @@
       "+test=latency",
       "+test=edges",
       "+test=window",
-      "+test=row_reset,engine_reset",
+      "+test=row_reset,engine_reset,reset_delivery",
       "+test=reset_mix",
       "+test=mixed +seed=1",
       "+test=mixed +seed=2",
-      "+test=queue_reset,queue_lead,scan_shift,queue_wrap,queue_dense"
+      "+test=queue_reset,queue_lead,scan_shift,queue_wrap,queue_dense,queue_drop"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1345,8 +1345,116 @@ def queue_dense():
     return case
 
 
+def queue_drop():
+    """Packets after the head dropped by one move of the head, with no other queue effect.
+
+    Each round queues packets after the head while the coarse rasterizer lags, no more than the
+    free places (three beside a packet in force, four beside the reset configuration), each with
+    a tag of its own, so that none holds the stream, replaces another or arrives at or before the
+    head. The round's first footprint or marker then moves the head past one to four tags at
+    once, which drops every older place, and the later footprints step over the remaining tags.
+    The next round starts once the round has drained. Every footprint's coverage under the packet
+    that it must use differs from that under every other packet of the round, the packet in
+    force before the round and the reset configuration.
+    """
+    case = Case("queue_drop", 118)
+    rng  = case.random
+    case.settings["stall_limit"] = 40
+    center = (-1800.0, -3300.0)
+    filler, _ = triangle(rng, *center, 6)
+    in_force = None
+
+    # Packets per round and the interval that the first head move lands in
+    plans = [(4, 3), (3, 2), (2, 1), (3, 0), (1, 0), (3, 1), (2, 1), (3, 2),
+             (1, 0), (3, 2), (3, 1), (2, 0), (3, 2), (1, 0), (2, 1), (3, 2)]
+    for round_number, (count, landing) in enumerate(plans):
+        if in_force is not None and count > 3:
+            raise CaseError("queue_drop: more packets than free places")
+        configs = [random_config(rng, rng.choice([3, 3, 2, 1])) for _ in range(count)]
+        spans   = [rng.randint(1, 3) for _ in range(count)]
+        others  = [Config()] + ([in_force] if in_force is not None else [])
+
+        # Primitives before the landing interval are never named
+        tags = []
+        for place, config in enumerate(configs):
+            case.packet(config, gap=150 if place == 0 else 0)
+            tags.append(case.number)
+            if place < landing:
+                case.primitive(filler, copies=spans[place])
+            else:
+                for _ in range(spans[place]):
+                    spot = (center[0] + rng.uniform(-20, 20), center[1] + rng.uniform(-20, 20))
+                    primitive, footprint = telling(rng, spot, [config] + configs[:place] + configs[place + 1:] + others)
+                    number = case.primitive(primitive)
+                    case.shapes[number] = [footprint]
+
+        # Head move on the landing tag or inside its interval, by a footprint or a marker
+        head = tags[landing] + (rng.randrange(spans[landing]) if round_number % 3 == 2 else 0)
+        wait = len(case.lines)
+        if round_number % 2 == 1:
+            case.marker(head, wait=wait)
+        for number in range(head, case.number):
+            case.footprint(number, *case.shapes[number][0], wait=wait)
+        in_force = configs[-1]
+
+    case.marker(case.number)
+    return case
+
+
+def reset_delivery():
+    """Both resets cut steady traffic, with cov_ready high and prompt east credits.
+
+    In each round the primitives go first and their footprints follow, so that nearly every
+    footprint is taken after the credits of the primitives that it and the earlier footprints
+    name. The reset's trigger line comes after a pause that puts the reset from early among
+    those footprints to well after the last one: coverage of footprints taken more than 28
+    cycles before the reset must then have been delivered, and coverage of those taken just
+    before it is lost. Rounds alternate rst_n and str_rst_n. The footprints of a round that
+    rst_n cuts are still presented after it and, naming primitives from before its end,
+    produce nothing. The case ends with a reset and a marker.
+    """
+    case = Case("reset_delivery", 119)
+    rng  = case.random
+    center = (3700.0, -600.0)
+    case.packet(random_config(rng, 3))
+
+    pauses = [24, 60, 100, 150, 40, 80, 130, 200, 30, 170, 90]
+    for round_number, pause in enumerate(pauses):
+        if round_number % 3 == 1:
+            case.packet(random_config(rng, rng.randrange(4)))
+        numbers = []
+        for _ in range(rng.randint(6, 10)):
+            center = (center[0] + rng.uniform(-24, 24), center[1] + rng.uniform(-24, 24))
+            numbers.append(add_triangle(case, rng, center, rng.choice([4, 6, 8])))
+        wait = len(case.lines)
+        for number in numbers:
+            for fx, fy in case.shapes[number][:4]:
+                case.footprint(number, fx, fy, wait=wait)
+
+        if round_number % 2 == 0:
+            case.engine_reset(minimum=rng.randint(2, 8))
+            add_triangle(case, rng, center, 6, gap=pause)
+            add_triangle(case, rng, center, 6)
+            case.engine_reset_end()
+        else:
+            # The footprint of the cut primitive keeps the next ones back until the reset
+            case.row_reset(minimum=rng.randint(2, 8))
+            add_triangle(case, rng, center, 6, gap=pause)
+            number = add_triangle(case, rng, center, 6)
+            case.footprint(number, *case.shapes[number][0])
+            case.row_reset_end()
+
+            # A primitive and its footprints from the first cycle after the row reset
+            number = add_triangle(case, rng, center, 6)
+            for fx, fy in case.shapes[number][:3]:
+                case.footprint(number, fx, fy, wait=0)
+
+    case.marker(case.number)
+    return case
+
+
 TESTS = [workload, markers, ahead, ring, latency, edges, window, row_reset, engine_reset, mixed, reset_mix,
-         queue_reset, queue_lead, scan_shift, queue_wrap, queue_dense]
+         queue_reset, queue_lead, scan_shift, queue_wrap, queue_dense, queue_drop, reset_delivery]
 
 
 def main():

@@ -61,6 +61,10 @@ module rast_engine_tb;
   localparam int CREDIT_CYCLES  = 2;
   localparam int READ_SETTLE    = 32;
   localparam int RING_MARGIN    = 250;
+  localparam int RING_ENTRIES   = 256;
+  localparam int QUEUE_PLACES   = 4;
+  localparam int AFTER_SPAN     = 16384;
+  localparam int HOLD_LIMIT     = 64;
   localparam int  LATENCY_LIMIT = 28;
   localparam real RATE_LIMIT    = 97.0;
 
@@ -86,9 +90,17 @@ module rast_engine_tb;
     longint must_leave;
   } forwarded_t;
 
+  // A kept beat arrived outside an engine reset and after the last one ended. The number is the
+  // primitive's, or the tag of the packet that the beat completes.
   typedef struct {
-    longint arrival;
-    bit     prompt;
+    longint      arrival;
+    bit          prompt;
+    int          line;
+    bit          is_primitive;
+    bit          completes;
+    logic [15:0] number;
+    bit          kept;
+    int          epoch;
   } held_beat_t;
 
   typedef struct {
@@ -97,6 +109,13 @@ module rast_engine_tb;
     longint taken;
     bit     timed;
   } expected_t;
+
+  typedef struct {
+    int     coverage_index;
+    int     footprint_line;
+    longint taken;
+    longint reset;
+  } lost_t;
 
   logic [367:0] stream_memory    [STREAM_DEPTH];
   logic [103:0] footprint_memory [FOOTPRINT_DEPTH];
@@ -208,6 +227,17 @@ module rast_engine_tb;
   logic [15:0] retire_number;
   longint      prompt_credits;
 
+  // Packets that the engine keeps by the configuration order rules, and the beat index that the
+  // packet in assembly expects next (-1 for none)
+  logic [15:0] queue_tags [$];
+  bit          queue_in_force;
+  int          packet_next_beat;
+
+  // Waits of a beat with nothing to hold it
+  int          owed_wait;
+  int          longest_owed_wait;
+  int          forward_wait;
+
   // East receiver
   forwarded_t forward_queue [$];
   int         east_credits;
@@ -227,6 +257,9 @@ module rast_engine_tb;
   longint footprints_taken;
   longint markers_taken;
 
+  // Primitives named by footprints taken before their credits returned
+  logic [15:0] uncredited [$];
+
   // Shader dispatch
   expected_t    expected_queue [$];
   bit           hold_pending;
@@ -235,6 +268,7 @@ module rast_engine_tb;
   int           longest_footprint_latency;
   longint       timed_footprints;
   longint       coverage_seen;
+  lost_t        lost_queue [$];
 
   // Footprint rate window
   bit     rate_started;
@@ -391,6 +425,12 @@ module rast_engine_tb;
     waiting_numbers.delete();
     retire_number    = 16'd0;
     prompt_credits   = 0;
+    queue_tags.delete();
+    queue_in_force    = 1'b0;
+    packet_next_beat  = -1;
+    owed_wait         = 0;
+    longest_owed_wait = 0;
+    forward_wait      = 0;
 
     // East receiver
     forward_queue.delete();
@@ -410,9 +450,11 @@ module rast_engine_tb;
     present_from      = 0;
     footprints_taken  = 0;
     markers_taken     = 0;
+    uncredited.delete();
 
     // Shader dispatch
     expected_queue.delete();
+    lost_queue.delete();
     hold_pending              = 1'b0;
     hold_data                 = '0;
     ready_stall_until         = 0;
@@ -477,6 +519,13 @@ module rast_engine_tb;
     return difference != 16'd0 && !difference[15];
   endfunction
 
+  // n after the head's number, compared one-sided
+  function automatic bit number_after(input logic [15:0] n, input logic [15:0] head);
+    logic [15:0] difference;
+    difference = n - head;
+    return difference != 16'd0 && difference < 16'(AFTER_SPAN);
+  endfunction
+
   function automatic logic [331:0] random_payload();
     logic [351:0] payload;
     for (int word = 0; word < 11; word++) payload[32*word +: 32] = random_next();
@@ -523,6 +572,57 @@ module rast_engine_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Configuration order and what may hold a beat
+  // --------------------------------------------------------------------------
+
+  // Packets at or before the head reduce to the newest of them, which is then in force. The
+  // packet in force counts as reached without its compare, since its tag can come to compare
+  // as after the head once more than 49,152 primitives have followed it.
+  task automatic queue_reach();
+    int newest;
+    newest = -1;
+    for (int place = 0; place < queue_tags.size(); place++)
+      if ((place == 0 && queue_in_force) || !number_after(queue_tags[place], retire_number)) newest = place;
+    for (int place = 0; place < newest; place++) void'(queue_tags.pop_front());
+    if (newest >= 0) queue_in_force = 1'b1;
+  endtask
+
+  function automatic bit queue_replaces(input logic [15:0] tag);
+    return queue_tags.size() > 0 && queue_tags[$] == tag && !(queue_in_force && queue_tags.size() == 1);
+  endfunction
+
+  task automatic queue_accept(input logic [15:0] tag);
+    if (!number_after(tag, retire_number)) begin
+      queue_tags.delete();
+      queue_tags.push_back(tag);
+      queue_in_force = 1'b1;
+    end else if (!queue_replaces(tag)) begin
+      queue_tags.push_back(tag);
+    end
+  endtask
+
+  // Only a full ring or four packets held keep a beat from its local write. In an engine reset,
+  // and for every beat that arrived before one ended, nothing is kept.
+  function automatic bit beat_held_by_rules(input held_beat_t beat);
+    logic [15:0] distance;
+    if (engine_in_reset || !beat.kept || beat.epoch != engine_epoch) return 1'b0;
+    if (!beat.is_primitive)
+      return beat.completes && number_after(beat.number, retire_number) && !queue_replaces(beat.number)
+             && queue_tags.size() >= QUEUE_PLACES;
+    distance = beat.number - retire_number;
+    return distance >= 16'(RING_ENTRIES) && distance < 16'(AFTER_SPAN);
+  endfunction
+
+  function automatic string beat_text(input held_beat_t beat);
+    if (beat.is_primitive)
+      return $sformatf("primitive %0d of line %0d, retire point %0d", beat.number, beat.line, retire_number);
+    if (beat.completes)
+      return $sformatf("configuration beat of line %0d completing a packet tagged %0d, %0d packets held, retire point %0d",
+                       beat.line, beat.number, queue_tags.size(), retire_number);
+    return $sformatf("configuration beat of line %0d", beat.line);
+  endfunction
+
+  // --------------------------------------------------------------------------
   // West: beats sent and credits returned
   // --------------------------------------------------------------------------
 
@@ -540,12 +640,16 @@ module rast_engine_tb;
   task automatic observe_west();
     stream_line_t line;
     held_beat_t   oldest;
+    held_beat_t   arrived;
     bit           forwarded_at_once;
+    bit           credit_seen;
+    int           index;
 
     if (outputs_shifted) return;
 
     // Credits come back in arrival order, two cycles after arrival for a beat that can leave at once
-    if (str_in_credit === 1'b1 && !row_in_reset) begin
+    credit_seen = str_in_credit === 1'b1 && !row_in_reset;
+    if (credit_seen) begin
       west_credits++;
       credits_returned++;
       progress = 1'b1;
@@ -555,6 +659,8 @@ module rast_engine_tb;
         if (cycle - oldest.arrival < CREDIT_CYCLES)
           fail($sformatf("credit returned %0d cycles after the beat of cycle %0d", cycle - oldest.arrival, oldest.arrival));
         if (oldest.prompt) prompt_credits++;
+        if (oldest.completes && oldest.kept && oldest.epoch == engine_epoch && !engine_in_reset)
+          queue_accept(oldest.number);
       end
     end else if (!row_in_reset && input_queue.size() > 0 && input_queue[0].prompt
                  && input_queue[0].arrival + CREDIT_CYCLES == cycle) begin
@@ -569,7 +675,22 @@ module rast_engine_tb;
       // at most per cycle, a free credit also means that every earlier beat leaves in time.
       forwarded_at_once = credits_held + int'(credit_now) - beats_ahead >= 1;
       forward_queue.push_back('{driven_line, cycle, forwarded_at_once ? cycle + FORWARD_CYCLES : -1});
-      input_queue.push_back('{cycle, forwarded_at_once && local_at_once(line)});
+
+      // Packet assembly by beat index
+      arrived = '{cycle, forwarded_at_once && local_at_once(line), driven_line, !line.beat_type[0], 1'b0,
+                  primitive_number, !engine_in_reset, engine_epoch};
+      index   = int'(line.data[259:258]);
+      if (!line.beat_type[0] || engine_in_reset) begin
+        packet_next_beat = -1;
+      end else if (index == 0) begin
+        packet_next_beat = 1;
+      end else if (index == packet_next_beat) begin
+        arrived.completes = index == 3;
+        packet_next_beat  = index == 3 ? -1 : index + 1;
+      end else begin
+        packet_next_beat = -1;
+      end
+      input_queue.push_back(arrived);
 
       if (line.beat_type[0] == 1'b0) begin
         primitive_beat[primitive_number] = beats_sent;
@@ -589,6 +710,19 @@ module rast_engine_tb;
         send_from   = cycle + 1 + (line_pointer < stream_count ? longint'(stream_line(line_pointer).gap) : 0);
       end
       progress = 1'b1;
+    end
+
+    // Stream stopped without cause. A cycle counts while the oldest beat has left east, or holds
+    // an east credit, and neither a full ring nor four held packets keep it from its local write.
+    // The limit leaves slack for the head's lag behind the footprints taken.
+    if (credit_seen || row_in_reset || input_queue.size() == 0) begin
+      owed_wait = 0;
+    end else if ((input_queue.size() > forward_queue.size() || east_credits > 0) && !beat_held_by_rules(input_queue[0])) begin
+      owed_wait++;
+      if (owed_wait > longest_owed_wait) longest_owed_wait = owed_wait;
+      if (owed_wait > HOLD_LIMIT)
+        fail($sformatf("stream stopped: the beat of cycle %0d (%s) has waited %0d cycles for its west credit with nothing to hold it",
+                       input_queue[0].arrival, beat_text(input_queue[0]), owed_wait));
     end
   endtask
 
@@ -634,6 +768,16 @@ module rast_engine_tb;
                      forward_queue[0].line, forward_queue[0].arrival, FORWARD_CYCLES));
     end
 
+    // Forwarding never waits for the local write, so a beat stops east only for want of a credit
+    if (str_out_valid === 1'b1 || forward_queue.size() == 0) begin
+      forward_wait = 0;
+    end else if (east_credits > 0 && cycle - forward_queue[0].arrival >= FORWARD_CYCLES) begin
+      forward_wait++;
+      if (forward_wait > HOLD_LIMIT)
+        fail($sformatf("stream stopped: the beat of line %0d, arrived in cycle %0d, not forwarded in %0d cycles with an east credit held",
+                       forward_queue[0].line, forward_queue[0].arrival, forward_wait));
+    end
+
     if (credit_now) east_credits++;
     if (east_credits > CREDITS) east_credits = CREDITS;
   endtask
@@ -659,33 +803,50 @@ module rast_engine_tb;
   // North: footprints taken
   // --------------------------------------------------------------------------
 
+  // Primitive number arrived and its credit returned, at the latest in this cycle
+  function automatic bit credited(input logic [15:0] number);
+    logic [15:0] distance;
+    distance = primitive_number - number;
+    return distance >= 16'd1 && distance <= 16'd32767 && primitive_beat[number] >= 0
+           && credits_returned > primitive_beat[number];
+  endfunction
+
   task automatic observe_footprints();
     footprint_line_t entry;
     logic [15:0]     seq;
     logic [15:0]     distance;
+    bit              kept;
     bit              timed;
 
     if (!(fp_valid && fp_ready === 1'b1 && !row_in_reset && !engine_in_reset && !outputs_shifted)) return;
 
     entry = footprint_line(footprint_pointer);
     seq   = entry.data[43:28];
+    kept  = int'(entry.group) >= engine_epoch;
     if (first_cycle_after) first_cycle_fp_taken++;
 
-    // Latency is bounded only for footprints whose primitive was written before they were taken
+    // Latency is bounded for a footprint taken after the credits of its own primitive and of the
+    // primitives of every earlier footprint had returned. A footprint dropped after rst_n never
+    // waits for its primitive, and footprints lost in a reset hold nothing back.
     distance = primitive_number - seq;
-    timed    = !entry.data[44] && distance >= 16'd1 && distance <= 16'd32767
-               && primitive_beat[seq] >= 0 && credits_returned > primitive_beat[seq];
+    while (uncredited.size() > 0 && credited(uncredited[0])) void'(uncredited.pop_front());
+    timed = 1'b0;
+    if (!entry.data[44] && kept) begin
+      timed = credited(seq) && uncredited.size() == 0;
+      if (!credited(seq)) uncredited.push_back(seq);
+    end
 
     if (entry.data[44]) markers_taken++;
     else footprints_taken++;
 
     // Its read can hold local writes, and unless it is dropped it sets the retire pointer
     reads_quiet_from = cycle + READ_SETTLE;
-    if (int'(entry.group) >= engine_epoch) begin
+    if (kept) begin
       retire_number = seq;
+      queue_reach();
       if (!entry.data[44] && !(distance >= 16'd1 && distance <= 16'd32767)) waiting_numbers.push_back(seq);
     end
-    if (entry.coverage_index != NO_COVERAGE && int'(entry.group) >= engine_epoch)
+    if (entry.coverage_index != NO_COVERAGE && kept)
       expected_queue.push_back('{int'(entry.coverage_index), footprint_pointer, cycle, timed});
 
     if (footprint_pointer == rate_first && rate_last > 0) begin
@@ -726,14 +887,17 @@ module rast_engine_tb;
 
     if (cov_valid === 1'b1 && cov_ready) begin
       if (expected_queue.size() == 0) begin
+        check_not_lost();
         fail($sformatf("unexpected coverage beat %h", cov_data));
         return;
       end
       expected = expected_queue.pop_front();
       beat     = coverage_memory[expected.coverage_index];
-      if (cov_data !== beat)
+      if (cov_data !== beat) begin
+        check_not_lost();
         fail($sformatf("coverage differs for footprint line %0d (%h), taken in cycle %0d\n  expected %h\n  received %h",
                        expected.footprint_line, footprint_line(expected.footprint_line).data, expected.taken, beat, cov_data));
+      end
       if (expected.timed) begin
         timed_footprints++;
         if (int'(cycle - expected.taken) > longest_footprint_latency)
@@ -750,6 +914,27 @@ module rast_engine_tb;
       hold_pending = 1'b1;
       hold_data    = cov_data;
     end
+
+    // Coverage that the latency bound makes due must have arrived by now, and so before any reset
+    // that would lose it. The oldest footprint that the bound covers is the first in the queue.
+    if (ready_mode == READY_ALWAYS && east_mode != EAST_SLOW) begin
+      foreach (expected_queue[position]) begin
+        if (!expected_queue[position].timed) continue;
+        if (cycle - expected_queue[position].taken >= LATENCY_LIMIT)
+          fail($sformatf("coverage of footprint line %0d, taken in cycle %0d, not delivered within %0d cycles",
+                         expected_queue[position].footprint_line, expected_queue[position].taken, LATENCY_LIMIT));
+        break;
+      end
+    end
+  endtask
+
+  // Lost beats delivered after a reset
+  task automatic check_not_lost();
+    foreach (lost_queue[position]) begin
+      if (coverage_memory[lost_queue[position].coverage_index] === cov_data)
+        fail($sformatf("coverage of footprint line %0d, taken in cycle %0d and lost in the reset from cycle %0d, delivered after that reset",
+                       lost_queue[position].footprint_line, lost_queue[position].taken, lost_queue[position].reset));
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -762,6 +947,15 @@ module rast_engine_tb;
     next_str_rst_n    = str_rst_n;
 
     // Entry: everything in flight in the engine is lost
+    if ((!str_rst_n && !row_in_reset) || (!rst_n && !engine_in_reset)) begin
+      foreach (expected_queue[position])
+        lost_queue.push_back('{expected_queue[position].coverage_index, expected_queue[position].footprint_line,
+                               expected_queue[position].taken, cycle + 1});
+      uncredited.delete();
+      queue_tags.delete();
+      queue_in_force   = 1'b0;
+      packet_next_beat = -1;
+    end
     if (!str_rst_n && !row_in_reset) begin
       expected_queue.delete();
       forward_queue.delete();
@@ -771,6 +965,8 @@ module rast_engine_tb;
       retire_number = 16'd0;
       hold_pending = 1'b0;
       presenting   = 1'b0;
+      owed_wait    = 0;
+      forward_wait = 0;
       beats_sent       = 0;
       credits_returned = 0;
       primitive_number = 16'd0;
@@ -798,6 +994,9 @@ module rast_engine_tb;
       if (engine_in_reset && !row_in_reset) begin
         engine_epoch++;
         retire_number = primitive_number;
+        queue_tags.delete();
+        queue_in_force   = 1'b0;
+        packet_next_beat = -1;
       end
       if (reset_phase == PHASE_RELEASING) begin
         reset_phase = PHASE_IDLE;
@@ -994,6 +1193,7 @@ module rast_engine_tb;
     $display("longest forwarding %0d cycles, longest wait for a west credit %0d cycles, footprints taken in the first cycle after a reset %0d",
              longest_forward, longest_credit_wait, first_cycle_fp_taken);
     $display("west credits checked at %0d cycles after arrival: %0d", CREDIT_CYCLES, prompt_credits);
+    $display("longest wait for a west credit with nothing to hold the beat %0d cycles, limit %0d", longest_owed_wait, HOLD_LIMIT);
     if (coverage_seen != longint'(coverage_count) && reset_count == 0)
       fail($sformatf("%0d coverage beats checked, the case has %0d", coverage_seen, coverage_count));
     if (longest_stream_latency == 0) fail("no beat was forwarded with an east credit free");
