@@ -52,7 +52,7 @@
       "+test=workload",
       "+test=markers",
       "+test=ahead",
-      "+test=ring",
+      "+test=ring,ring_last",
       "+test=latency",
       "+test=edges",
       "+test=window",

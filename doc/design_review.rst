@@ -186,6 +186,19 @@ run that shows the fix working. Run names are those of the engine testbench
        and start again after the next reset.
      - ``scan_shift``: shift entered while a coverage beat waits, then both
        resets and checked traffic.
+   * - V4
+     - Room in the ring came from the numbers of the cycle before with a
+       limit of 255, so a primitive that found 255 unretired after a pause
+       waited for a footprint or marker to move the head, against the
+       write rule of the Interface Description (a write waits only while
+       256 are unretired). Its credit was held until then.
+     - Low
+     - Room also holds with 255 unretired when no primitive is taken in
+       that cycle.
+     - ``ring_last``: cov_ready held low until the stream has been sent,
+       so that fp_ready falls and the head stays while 255 primitives
+       become unretired, then a primitive after a pause. Every run fails
+       a beat that waits over 64 cycles with nothing to hold it.
    * - L1
      - One M7 corridor over the whole middle of each tile column leaves
        the tiles' M6 strap pins, and the south band below them, fed only

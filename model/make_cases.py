@@ -24,6 +24,7 @@ SCAN_SHIFT   = 3
 # Coverage ready and east credit modes of the testbench
 READY_ALWAYS = 0
 READY_RANDOM = 1
+READY_HELD   = 2
 EAST_PROMPT  = 0
 EAST_TIED    = 1
 EAST_SLOW    = 2
@@ -1453,8 +1454,53 @@ def reset_delivery():
     return case
 
 
+def ring_last():
+    """The 256th unretired primitive arriving alone after a pause, with the retire pointer at 0.
+
+    Shader dispatch takes nothing until the whole stream has been sent, so the footprints of
+    primitive 0 fill the output FIFO and fp_ready falls. The markers that the coarse rasterizer
+    sends after 128 primitives without a footprint, and each time it has caught up, wait behind
+    the footprints not taken, so the retire pointer stays at 0 while primitives 1 to 254 are
+    written. Primitive 255 then finds 255 unretired and must be written although nothing moves
+    the pointer. The last primitive, after a longer pause, finds the ring full and is written
+    once coverage drains.
+    """
+    case = Case("ring_last", 120)
+    rng  = case.random
+    case.settings["ready_mode"] = READY_HELD
+    center = (900.0, 900.0)
+    config = random_config(rng, 3)
+    case.packet(config)
+
+    # More footprints of primitive 0 than the output FIFO holds
+    while True:
+        primitive, vertices = triangle(rng, *center, 64)
+        shape = [(fx, fy) for fx, fy in footprints_of(primitive, vertices)
+                 if coverage_beat(primitive, Footprint(0, fx, fy), config) is not None]
+        if len(shape) >= 192:
+            break
+    first = case.primitive(primitive)
+    for fx, fy in shape[:192]:
+        case.footprint(first, fx, fy)
+
+    # Primitives 1 to 254 without a footprint
+    filler, _ = triangle(rng, *center, 6)
+    case.primitive(filler, copies=128)
+    case.marker(case.number, wait=len(case.lines))
+    case.primitive(filler, copies=126)
+    case.marker(case.number, wait=len(case.lines))
+
+    # Primitive 255 after a pause, then primitive 256 after a longer one
+    for pause in (40, 200):
+        number = add_triangle(case, rng, center, 6, gap=pause)
+        for fx, fy in case.shapes[number][:2]:
+            case.footprint(number, fx, fy)
+        case.marker(case.number, wait=len(case.lines))
+    return case
+
+
 TESTS = [workload, markers, ahead, ring, latency, edges, window, row_reset, engine_reset, mixed, reset_mix,
-         queue_reset, queue_lead, scan_shift, queue_wrap, queue_dense, queue_drop, reset_delivery]
+         queue_reset, queue_lead, scan_shift, queue_wrap, queue_dense, queue_drop, reset_delivery, ring_last]
 
 
 def main():

@@ -38,6 +38,7 @@ module rast_engine_tb;
   // Modes
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
+  localparam int READY_HELD   = 2;
   localparam int EAST_PROMPT  = 0;
   localparam int EAST_TIED    = 1;
   localparam int EAST_SLOW    = 2;
@@ -369,7 +370,7 @@ module rast_engine_tb;
     cycle_limit     = longint'(control[CONTROL_CYCLES]);
     reset_count     = int'(control[CONTROL_RESETS]);
     if (stream_count > STREAM_DEPTH || footprint_count > FOOTPRINT_DEPTH || coverage_count > COVERAGE_DEPTH
-        || !(ready_mode inside {READY_ALWAYS, READY_RANDOM}) || !(east_mode inside {EAST_PROMPT, EAST_TIED, EAST_SLOW})) begin
+        || !(ready_mode inside {READY_ALWAYS, READY_RANDOM, READY_HELD}) || !(east_mode inside {EAST_PROMPT, EAST_TIED, EAST_SLOW})) begin
       $display("case %s does not fit the testbench", test_name);
       $display("BENCH FAIL");
       $finish;
@@ -1143,11 +1144,14 @@ module rast_engine_tb;
     next_fp_data  = presenting ? footprint_line(footprint_pointer).data : '0;
   endtask
 
+  // In the held mode shader dispatch takes nothing until every stream line has been sent
   task automatic drive_south();
     if (reset_phase == PHASE_STALLED || inputs_held_for_shift()) begin
       next_cov_ready = 1'b0;
     end else if (ready_mode == READY_ALWAYS || force_ready) begin
       next_cov_ready = 1'b1;
+    end else if (ready_mode == READY_HELD) begin
+      next_cov_ready = line_pointer >= stream_count;
     end else if (cycle + 1 < ready_stall_until) begin
       next_cov_ready = 1'b0;
     end else begin
