@@ -53,6 +53,11 @@ Run 24 is the engine with the four-packet configuration queue: 24a is
 stopped after its tree stage (figures of that stage); 24b is the engine
 started again at 3f8dd5d, whose figures are those of the last stage that
 it reached in the session (record 24).
+Run 25 writes the queue's slot samples from a registered enable: 25a is
+``make signoff`` of 80e8601 in run 24's clone, whose engine was stopped in
+its tree stage for the ring fix of 9a51311 (figures of its placement);
+25b is ``make signoff`` of 9a51311, whose figures are those of the last
+stage that it reached in the session (record 25).
 
 ===  =====================  ===========  ========  ===========  ========  ========  ========  =====  =====  ==========
 No.  Run                    Commit       Level     Stage        WNS       TNS       Hold      Ovfl.  DRC    Cell area
@@ -84,6 +89,8 @@ No.  Run                    Commit       Level     Stage        WNS       TNS   
 23b  Third ECO pass         876ab7a      engine    final        +10.2     0         +10.5     0      --     77,644 um2
 24a  Queue RTL, 1st start   3487d19      engine    clock tree   -65.8     -3,045.6  -10.4     --     --     78,941 um2
 24b  Queue RTL, restarted   3f8dd5d      engine    ECO          -30.7     -292.7    -25.2     0      0      --
+25a  Sample write           80e8601      engine    placement    -27.3     -43.5     -34.5     --     --     77,880 um2
+25b  Ring room              9a51311      engine    det. route   -118.2    -3,664    -27.9     0      0      79,145 um2
 ===  =====================  ===========  ========  ===========  ========  ========  ========  =====  =====  ==========
 
 Open items
@@ -104,21 +111,18 @@ sign-off (run 14, fail) to SIGNOFF PASS (run 22). ``make signoff`` and the proje
 are in place. Every miss of a sign-off or a check below also stands in the
 sign-off's pending list with its figure.
 
-- Configuration queue (run 24). The queue keeps four packets in a ring
-  (commits f670e91, a714150 and 3f8dd5d; design review V2 and V3), and
-  no layout of it has reached the final stage. Run 24's engine read
-  -65.8 ps after its tree at the slot gates' enables, behind the
-  same-tag compares, which 3f8dd5d registers; started again it met
-  timing after its tree (+5.1 ps, +12.8 ps) and nearly at global route
-  (-6.9 ps, +11.1 ps, no overflow), routed clean at -62.8 ps and
-  -50.5 ps extracted, and its first ECO pass estimated -44.0 ps setup at
-  a slot gate's enable and +12.0 ps hold, and read -30.7 ps and -25.2 ps
-  on its extraction, 22 of 29 setup misses at the slot gates' enables
-  (record 24). Each slot's enable
-  reaches 92 to 97 gate copies spread over the die through about 330 ps
-  of wire buffers, from the stream's packet-valid logic; that path has no
-  margin left. The hold that remains with more packets than free places
-  stands in the pending list.
+- Configuration queue (runs 24 and 25). The queue keeps four packets in
+  a ring (commits f670e91, a714150 and 3f8dd5d; design review V2 and V3),
+  and no layout of it has reached the final stage. Run 24's first ECO
+  pass read -30.7 ps setup and -25.2 ps hold on extraction, 22 of 29
+  setup misses at the slot gates' enables, computed in the accept cycle
+  and spread over 92 to 97 gate copies (record 24). Commit 80e8601 writes
+  the samples a cycle later under a registered enable, and 9a51311 mends
+  the ring's room (design review V4). Run 25b routed clean at -118.2 ps
+  and -27.9 ps extracted, mostly the feeder's first sums clocked 161 ps
+  before their launch; the sample gates' enables read -25.4 ps, through
+  a chain of slew buffers (record 25). The hold that remains with more
+  packets than free places stands in the pending list.
 
 - Clean ``make signoff`` (run 23). From an empty build folder, the tile
   repeated runs 09 and 16 to the figure and passed its sign-off and
@@ -182,9 +186,10 @@ sign-off's pending list with its figure.
   20). Run 22's deck (234 of 1,170 windows, one of them over that via)
   found no marker.
 
-- Engine scan chains. The engine holds 12,495 flops, so its own eight
-  chains sit exactly at the 1,500-flop limit and 495 flops run ahead of
-  the tiles' chains.
+- Engine scan chains. The engine holds 14,886 flops with the
+  four-packet queue (run 25b's scan stage), so its own eight chains sit
+  exactly at the 1,500-flop limit and 2,886 flops run ahead of the
+  tiles' chains, 180 or 181 on each.
 
 - Mutants left alive. Each was found unreachable or without a difference
   at the ports that the specification forbids.

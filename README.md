@@ -19,49 +19,54 @@ macro: eight `rast_tile` partitions, one per sample index, under the
 run of `make signoff` with the project's checks passing, counts, and no
 such run exists yet. There is no release.
 
-- RTL: the configuration queue changed after the last layout runs. It
-  keeps four packets in a ring of slots (three after the head beside the
-  packet in force, four after a reset) where it kept two, so that a marker
-  lost to `rst_n` or a coarse rasterizer waiting at the lead bound no
-  longer stops the row (commits f670e91, a714150, 3f8dd5d); the RTL's
-  assertions stop in scan shift and capture. The engine's bench passes
-  (15 of 15, with the new runs `queue_reset`, `queue_lead`, `scan_shift`,
-  `queue_wrap` and `queue_dense`). More packets after the head than the
-  free places, before a footprint or marker, still hold the stream: this
+- RTL: the configuration queue keeps four packets in a ring of slots
+  (three after the head beside the packet in force, four after a reset)
+  where it kept two, so that a marker lost to `rst_n` or a coarse
+  rasterizer waiting at the lead bound no longer stops the row (commits
+  f670e91, a714150, 3f8dd5d); the RTL's assertions stop in scan shift and
+  capture. Commit 80e8601 writes a slot's samples in the cycle after the
+  accept, under a registered enable, for the timing of run 24. Commit
+  9a51311 writes a primitive that finds 255 unretired, which waited for
+  the head before (design review V4, found by the testbench's new stall
+  check). The engine's bench passes (15 of 15 at 7bf21fb, with the new
+  cases `queue_drop`, `reset_delivery` and `ring_last`), and so do
+  coverage and mutants. More packets after the head than the free
+  places, before a footprint or marker, still hold the stream: this
   stays open in the pending list.
 - Tile: unchanged by that RTL and signed off. `make signoff` from an empty
   build folder (run 23, flow of commit f1d08eb) rebuilt it to the same
   figures as runs 09 and 16 (+15.9 ps setup, +9.2 ps hold) and ended
-  `SIGNOFF PASS rast_tile: 26 passed`; its own checks passed.
-- Engine: no layout of the present RTL has reached sign-off (run 24,
-  below). Run 22's layout, of the earlier RTL, passed its sign-off
-  (`SIGNOFF PASS rast_engine: 29 passed`, +11.1 ps setup, +6.9 ps hold,
-  IR 1.08% and 1.01%, no DRC marker, record 22), with a first ECO pass
-  taken from an older run's database. Run 23, from an empty build folder,
-  stopped at the threshold swaps after the second ECO pass (-4.3 ps,
-  -20.8 ps); the third ECO pass of commit 876ab7a reached the final stage
-  at +10.2 ps and +10.5 ps (run 23b) with no sign-off run on it.
-- Run 24 (record 24), from an empty build folder: `make signoff` of
-  commit 3487d19 rebuilt the tile to the same figures and ended `SIGNOFF
-  PASS rast_tile: 26 passed`. The engine's tree stage ended at -65.8 ps,
-  at the enables of the queue's slot gates behind the new same-tag
-  compares; commit 3f8dd5d registers those compares. Started again, the
-  engine met +5.1 ps setup and +12.8 ps hold after its tree and -6.9 ps
-  and +11.1 ps at global route with no overflow, and routed with no DRC
-  violation at -62.8 ps and -50.5 ps extracted. Its first ECO pass
-  estimated -44.0 ps setup, again at a slot gate's enable (the gate's
-  copies across the die take about 330 ps of wire from one enable), and
-  +12.0 ps hold; its extraction read -30.7 ps and -25.2 ps, 22 of 29
-  setup misses at those enables. The run ended in the second pass with
-  the session, so the engine has no final stage, sign-off or checks of
-  the present RTL.
+  `SIGNOFF PASS rast_tile: 26 passed`; its own checks passed. Runs 24 and
+  25 repeated its sign-off and checks with the same result.
+- Engine: no layout of the present RTL has reached sign-off. Run 22's
+  layout, of the earlier RTL, passed its sign-off (`SIGNOFF PASS
+  rast_engine: 29 passed`, +11.1 ps setup, +6.9 ps hold, IR 1.08% and
+  1.01%, no DRC marker, record 22), with a first ECO pass taken from an
+  older run's database. Run 23, from an empty build folder, stopped at
+  the threshold swaps after the second ECO pass (-4.3 ps, -20.8 ps); the
+  third ECO pass of commit 876ab7a reached the final stage at +10.2 ps and
+  +10.5 ps (run 23b) with no sign-off run on it.
+- Run 24 (record 24), of the four-packet queue: its first ECO pass read
+  -30.7 ps setup and -25.2 ps hold on extraction, 22 of 29 setup misses
+  at the enables of the slot gates, whose copies spread over the die.
+- Run 25 (record 25), `make signoff` of 9a51311 in run 24's clone: the
+  engine read -0.3 ps after placement, -21.0 ps and -10.5 ps after its
+  tree and -18.8 ps and +13.4 ps at global route with no overflow, and
+  routed with no DRC violation at -118.2 ps setup and -27.9 ps hold
+  extracted. The worst misses are the feeder's first sums, clocked
+  161 ps before their launch; the slot gates' enables of run 24 are gone,
+  and the sample gates' enables read -25.4 ps.
+  Its first ECO pass balanced the clock leaves (groups from 353.0-577.7 ps
+  to 469.1-517.3 ps) and estimated +1.2 ps setup and +12.0 ps hold. Run 25
+  has not reached the engine's final stage, so there is no engine
+  sign-off or engine check of the present RTL.
 
 The figures below are those of run 22 for the engine, of the RTL before
 commit f670e91, and of runs 09, 16 and 23 for the tile, unless a row names
 another run. No flow script, setting or ECO script changed for the new
 RTL, since the engine's flow finds the queue's slots and gates by query:
 runs 22 and 23 ran at commits 9f3a049 and 876ab7a with the scripts that
-run 24 used, and none of them is left unused.
+runs 24 and 25 used, and none of them is left unused.
 
 The RTL was frozen at commit db34513. Commit 72ccd09 changed the stream,
 the output FIFO and the configuration queue, each for a clock-gate enable
@@ -81,8 +86,12 @@ a714150 replace the queue's two packets by a ring of four (a failing test
 of a lost marker and of the lead bound, design review V2) and stop the
 assertions in scan shift (V3); commit 3f8dd5d registers the ring's
 same-tag compares, since run 24's tree stage read -65.8 ps at the slot
-gates' enables behind them (same_tag_in_step holds them equal). Later RTL
-changes need a reason from a report, a review finding or a failing test.
+gates' enables behind them (same_tag_in_step holds them equal). Commit
+80e8601 writes the slots' samples a cycle after the accept from a
+registered enable (run 24's first ECO pass, -30.7 ps at the slot gates'
+copies; samples_settled states that no broadcast reads them early), and
+9a51311 mends the ring's room (V4, a failing test). Later RTL changes
+need a reason from a report, a review finding or a failing test.
 
 The outlines of the two levels are given below.
 
@@ -102,11 +111,11 @@ sign-offs of run 14, d582fd6 in run 17's sign-off and in `make ci`.
 |---|---|---|---|---|
 | Clock at SS, tile | 888.9 ps, slack >= 0 | +15.9 ps setup at SS, +9.2 ps hold at FF, signed off with extracted parasitics (layout repeated in runs 16 and 23, signed off again at 41124db and in run 23's `make signoff`) | runs 09, 16, 23 | f14fea9, 41124db, f1d08eb |
 | Clock at SS, engine | 888.9 ps, slack >= 0 | sign-off slack passes in both modes at SS, TT and FF (+11.1 ps setup, +6.9 ps hold); flat timing with the tiles' netlists +7.6 ps setup at SS, +6.6 ps hold at FF (func and shift) | run 22 | 9f3a049 |
-| Footprint rate | >= 97% | 101.07% (`TILE_PIXELS` = 8), the same with the four-packet queue | bench, workload | 72ccd09, d582fd6, 3f8dd5d |
+| Footprint rate | >= 97% | 102.23% (`TILE_PIXELS` = 8) with the ring's 256th write mended (101.07% before) | bench, workload | 7bf21fb (101.07%: 72ccd09, d582fd6, 3f8dd5d) |
 | Footprint to coverage | <= 28 cycles | 17 cycles in the workload, 21 worst over all runs | bench | 72ccd09, d582fd6 |
 | West to east | <= 3 cycles | 3 cycles in every run | bench | 72ccd09, d582fd6 |
-| Coverage of the RTL | >= 90% lines and branches | 100% and 100% at both levels | CI, run 14 | 72ccd09, d582fd6 |
-| Mutants caught | 85% of 30, 70% of 20 | tile 28/30 and 18/20; engine 27/30 and 17/20 with the four-packet queue (28/30 before) | CI, run 14; sign-off's mutants check | 72ccd09, d582fd6, 3487d19 |
+| Coverage of the RTL | >= 90% lines and branches | 100% and 100% at both levels (engine 716 lines, 208 branches) | CI, run 14; sign-off's coverage check | 72ccd09, d582fd6, 7bf21fb |
+| Mutants caught | 85% of 30, 70% of 20 | tile 28/30 and 18/20; engine 27/30 and 17/20 with the four-packet queue (28/30 before), the same survivors at 7bf21fb | CI, run 14; sign-off's mutants check | 72ccd09, d582fd6, 3487d19, 7bf21fb |
 | Tile utilization | 58%, square | 58.90% placed in an 86.40 um square core (within the rounding band) | run 09 | f14fea9 |
 | Engine outline | about 1.7:1 | 441.126 x 259.470 um (1.70:1) | run 11 | f43560c |
 | Channels between tiles | <= 10 um | 6.048 um between columns, 6.000 between rows, 6.048 east to the core edge | run 14 | 25e1a30 |
@@ -118,7 +127,7 @@ sign-offs of run 14, d582fd6 in run 17's sign-off and in `make ci`.
 | Clock insertion, skew | <= 595 ps, <= 100 ps | tile mean 250.3 ps, port skew 32.7 ps; engine with its tiles 553.3 ps latest and 75.1 ps spread over all 25,308 registers at SS (FF: 58.1 ps); port skew and clock-pin slew pass in the sign-off | runs 09, 22 | f14fea9, 9f3a049 |
 | Liberty against flat timing | within 10 ps | tile 4.8, 3.0 and 2.2 ps at SS, TT and FF (pass); engine 6.1, 4.5 and 4.8 ps from the flat hierarchy (pass; over the tile's views 10.8 ps at SS) | runs 14, 22 | writer 169a533, flat writer of record 22 |
 | X after reset | no unknown control output | 5 of 5 Icarus runs pass | `make check-xcheck` | not recorded |
-| Sign-off | SIGNOFF PASS at both levels in one `make signoff` | tile SIGNOFF PASS (27 passed, also at 41124db with the outline goal, and 26 in run 23's `make signoff`, where the lock was out of reach, and again in run 24); engine SIGNOFF PASS (29 passed) on a first ECO pass kept from run 20, of the RTL before f670e91; run 23's engine stopped at the threshold swaps (-4.3 ps, -20.8 ps); run 24's engine, of the present RTL, passed its first ECO pass (-30.7 ps setup, -25.2 ps hold, extracted) with no sign-off | runs 09, 16, 22, 23, 24 | f14fea9, 41124db, 9f3a049, f1d08eb, 3f8dd5d |
+| Sign-off | SIGNOFF PASS at both levels in one `make signoff` | tile SIGNOFF PASS (27 passed, also at 41124db with the outline goal, and 26 in run 23's `make signoff`, where the lock was out of reach, and again in run 24); engine SIGNOFF PASS (29 passed) on a first ECO pass kept from run 20, of the RTL before f670e91; run 23's engine stopped at the threshold swaps (-4.3 ps, -20.8 ps); run 24's engine, of the four-packet queue, passed its first ECO pass (-30.7 ps setup, -25.2 ps hold, extracted) with no sign-off; run 25's engine, of the present RTL, routed clean at -118.2 ps and -27.9 ps extracted (first ECO pass estimated at +1.2 ps and +12.0 ps), with no sign-off | runs 09, 16, 22, 23, 24, 25 | f14fea9, 41124db, 9f3a049, f1d08eb, 3f8dd5d, 9a51311 |
 
 ## Open
 
@@ -126,7 +135,7 @@ Each miss stands with its figure in the pending list of the sign-off, and
 its cause, fix and what remains are in the Open items section of the runs
 table.
 
-- No clean `make signoff` has reached both sign-offs, and no layout of the present RTL has reached the engine's final stage: run 24's engine passed its first ECO pass at -30.7 ps setup and -25.2 ps hold extracted, mostly at the enables of the configuration queue's slot gates (record 24). Run 22's sign-off and run 23's passes are of the RTL before f670e91. No release.
+- No clean `make signoff` has reached both sign-offs, and no layout of the present RTL has reached the engine's final stage: run 25's engine routed clean at -118.2 ps setup and -27.9 ps hold extracted, mostly the feeder's first sums clocked early, with the sample gates' enables at -25.4 ps behind a chain of slew buffers (record 25); its first ECO pass estimated +1.2 ps setup and +12.0 ps hold. Run 22's sign-off and run 23's passes are of the RTL before f670e91. No release.
 - The configuration queue still holds the stream when more packets with tags after the head arrive than it has free places (three, four after a reset) before a footprint or marker for this engine; the coarse rasterizer's rules do not oblige one (Interface Description, section 5.5).
 - Flat timing of two abutted engines has run only on run 23's routed second-pass engine (+315.6 ps setup, +60.8 ps hold across the hop), not on a final engine (record 23).
 - Mutants left alive (in the new queue, one that widens the count code of slot 0 changes no port; only the RTL assertion `count_in_step` sees it, and the mutation run compiles without assertions), the reset lag limit, the engine's chains at the 1,500-flop limit and the duplicate scripts not merged.
