@@ -130,8 +130,28 @@ The first ECO pass (flow unchanged since run 23):
   (``u_collector.pipe_half_key[72]``); hold repair: 402 endpoints, 176
   buffers, ending at +12.0 ps.
 
-Not done in this session: the first pass's own extraction, the second and
-third ECO passes, the threshold swaps, the final stage, the engine's
-views, its sign-off and its checks. ``make signoff`` was still running in
-the first pass's detailed route when this record was written, so its
-figures stop at the pass's estimate.
+The first pass took 2,958 s (32.6 GB). The second pass's extraction of
+it (``6_2_eco2_before``) read -81.5 ps setup (TNS -1,107.7 ps) and -1.9 ps
+hold (TNS -2.4 ps). A session on that database and extraction listed 49
+failing setup endpoints: 18 in the collector (``gather_valid`` and
+``gather_enable`` into ``pipe_half_key`` and ``pipe_half_index``, -81.5
+ps), 25 at the feeder's first sums and carries (-34.8 ps) and six others
+(-5.7 ps or better). None is at a slot or sample gate. The worst
+capture register is clocked 103 ps before its launch register::
+
+    518.46  518.46   clock network delay (propagated)
+     59.66  578.12 ^ u_collector.gather_valid[2]_reg/QN (SDFHx4_ASAP7_75t_SL)
+     ...              (15 gates and buffers, 767.3 ps)
+      0.89 1345.39 ^ u_collector.pipe_half_key[72]_reg/D (SDFHx1_ASAP7_75t_SL)
+    415.51 1304.41   clock network delay (propagated)
+    -18.46 1263.93   library setup time
+                     -81.47   slack (VIOLATED)
+
+The pass estimated that leaf's clock from unrouted clock wires; routed, it
+came 21 ps earlier than before the pass (436.6 ps), and the path lost
+the margin that the estimate gave it. The second pass balances the clock
+again on this extraction.
+
+Not done in this session: the second and third ECO passes, the threshold
+swaps, the final stage, the engine's views, its sign-off and its checks.
+``make signoff`` was in the second pass when this record was written.
