@@ -26,7 +26,7 @@ setup, -20.8 ps hold), and a third pass reached the final stage at +10.2 ps
 setup and +10.5 ps hold (run 23b) with no sign-off run on it. The
 configuration queue has since changed (four packets in place of two,
 Specification, section 3.2), and no layout of the present RTL has reached
-the final stage (run 25 reached the engine's first ECO pass).
+the final stage (run 25 reached the engine's third ECO pass).
 Figures below name the run that made them; those of the engine's layout
 are of run 22 unless another run is named.
 

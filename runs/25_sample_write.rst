@@ -152,6 +152,20 @@ came 21 ps earlier than before the pass (436.6 ps), and the path lost
 the margin that the estimate gave it. The second pass balances the clock
 again on this extraction.
 
-Not done in this session: the second and third ECO passes, the threshold
-swaps, the final stage, the engine's views, its sign-off and its checks.
-``make signoff`` was in the second pass when this record was written.
+The second pass balanced the leaves again, from 467.7-525.6 ps to
+479.2-525.6 ps in three rounds (15 delay buffers added, 10 removed). Its
+setup repair began at -39.7 ps at 101 endpoints after the balance and
+ended at +10.0 ps with none left (109 cells resized, 29 pin swaps); hold
+repair added 112 buffers and ended at +12.0 ps.
+The pass took 2,660 s (32.3 GB). The third pass's extraction of it
+(``6_2_eco3_before``) read -47.2 ps setup (TNS -357.3 ps) and -4.0 ps
+hold (TNS -8.7 ps). A session on it listed 24 failing setup endpoints:
+11 in the collector (``gather_valid`` and ``gather_enable`` into
+``pipe_half_key``, -47.2 ps, the capture clocked 55 ps before the launch),
+10 at the feeder's first sums and carries (-30.9 ps), three from the
+stream's ``local_select`` into an SRAM's write data (-16.3 ps) and three
+of -1.6 ps or better. The third pass, which repairs on that extraction
+with the clock left as it is, was starting when the session ended.
+
+Not done in this session: the third ECO pass, the threshold swaps, the
+final stage, the engine's views, its sign-off and its checks.

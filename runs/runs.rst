@@ -90,7 +90,7 @@ No.  Run                    Commit       Level     Stage        WNS       TNS   
 24a  Queue RTL, 1st start   3487d19      engine    clock tree   -65.8     -3,045.6  -10.4     --     --     78,941 um2
 24b  Queue RTL, restarted   3f8dd5d      engine    ECO          -30.7     -292.7    -25.2     0      0      --
 25a  Sample write           80e8601      engine    placement    -27.3     -43.5     -34.5     --     --     77,880 um2
-25b  Ring room              9a51311      engine    ECO          -81.5     -1,107.7  -1.9      0      0      --
+25b  Ring room              9a51311      engine    ECO          -47.2     -357.3    -4.0      0      0      --
 ===  =====================  ===========  ========  ===========  ========  ========  ========  =====  =====  ==========
 
 Open items
@@ -122,8 +122,9 @@ sign-off's pending list with its figure.
   and -27.9 ps extracted, mostly the feeder's first sums clocked 161 ps
   before their launch; the sample gates' enables read -25.4 ps, through
   a chain of slew buffers. Its first ECO pass read -81.5 ps and -1.9 ps
-  on its extraction, at collector leaves clocked 103 ps early and at the
-  feeder's first sums, none at a slot or sample gate (record 25). The hold that remains with more
+  on its extraction and its second -47.2 ps and -4.0 ps, at collector
+  leaves clocked early and at the feeder's first sums, none at a slot or
+  sample gate (record 25). The hold that remains with more
   packets than free places stands in the pending list.
 
 - Clean ``make signoff`` (run 23). From an empty build folder, the tile

@@ -59,7 +59,9 @@ such run exists yet. There is no release.
   Its first ECO pass balanced the clock leaves (groups from 353.0-577.7 ps
   to 469.1-517.3 ps) and estimated +1.2 ps setup and +12.0 ps hold; its
   extraction read -81.5 ps and -1.9 ps, at collector leaves clocked 103 ps
-  before their launch and at the feeder's first sums. Run 25
+  before their launch and at the feeder's first sums. The second pass's
+  extraction read -47.2 ps and -4.0 ps at 24 endpoints of the same kind.
+  Run 25
   has not reached the engine's final stage, so there is no engine
   sign-off or engine check of the present RTL.
 
@@ -129,7 +131,7 @@ sign-offs of run 14, d582fd6 in run 17's sign-off and in `make ci`.
 | Clock insertion, skew | <= 595 ps, <= 100 ps | tile mean 250.3 ps, port skew 32.7 ps; engine with its tiles 553.3 ps latest and 75.1 ps spread over all 25,308 registers at SS (FF: 58.1 ps); port skew and clock-pin slew pass in the sign-off | runs 09, 22 | f14fea9, 9f3a049 |
 | Liberty against flat timing | within 10 ps | tile 4.8, 3.0 and 2.2 ps at SS, TT and FF (pass); engine 6.1, 4.5 and 4.8 ps from the flat hierarchy (pass; over the tile's views 10.8 ps at SS) | runs 14, 22 | writer 169a533, flat writer of record 22 |
 | X after reset | no unknown control output | 5 of 5 Icarus runs pass | `make check-xcheck` | not recorded |
-| Sign-off | SIGNOFF PASS at both levels in one `make signoff` | tile SIGNOFF PASS (27 passed, also at 41124db with the outline goal, and 26 in run 23's `make signoff`, where the lock was out of reach, and again in run 24); engine SIGNOFF PASS (29 passed) on a first ECO pass kept from run 20, of the RTL before f670e91; run 23's engine stopped at the threshold swaps (-4.3 ps, -20.8 ps); run 24's engine, of the four-packet queue, passed its first ECO pass (-30.7 ps setup, -25.2 ps hold, extracted) with no sign-off; run 25's engine, of the present RTL, routed clean at -118.2 ps and -27.9 ps extracted (first ECO pass: -81.5 ps and -1.9 ps extracted), with no sign-off | runs 09, 16, 22, 23, 24, 25 | f14fea9, 41124db, 9f3a049, f1d08eb, 3f8dd5d, 9a51311 |
+| Sign-off | SIGNOFF PASS at both levels in one `make signoff` | tile SIGNOFF PASS (27 passed, also at 41124db with the outline goal, and 26 in run 23's `make signoff`, where the lock was out of reach, and again in run 24); engine SIGNOFF PASS (29 passed) on a first ECO pass kept from run 20, of the RTL before f670e91; run 23's engine stopped at the threshold swaps (-4.3 ps, -20.8 ps); run 24's engine, of the four-packet queue, passed its first ECO pass (-30.7 ps setup, -25.2 ps hold, extracted) with no sign-off; run 25's engine, of the present RTL, routed clean at -118.2 ps and -27.9 ps extracted (second ECO pass: -47.2 ps and -4.0 ps extracted), with no sign-off | runs 09, 16, 22, 23, 24, 25 | f14fea9, 41124db, 9f3a049, f1d08eb, 3f8dd5d, 9a51311 |
 
 ## Open
 
@@ -137,7 +139,7 @@ Each miss stands with its figure in the pending list of the sign-off, and
 its cause, fix and what remains are in the Open items section of the runs
 table.
 
-- No clean `make signoff` has reached both sign-offs, and no layout of the present RTL has reached the engine's final stage: run 25's engine routed clean at -118.2 ps setup and -27.9 ps hold extracted, mostly the feeder's first sums clocked early, with the sample gates' enables at -25.4 ps behind a chain of slew buffers (record 25); its first ECO pass read -81.5 ps setup and -1.9 ps hold on its extraction, at collector and feeder leaves clocked early. Run 22's sign-off and run 23's passes are of the RTL before f670e91. No release.
+- No clean `make signoff` has reached both sign-offs, and no layout of the present RTL has reached the engine's final stage: run 25's engine routed clean at -118.2 ps setup and -27.9 ps hold extracted, mostly the feeder's first sums clocked early, with the sample gates' enables at -25.4 ps behind a chain of slew buffers (record 25); its second ECO pass read -47.2 ps setup and -4.0 ps hold on its extraction, at collector and feeder leaves clocked early. Run 22's sign-off and run 23's passes are of the RTL before f670e91. No release.
 - The configuration queue still holds the stream when more packets with tags after the head arrive than it has free places (three, four after a reset) before a footprint or marker for this engine; the coarse rasterizer's rules do not oblige one (Interface Description, section 5.5).
 - Flat timing of two abutted engines has run only on run 23's routed second-pass engine (+315.6 ps setup, +60.8 ps hold across the hop), not on a final engine (record 23).
 - Mutants left alive (in the new queue, one that widens the count code of slot 0 changes no port; only the RTL assertion `count_in_step` sees it, and the mutation run compiles without assertions), the reset lag limit, the engine's chains at the 1,500-flop limit and the duplicate scripts not merged.
