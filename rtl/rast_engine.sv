@@ -134,6 +134,9 @@ module rast_engine
   logic                   head_held;
   logic [15:0]            hold_number;
   logic [15:0]            input_number;
+`ifndef SYNTHESIS
+  logic                   head_footprint;
+`endif
   logic                   needs_broadcast;
   logic [1:0]             needed_count_log2;
   logic                   broadcast_start;
@@ -166,6 +169,9 @@ module rast_engine
     .head_held         (head_held),
     .hold_number       (hold_number),
     .input_number      (input_number),
+`ifndef SYNTHESIS
+    .head_footprint    (head_footprint),
+`endif
     .needs_broadcast   (needs_broadcast),
     .needed_count_log2 (needed_count_log2),
     .broadcast_start   (broadcast_start),
@@ -186,6 +192,9 @@ module rast_engine
     .head_held         (head_held),
     .hold_number       (hold_number),
     .input_number      (input_number),
+`ifndef SYNTHESIS
+    .head_footprint    (head_footprint),
+`endif
     .needs_broadcast   (needs_broadcast),
     .needed_count_log2 (needed_count_log2),
     .broadcast_start   (broadcast_start),
