@@ -19,9 +19,6 @@ module rast_cfg_queue
   input  logic                   head_held,
   input  logic [15:0]            hold_number,
   input  logic [15:0]            input_number,
-`ifndef SYNTHESIS
-  input  logic                   head_footprint,  // checks only
-`endif
   output logic                   needs_broadcast,
   output logic [1:0]             needed_count_log2,
   input  logic                   broadcast_start,
@@ -368,12 +365,6 @@ module rast_cfg_queue
 
   tag_steady : assert property (@(posedge clk) disable iff (!reset_n || !reset_seen || test_enable)
     packet_valid |-> packet_tag == tag_before[0] && packet_tag == tag_before[1]);
-
-  // Tags are in stream order, so at most one slot holds the packet of the
-  // head's footprint. The slots are needed only for a footprint at the head:
-  // with none, input_number holds whatever fp_data carried last.
-  one_needed : assert property (@(posedge clk) disable iff (!reset_n || !reset_seen || test_enable)
-    head_footprint |-> $onehot0(slot_needed));
 
   // A broadcast never reads a slot that is being rewritten
   broadcast_stable : assert property (@(posedge clk) disable iff (!reset_n || !reset_seen || test_enable)

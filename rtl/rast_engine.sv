@@ -134,9 +134,6 @@ module rast_engine
   logic                   head_held;
   logic [15:0]            hold_number;
   logic [15:0]            input_number;
-`ifndef SYNTHESIS
-  logic                   head_footprint;
-`endif
   logic                   needs_broadcast;
   logic [1:0]             needed_count_log2;
   logic                   broadcast_start;
@@ -169,9 +166,6 @@ module rast_engine
     .head_held         (head_held),
     .hold_number       (hold_number),
     .input_number      (input_number),
-`ifndef SYNTHESIS
-    .head_footprint    (head_footprint),
-`endif
     .needs_broadcast   (needs_broadcast),
     .needed_count_log2 (needed_count_log2),
     .broadcast_start   (broadcast_start),
@@ -192,9 +186,6 @@ module rast_engine
     .head_held         (head_held),
     .hold_number       (hold_number),
     .input_number      (input_number),
-`ifndef SYNTHESIS
-    .head_footprint    (head_footprint),
-`endif
     .needs_broadcast   (needs_broadcast),
     .needed_count_log2 (needed_count_log2),
     .broadcast_start   (broadcast_start),
@@ -548,5 +539,18 @@ module rast_engine
     .cov_ready     (cov_ready),
     .released      (cov_release)
   );
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+`ifndef SYNTHESIS
+  // Tags are in stream order, so at most one slot holds the packet of the
+  // head's footprint. The slots count only for a footprint at the head: with
+  // none, the queue compares against whatever fp_data carried last.
+  one_needed : assert property (@(posedge clk)
+    disable iff (!engine_reset_n || !u_cfg_queue.reset_seen || test_enable)
+    u_fp_input.footprint |-> $onehot0(u_cfg_queue.slot_needed));
+`endif
 
 endmodule

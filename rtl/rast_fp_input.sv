@@ -33,9 +33,6 @@ module rast_fp_input
   output logic                      head_held,
   output logic [15:0]               hold_number,
   output logic [15:0]               input_number,
-`ifndef SYNTHESIS
-  output logic                      head_footprint,  // checks only
-`endif
   input  logic                      needs_broadcast,
   input  logic [1:0]                needed_count_log2,
   output logic                      broadcast_start,
@@ -338,8 +335,6 @@ module rast_fp_input
   // ==========================================================================
 
 `ifndef SYNTHESIS
-  assign head_footprint = footprint;
-
   // Registers power up with any value, so the checks start once a reset
   // has reached them. Scan shift and capture open every clock gate and
   // load state that no functional rule covers, so the checks stop while
