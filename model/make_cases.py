@@ -32,6 +32,15 @@ EAST_SLOW    = 2
 MAGIC         = 0xCA5E0001
 CONTROL_WORDS = 256
 
+# Kinds of footprint line, as the testbench reads them
+KIND_PLAIN     = 0
+KIND_LEAD      = 1
+KIND_LEAD_ONLY = 2
+KIND_ONCE      = 3
+KIND_IDLE      = 4
+LEAD_KINDS     = (KIND_LEAD, KIND_LEAD_ONLY)
+LEAD_SPAN      = SEQ_MODULUS // 2 - 1
+
 
 class CaseError(Exception):
     pass
@@ -52,13 +61,14 @@ class Line:
 
 class Entry:
 
-    def __init__(self, footprint, epoch, number, wait, gap, group):
+    def __init__(self, footprint, epoch, number, wait, gap, group, kind=KIND_PLAIN):
         self.footprint = footprint
         self.epoch     = epoch
         self.number    = number
         self.wait      = wait
         self.gap       = gap
         self.group     = group
+        self.kind      = kind
         self.coverage  = NO_COVERAGE
 
 
@@ -122,10 +132,22 @@ class Case:
     def footprint(self, number, fx, fy, wait=None, gap=0):
         self.add_entry(Footprint(number, fx, fy), number, wait, gap)
 
-    def marker(self, number, wait=None, gap=0, group=None):
-        self.add_entry(Footprint(number, retire=True), number, wait, gap, group)
+    def marker(self, number, wait=None, gap=0, group=None, kind=KIND_PLAIN):
+        self.add_entry(Footprint(number, retire=True), number, wait, gap, group, kind)
 
-    def add_entry(self, footprint, number, wait, gap, group=None):
+    def lead_marker(self, wait, number=0, only=False):
+        """A marker at the lead bound, sent while the next other entry waits for that bound.
+
+        Its number is taken from the stream when the testbench offers it. Unless only is set, the
+        marker is sent with number when the next entry does not wait, and with +old_rules.
+        """
+        self.marker(number, wait=wait, kind=KIND_LEAD_ONLY if only else KIND_LEAD)
+
+    def idle(self, number, gap=0):
+        """fp_data with this number and fp_valid low, until the next entry is offered."""
+        self.add_entry(Footprint(number), number, len(self.lines), gap, 0, KIND_IDLE)
+
+    def add_entry(self, footprint, number, wait, gap, group=None, kind=KIND_PLAIN):
         """group, when given, is the number of engine resets that end before the entry is taken.
 
         Otherwise it counts those that end before the entry's primitive is sent.
@@ -133,7 +155,7 @@ class Case:
         if wait is None:
             lines = self.prim_lines[self.epoch]
             wait  = lines[number] + 1 if number < len(lines) else len(self.lines)
-        self.entries.append(Entry(footprint, self.epoch, number, wait, gap, group))
+        self.entries.append(Entry(footprint, self.epoch, number, wait, gap, group, kind))
 
     # Resets: the trigger line is sent in the cycle the reset is driven low
     def engine_reset(self, minimum=4):
@@ -177,6 +199,8 @@ class Case:
             line  = lines[entry.number] if entry.number < len(lines) else len(self.lines)
             if entry.group is None:
                 entry.group = sum(1 for resume in engine_resumes if resume <= line)
+            if entry.kind in (KIND_LEAD_ONLY, KIND_IDLE):
+                continue
             sent_before = bisect.bisect_left(lines, entry.wait)
             if entry.number - sent_before >= SEQ_MODULUS // 2 - 1:
                 raise CaseError(f"{self.name}: footprint for {entry.number} is too far ahead")
@@ -191,6 +215,7 @@ class Case:
         line     = 0
         position = 0
         group    = 0
+        self.last_offered = None
         for reset in self.resets + [None]:
             if reset is None:
                 stop, stop_fp = len(self.lines), len(self.entries)
@@ -211,23 +236,68 @@ class Case:
                 for index in range(reset.trigger, reset.resume):
                     self.send(engine, index)
                 engine.engine_reset_end()
+                self.offer_again(engine, position, reset.resume)
                 group += 1
             else:
                 engine.row_reset()
                 position = reset.resume_fp
+                self.last_offered = None
             line = reset.resume
 
     def feed(self, engine, line, stop, position, stop_fp):
         """Stream lines and footprints in the order the testbench can present them."""
         for index in range(line, stop):
             while position < stop_fp and self.entries[position].wait <= index:
-                engine.footprint(self.entries[position].footprint.encode(), position)
+                self.offer(engine, position)
                 position += 1
             self.send(engine, index, check=True)
         while position < stop_fp:
-            engine.footprint(self.entries[position].footprint.encode(), position)
+            self.offer(engine, position)
             position += 1
         return position
+
+    # Lead markers take the bound of their wait line here, and the stream's bound in the testbench.
+    # Both lie before the entry that waits, so every footprint reads the same primitive and packet.
+    def lead_bound(self, epoch, line):
+        return bisect.bisect_left(self.prim_lines[epoch], line) - 1 + LEAD_SPAN
+
+    def lead_wait(self, position, epoch, bound):
+        for entry in self.entries[position:]:
+            if entry.kind not in LEAD_KINDS + (KIND_IDLE,):
+                return entry.epoch == epoch and entry.number > bound
+        return False
+
+    def offered(self, position):
+        """The word that the testbench offers for an entry, or None."""
+        entry = self.entries[position]
+        if entry.kind == KIND_IDLE:
+            return None
+        if entry.kind in LEAD_KINDS:
+            bound = self.lead_bound(entry.epoch, entry.wait)
+            if self.lead_wait(position + 1, entry.epoch, bound):
+                return Footprint(bound, retire=True).encode()
+            if entry.kind == KIND_LEAD_ONLY:
+                return None
+        return entry.footprint.encode()
+
+    def offer(self, engine, position):
+        word = self.offered(position)
+        if word is not None:
+            engine.footprint(word, position)
+            self.last_offered = (position, word)
+
+    def offer_again(self, engine, position, resume):
+        """Markers due again after the end of rst_n, offered before the stream resumes."""
+        if self.last_offered is None:
+            return
+        last, word = self.last_offered
+        entry = self.entries[last]
+        if entry.kind == KIND_ONCE:
+            engine.footprint(word)
+        elif entry.kind in LEAD_KINDS and word != entry.footprint.encode():
+            bound = self.lead_bound(entry.epoch, resume)
+            if self.lead_wait(position, entry.epoch, bound):
+                engine.footprint(Footprint(bound, retire=True).encode())
 
     def send(self, engine, index, check=False):
         line = self.lines[index]
@@ -253,7 +323,7 @@ class Case:
         if any(entry.group >= 1 << 8 or entry.wait >= 1 << 20 or entry.gap >= 1 << 12 for entry in self.entries):
             raise CaseError(f"{self.name}: a footprint line's group, wait or gap does not fit the testbench")
         stream = [f"{(line.copies - 1) << 352 | line.gap << 336 | line.kind << 332 | line.data:092x}" for line in self.lines]
-        footprints = [f"{entry.coverage << 88 | entry.group << 80 | entry.wait << 60 | entry.gap << 48 | entry.footprint.encode():026x}"
+        footprints = [f"{entry.coverage << 88 | entry.group << 80 | entry.wait << 60 | entry.gap << 48 | entry.kind << 45 | entry.footprint.encode():026x}"
                       for entry in self.entries]
         coverage = [f"{beat:064x}" for beat in self.beats]
 
@@ -1046,8 +1116,9 @@ def queue_reset():
     is entered with a lone configuration beat, which takes no number, so that primitive 10 is
     the first to arrive after it (R = 10) and the retire point restarts there. Primitive 10,
     packet 11, primitive 11, packet 12, primitive 12, packet 13 and primitive 13 then arrive at
-    one beat per clock. Nothing else is sent, so all three packets after the retire point must
-    find a place in the queue, or the stream stops for good.
+    one beat per clock. The coarse rasterizer sends marker 14 again 40 cycles after the end and
+    nothing else, so all three packets after the retire point must find a place in the queue
+    before it, or the stream stops for good.
     """
     case = Case("queue_reset", 113)
     rng  = case.random
@@ -1063,10 +1134,10 @@ def queue_reset():
 
     # Both markers are taken before the engine reset, ahead of the primitives they name
     case.marker(10, group=0)
-    case.marker(14, group=0)
+    case.marker(14, gap=40, group=0, kind=KIND_ONCE)
 
     case.engine_reset(minimum=2)
-    case.line(CONFIGURATION, random_config(rng, 3).beat(1), gap=60)
+    case.line(CONFIGURATION, random_config(rng, 3).beat(1), gap=100)
     case.engine_reset_end()
     for _ in range(3):
         add_triangle(case, rng, center, 6)
@@ -1499,8 +1570,189 @@ def ring_last():
     return case
 
 
+def marker_again():
+    """A marker lost to rst_n, with five packets after the retire point.
+
+    Primitives 0 to 9 are read, one footprint each, and marker 10 retires them. Primitive 10, then
+    five packets each followed by a primitive, 26 beats in all, wait west of the engine. The
+    coarse rasterizer has received them, names none of them, and sends marker 16, which is taken.
+    rst_n is low for two cycles about 20 cycles later, entered with a lone configuration beat so
+    that primitive 10 is the first to arrive after it (R = 10), and the 26 beats arrive one a
+    clock from the first cycle after the end. Packets 11 to 14 take the four places beside the
+    reset configuration, and packet 15 holds the stream until marker 16, which the coarse
+    rasterizer sends again 40 cycles after the end, reaches the head.
+    """
+    case = Case("marker_again", 121)
+    rng  = case.random
+    case.settings["stall_limit"] = 40
+    center = (-2700.0, -1600.0)
+    for _ in range(10):
+        center = wander(rng, center)
+        add_triangle(case, rng, center, 6)
+    for number in range(10):
+        case.footprint(number, *covered(case, number, Config()), wait=len(case.lines))
+
+    # Both markers are taken before the reset, and the second is due again after it
+    case.marker(10, group=0)
+    case.marker(16, gap=40, group=0, kind=KIND_ONCE)
+
+    case.engine_reset(minimum=2)
+    case.line(CONFIGURATION, random_config(rng, 3).beat(1), gap=85)
+    case.engine_reset_end()
+    for _ in range(5):
+        add_triangle(case, rng, center, 6)
+        case.packet(random_config(rng, rng.randrange(1, 4)))
+    add_triangle(case, rng, center, 6)
+    return case
+
+
+def markers_after(case, filler, last, end, number):
+    """Unnamed primitives up to end, with a marker for number whenever 128 have entered since the
+    footprint for last."""
+    mark = last + 128
+    while case.number < end:
+        upto = min(mark + 1, end)
+        case.primitive(filler, copies=upto - case.number)
+        if upto == mark + 1:
+            case.marker(number, wait=len(case.lines))
+            mark += 128
+
+
+def lead_packets():
+    """The lead bound with a packet in force and four packets after the retire point.
+
+    Packet 0 is in force from the first footprint on, and marker 10 retires primitives 0 to 9.
+    The coarse rasterizer then gets primitive 10, packet 11, primitive 11 and so on to packet 14
+    and primitive 14, 33,000 primitives that it does not name, and primitive 33,015 with one
+    footprint, evaluated with packet 14. Packets 11 to 13 take the three places beside packet 0,
+    and packet 14 holds the stream until the head reaches 11. The footprint may not be sent
+    before primitive 248 has entered. The coarse rasterizer has handled the primitives before it
+    once the input buffer has filled behind packet 14, and from then on it waits for the lead
+    bound: its marker there releases the stream, and the marker due when 128 primitives have
+    entered since primitive 9 is another one.
+    """
+    case = Case("lead_packets", 122)
+    rng  = case.random
+    case.settings["stall_limit"] = 40
+    center = (2900.0, 1300.0)
+    first  = random_config(rng, 3)
+    case.packet(first)
+    for _ in range(10):
+        center = wander(rng, center)
+        number = add_triangle(case, rng, center, 6)
+        case.footprint(number, *covered(case, number, first))
+    case.marker(10)
+
+    # Primitives 10 to 14 with four packets between them, once coverage has drained
+    configs = []
+    add_triangle(case, rng, center, 6, gap=60)
+    for _ in range(4):
+        configs.append(random_config(rng, 3))
+        case.packet(configs[-1])
+        add_triangle(case, rng, center, 6)
+
+    # The wait for the lead bound begins with primitives 15 to 17 in the input buffer
+    far = 248 + LEAD_SPAN
+    target, (fx, fy) = telling(rng, center, [configs[-1], Config(), first] + configs[:-1])
+    filler, _ = triangle(rng, *center, 6)
+    case.primitive(filler, copies=3)
+    case.lead_marker(len(case.lines), only=True)
+    case.primitive(filler, copies=137 - 17)
+    case.lead_marker(len(case.lines), number=10)
+    case.primitive(filler, copies=248 - 137)
+    case.footprint(far, fx, fy, wait=len(case.lines))
+
+    # Every primitive received is handled once primitive 249 has entered
+    case.lead_marker(len(case.lines), only=True)
+    case.primitive(filler)
+    case.marker(far + 1, wait=len(case.lines), kind=KIND_ONCE)
+    markers_after(case, filler, 248, far, far + 1)
+    case.primitive(target)
+    return case
+
+
+def lead_ring():
+    """The lead bound while the ring fills, with no packet and no reset.
+
+    Primitives 0 to 9 are read, one footprint each, and marker 10 retires them. The coarse
+    rasterizer then gets primitives 10 to 33,266, with one footprint for 10 and one for 33,266.
+    Its marker after 128 primitives (137) can name no more than 10, and it sends the footprint
+    for 10 when primitive 210 has entered. The footprint for 33,266 may not be sent before
+    primitive 499 has entered, so the coarse rasterizer waits for the lead bound from then on,
+    and its markers there, as the wait begins and when 338 and 466 have entered, retire the
+    ring. Without them the ring fills with primitives 10 to 265 and the stream stops.
+    """
+    case = Case("lead_ring", 123)
+    rng  = case.random
+    case.settings["stall_limit"] = 40
+    center = (-900.0, 3500.0)
+    for _ in range(10):
+        center = wander(rng, center)
+        primitive, (fx, fy) = telling(rng, center, [Config()])
+        case.footprint(case.primitive(primitive), fx, fy)
+    case.marker(10)
+
+    # Primitive 10 and its footprint at 210, once coverage has drained
+    filler, _ = triangle(rng, *center, 6)
+    primitive, (fx, fy) = telling(rng, center, [Config()])
+    first = case.primitive(primitive, gap=60)
+    case.primitive(filler, copies=137 - first)
+    case.marker(first, wait=len(case.lines))
+    case.primitive(filler, copies=210 - 137)
+    case.footprint(first, fx, fy, wait=len(case.lines))
+
+    # Lead markers until primitive 499 has entered
+    case.lead_marker(len(case.lines), only=True)
+    for mark in (338, 466):
+        case.primitive(filler, copies=mark + 1 - case.number)
+        case.lead_marker(len(case.lines), number=first + 1)
+    case.primitive(filler, copies=500 - case.number)
+    far = 499 + LEAD_SPAN
+    target, (fx, fy) = telling(rng, center, [Config()])
+    case.footprint(far, fx, fy, wait=len(case.lines))
+
+    # Every primitive received is handled once primitive 500 has entered
+    case.lead_marker(len(case.lines), only=True)
+    case.primitive(filler)
+    case.marker(far + 1, wait=len(case.lines), kind=KIND_ONCE)
+    markers_after(case, filler, 499, far, far + 1)
+    case.primitive(target)
+    return case
+
+
+def idle_data():
+    """fp_data changing while fp_valid is low, with two packets waiting.
+
+    Packets A, B and C are tagged 0, 1 and 2, each followed by one primitive. The footprint for 0
+    is taken and its coverage delivered, so A is in force while B and C wait. fp_data then
+    carries primitive number 49,154 for 30 cycles with fp_valid low, while the engine holds no
+    footprint and raises fp_ready. Tags 0 and 1 compare as after that number and tag 2 as at or
+    before it. The footprints for 1 and 2 that follow must get B and C.
+    """
+    case = Case("idle_data", 124)
+    rng  = case.random
+    case.settings["stall_limit"] = 40
+    center  = (1100.0, -2200.0)
+    configs = [random_config(rng, 3) for _ in range(3)]
+    picks   = []
+    for place, config in enumerate(configs):
+        case.packet(config)
+        center = wander(rng, center)
+        primitive, footprint = telling(rng, center, [config] + configs[:place] + configs[place + 1:] + [Config()])
+        picks.append((case.primitive(primitive), footprint))
+
+    number, (fx, fy) = picks[0]
+    case.footprint(number, fx, fy, wait=len(case.lines))
+    case.idle(49154, gap=40)
+    for position, (number, (fx, fy)) in enumerate(picks[1:]):
+        case.footprint(number, fx, fy, gap=30 if position == 0 else 0)
+    case.marker(case.number)
+    return case
+
+
 TESTS = [workload, markers, ahead, ring, latency, edges, window, row_reset, engine_reset, mixed, reset_mix,
-         queue_reset, queue_lead, scan_shift, queue_wrap, queue_dense, queue_drop, reset_delivery, ring_last]
+         queue_reset, queue_lead, scan_shift, queue_wrap, queue_dense, queue_drop, reset_delivery, ring_last,
+         marker_again, lead_packets, lead_ring, idle_data]
 
 
 def main():

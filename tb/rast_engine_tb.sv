@@ -66,8 +66,22 @@ module rast_engine_tb;
   localparam int QUEUE_PLACES   = 4;
   localparam int AFTER_SPAN     = 16384;
   localparam int HOLD_LIMIT     = 64;
+  localparam int STUCK_LIMIT    = 16;
   localparam int  LATENCY_LIMIT = 28;
   localparam real RATE_LIMIT    = 97.0;
+  localparam int  LEAD_SPAN     = 32767;
+  localparam int  DROP_SPAN     = 28672;
+
+  // Kinds of footprint line. A lead marker names the last primitive sent west plus 2^15 - 1, and
+  // goes out only while the next other line lies beyond that bound: a LEAD line then takes that
+  // number under the amended rules and keeps its own otherwise, a LEAD_ONLY line is sent only
+  // then, and never with +old_rules. A ONCE marker is sent again after each end of rst_n. An IDLE
+  // line is no transfer: its data stays on fp_data with fp_valid low until the next offer.
+  localparam int KIND_PLAIN     = 0;
+  localparam int KIND_LEAD      = 1;
+  localparam int KIND_LEAD_ONLY = 2;
+  localparam int KIND_ONCE      = 3;
+  localparam int KIND_IDLE      = 4;
 
   typedef struct packed {
     logic [15:0]  extra_copies;
@@ -81,7 +95,7 @@ module rast_engine_tb;
     logic [7:0]  group;
     logic [19:0] wait_line;
     logic [11:0] gap;
-    logic [2:0]  unused;
+    logic [2:0]  kind;
     logic [44:0] data;
   } footprint_line_t;
 
@@ -252,11 +266,28 @@ module rast_engine_tb;
   longint     beats_forwarded;
 
   // Coarse rasterizer
-  int     footprint_pointer;
-  bit     presenting;
-  longint present_from;
-  longint footprints_taken;
-  longint markers_taken;
+  int          footprint_pointer;
+  bit          presenting;
+  longint      present_from;
+  longint      footprints_taken;
+  longint      markers_taken;
+  logic [44:0] offered_data;
+  bit          offered_lead;
+  bit          offering_again;
+  int          taken_kind;
+  bit          taken_lead;
+  logic [44:0] taken_data;
+  int          taken_gap;
+  bit          again_due;
+  bit          again_lead;
+  logic [44:0] again_data;
+  longint      again_from;
+  longint      lead_markers;
+  longint      markers_again;
+  bit          idle_held;
+  logic [44:0] idle_data;
+  logic [31:0] idle_state;
+  int          stuck_wait;
 
   // Primitives named by footprints taken before their credits returned
   logic [15:0] uncredited [$];
@@ -310,6 +341,7 @@ module rast_engine_tb;
   bit     next_case  = 1'b0;
   string  test_name;
   int     seed = 1;
+  bit     old_rules;
   real    period_ns = 0.8889;
   int     stream_count;
   int     footprint_count;
@@ -332,6 +364,10 @@ module rast_engine_tb;
     end
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
+
+    // The footprint driver without the markers of the amended Interface Description 5.2
+    old_rules = $test$plusargs("old_rules");
+    if (old_rules) $display("+old_rules: no lead marker and no marker sent again after rst_n");
 
     first = 0;
     for (int position = 0; position <= test_list.len(); position++) begin
@@ -378,6 +414,13 @@ module rast_engine_tb;
     $readmemh({"tests/cases/", test_name, ".stream.hex"}, stream_memory);
     $readmemh({"tests/cases/", test_name, ".footprints.hex"}, footprint_memory);
     $readmemh({"tests/cases/", test_name, ".coverage.hex"}, coverage_memory);
+    for (int index = 0; index < footprint_count; index++) begin
+      if (!(int'(footprint_line(index).kind) inside {[KIND_PLAIN:KIND_IDLE]})) begin
+        $display("case %s: footprint line %0d has an unknown kind", test_name, index);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    end
 
     $display("test %s seed %0d: %0d stream lines, %0d footprint lines, %0d coverage beats, %0d resets",
              test_name, seed, stream_count, footprint_count, coverage_count, reset_count);
@@ -451,6 +494,24 @@ module rast_engine_tb;
     present_from      = 0;
     footprints_taken  = 0;
     markers_taken     = 0;
+    offered_data      = '0;
+    offered_lead      = 1'b0;
+    offering_again    = 1'b0;
+    taken_kind        = KIND_PLAIN;
+    taken_lead        = 1'b0;
+    taken_data        = '0;
+    taken_gap         = 0;
+    again_due         = 1'b0;
+    again_lead        = 1'b0;
+    again_data        = '0;
+    again_from        = 0;
+    lead_markers      = 0;
+    markers_again     = 0;
+    idle_held         = 1'b0;
+    idle_data         = '0;
+    idle_state        = 32'h2545F491 ^ (32'(seed) * 32'h9E3779B9);
+    if (idle_state == 0) idle_state = 32'h1;
+    stuck_wait        = 0;
     uncredited.delete();
 
     // Shader dispatch
@@ -531,6 +592,18 @@ module rast_engine_tb;
     logic [351:0] payload;
     for (int word = 0; word < 11; word++) payload[32*word +: 32] = random_next();
     return payload[331:0];
+  endfunction
+
+  // Own sequence for fp_data in idle cycles, so that the other random choices stay as they were
+  function automatic logic [44:0] idle_random();
+    logic [63:0] word;
+    for (int half = 0; half < 2; half++) begin
+      idle_state = idle_state ^ (idle_state << 13);
+      idle_state = idle_state ^ (idle_state >> 17);
+      idle_state = idle_state ^ (idle_state << 5);
+      word[32*half +: 32] = idle_state;
+    end
+    return word[44:0];
   endfunction
 
   task automatic fail(input string message);
@@ -725,7 +798,28 @@ module rast_engine_tb;
         fail($sformatf("stream stopped: the beat of cycle %0d (%s) has waited %0d cycles for its west credit with nothing to hold it",
                        input_queue[0].arrival, beat_text(input_queue[0]), owed_wait));
     end
+
+    // Stream stopped for good. A full ring or four held packets keep the oldest beat, no beat can
+    // follow it, and the coarse rasterizer waits for the stream or has nothing left to send.
+    if (!row_in_reset && !engine_in_reset && input_queue.size() > 0 && beat_held_by_rules(input_queue[0])
+        && (west_credits == 0 || line_pointer >= stream_count) && north_waits_for_stream()) begin
+      stuck_wait++;
+      if (stuck_wait > STUCK_LIMIT)
+        fail($sformatf("stream stopped: the beat of cycle %0d (%s) is held, and the coarse rasterizer %s",
+                       input_queue[0].arrival, beat_text(input_queue[0]),
+                       footprint_pointer < footprint_count
+                         ? $sformatf("sends footprint line %0d only after stream line %0d", footprint_pointer,
+                                     footprint_line(footprint_pointer).wait_line)
+                         : "has nothing left to send"));
+    end else begin
+      stuck_wait = 0;
+    end
   endtask
+
+  function automatic bit north_waits_for_stream();
+    if (presenting || again_due) return 1'b0;
+    return footprint_pointer >= footprint_count || int'(footprint_line(footprint_pointer).wait_line) > line_pointer;
+  endfunction
 
   // --------------------------------------------------------------------------
   // East: forwarded beats against the beats sent, and credits to the engine
@@ -801,6 +895,39 @@ module rast_engine_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Lead bound of the coarse rasterizer
+  // --------------------------------------------------------------------------
+
+  // The last primitive sent west plus 2^15 - 1
+  function automatic logic [15:0] lead_bound();
+    return primitive_number - 16'd1 + 16'(LEAD_SPAN);
+  endfunction
+
+  // Beyond the bound. A number that lags the stream, as far as the drop window of rst_n allows,
+  // is not beyond it.
+  function automatic bit beyond_lead(input logic [15:0] seq);
+    logic [15:0] distance;
+    distance = seq - (primitive_number - 16'd1);
+    return distance > 16'(LEAD_SPAN) && distance <= 16'(65536 - DROP_SPAN);
+  endfunction
+
+  // The next line from position on that is neither a lead marker nor idle data waits for the
+  // lead bound
+  function automatic bit lead_wait(input int position);
+    footprint_line_t entry;
+    for (int index = position; index < footprint_count; index++) begin
+      entry = footprint_line(index);
+      if (!(int'(entry.kind) inside {KIND_LEAD, KIND_LEAD_ONLY, KIND_IDLE}))
+        return beyond_lead(entry.data[43:28]);
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic logic [44:0] lead_marker();
+    return {1'b1, lead_bound(), 28'd0};
+  endfunction
+
+  // --------------------------------------------------------------------------
   // North: footprints taken
   // --------------------------------------------------------------------------
 
@@ -821,10 +948,25 @@ module rast_engine_tb;
 
     if (!(fp_valid && fp_ready === 1'b1 && !row_in_reset && !engine_in_reset && !outputs_shifted)) return;
 
-    entry = footprint_line(footprint_pointer);
-    seq   = entry.data[43:28];
-    kept  = int'(entry.group) >= engine_epoch;
     if (first_cycle_after) first_cycle_fp_taken++;
+    seq = offered_data[43:28];
+
+    // A marker sent again is taken after the end of rst_n, so it always sets the retire pointer
+    if (offering_again) begin
+      markers_taken++;
+      markers_again++;
+      if (offered_lead) lead_markers++;
+      reads_quiet_from = cycle + READ_SETTLE;
+      retire_number    = seq;
+      queue_reach();
+      offering_again = 1'b0;
+      presenting     = 1'b0;
+      progress       = 1'b1;
+      return;
+    end
+
+    entry = footprint_line(footprint_pointer);
+    kept  = int'(entry.group) >= engine_epoch;
 
     // Latency is bounded for a footprint taken after the credits of its own primitive and of the
     // primitives of every earlier footprint had returned. A footprint dropped after rst_n never
@@ -862,6 +1004,13 @@ module rast_engine_tb;
       rate_end_primitives = primitives_total;
       rate_end_footprints = footprints_taken;
     end
+
+    // What a reset of the engine alone may oblige the coarse rasterizer to send again
+    taken_kind = int'(entry.kind);
+    taken_lead = offered_lead;
+    taken_data = offered_data;
+    taken_gap  = int'(entry.gap);
+    if (offered_lead) lead_markers++;
 
     footprint_pointer++;
     presenting   = 1'b0;
@@ -968,6 +1117,11 @@ module rast_engine_tb;
       presenting   = 1'b0;
       owed_wait    = 0;
       forward_wait = 0;
+      stuck_wait     = 0;
+      offering_again = 1'b0;
+      again_due      = 1'b0;
+      taken_kind     = KIND_PLAIN;
+      taken_lead     = 1'b0;
       beats_sent       = 0;
       credits_returned = 0;
       primitive_number = 16'd0;
@@ -998,6 +1152,19 @@ module rast_engine_tb;
         queue_tags.delete();
         queue_in_force   = 1'b0;
         packet_next_beat = -1;
+
+        // Markers due again: the last marker for having handled every primitive received, its own
+        // gap after the end, or a lead marker at once while the next line waits for the lead bound
+        if (!old_rules && !presenting && taken_kind == KIND_ONCE) begin
+          again_due  = 1'b1;
+          again_lead = 1'b0;
+          again_data = taken_data;
+          again_from = cycle + 1 + longint'(taken_gap);
+        end else if (!old_rules && !presenting && taken_lead) begin
+          again_due  = 1'b1;
+          again_lead = 1'b1;
+          again_from = cycle + 1;
+        end
       end
       if (reset_phase == PHASE_RELEASING) begin
         reset_phase = PHASE_IDLE;
@@ -1120,6 +1287,7 @@ module rast_engine_tb;
 
   task automatic drive_north();
     footprint_line_t entry;
+    bit              offer;
 
     // The coarse rasterizer shares the row reset. The engine ignores the north port in that reset,
     // so it gets random footprints there.
@@ -1136,12 +1304,56 @@ module rast_engine_tb;
       return;
     end
 
-    if (!presenting && footprint_pointer < footprint_count && cycle + 1 >= present_from) begin
-      entry = footprint_line(footprint_pointer);
-      if (line_pointer >= int'(entry.wait_line)) presenting = 1'b1;
+    // A marker due again after rst_n goes ahead of the next line
+    if (!presenting && again_due && cycle + 1 >= again_from) begin
+      again_due = 1'b0;
+      if (!again_lead || lead_wait(footprint_pointer)) begin
+        presenting     = 1'b1;
+        offering_again = 1'b1;
+        offered_lead   = again_lead;
+        offered_data   = again_lead ? lead_marker() : again_data;
+      end
     end
+
+    // Lines that are not offered give way to the next one in the same cycle
+    while (!presenting && footprint_pointer < footprint_count && cycle + 1 >= present_from) begin
+      entry = footprint_line(footprint_pointer);
+      if (line_pointer < int'(entry.wait_line)) break;
+      offer        = 1'b1;
+      offered_lead = 1'b0;
+      offered_data = entry.data;
+      case (int'(entry.kind))
+        KIND_LEAD, KIND_LEAD_ONLY: begin
+          if (!old_rules && lead_wait(footprint_pointer + 1)) begin
+            offered_lead = 1'b1;
+            offered_data = lead_marker();
+          end else if (int'(entry.kind) == KIND_LEAD_ONLY) begin
+            offer = 1'b0;
+          end
+        end
+        KIND_IDLE: begin
+          idle_held = 1'b1;
+          idle_data = entry.data;
+          offer     = 1'b0;
+        end
+        default: ;
+      endcase
+
+      if (offer) begin
+        presenting = 1'b1;
+        if (beyond_lead(offered_data[43:28]))
+          fail($sformatf("footprint line %0d names primitive %0d beyond the lead bound %0d", footprint_pointer,
+                         offered_data[43:28], lead_bound()));
+      end else begin
+        footprint_pointer++;
+        present_from = cycle + 1 + (footprint_pointer < footprint_count ? longint'(footprint_line(footprint_pointer).gap) : 0);
+      end
+    end
+
+    // Idle cycles carry random data, or the data of an idle line until the next offer
+    if (presenting) idle_held = 1'b0;
     next_fp_valid = presenting;
-    next_fp_data  = presenting ? footprint_line(footprint_pointer).data : '0;
+    next_fp_data  = presenting ? offered_data : idle_held ? idle_data : idle_random();
   endtask
 
   // In the held mode shader dispatch takes nothing until every stream line has been sent
@@ -1197,6 +1409,7 @@ module rast_engine_tb;
     $display("longest forwarding %0d cycles, longest wait for a west credit %0d cycles, footprints taken in the first cycle after a reset %0d",
              longest_forward, longest_credit_wait, first_cycle_fp_taken);
     $display("west credits checked at %0d cycles after arrival: %0d", CREDIT_CYCLES, prompt_credits);
+    $display("lead markers taken %0d, markers taken again after rst_n %0d", lead_markers, markers_again);
     $display("longest wait for a west credit with nothing to hold the beat %0d cycles, limit %0d", longest_owed_wait, HOLD_LIMIT);
     if (coverage_seen != longint'(coverage_count) && reset_count == 0)
       fail($sformatf("%0d coverage beats checked, the case has %0d", coverage_seen, coverage_count));
