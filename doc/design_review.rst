@@ -172,8 +172,8 @@ run that shows the fix working. Run names are those of the engine testbench
      - High
      - Four slots used as a ring in stream order: three packets wait after
        the head beside the packet in force, four after a reset. More
-       packets than that before a footprint or marker still hold the
-       stream; this stays open in the pending list.
+       packets than that hold the stream until a footprint or marker moves
+       the head, which V5 makes due.
      - ``queue_reset``, ``queue_lead`` and ``queue_dense``; ``queue_wrap``
        for the packet in force past 49,152 primitives.
    * - V3
@@ -199,6 +199,38 @@ run that shows the fix working. Run names are those of the engine testbench
        so that fp_ready falls and the head stays while 255 primitives
        become unretired, then a primitive after a pause. Every run fails
        a beat that waits over 64 cycles with nothing to hold it.
+   * - V5
+     - The engine frees ring entries and queue places only when a
+       footprint or marker moves the head, and the coarse rasterizer's
+       rules let it send none: it may wait for the lead bound with its
+       footprint for the head's primitive already sent, and it sends its
+       marker for having handled every primitive once, which ``rst_n`` can
+       lose. A full ring or a fifth packet after the head then stopped the
+       row for good, whatever the size of the ring or queue.
+     - High
+     - Two rules for the coarse rasterizer (Interface Description, section
+       5.2). While its next footprint or marker waits for the lead bound,
+       its markers name the last primitive to enter plus 2^15 - 1. After
+       each end of ``rst_n``, the markers that are sent once are due
+       again. The engine is unchanged.
+     - ``marker_again``: marker 16 lost to ``rst_n`` with five packets in
+       the west. ``lead_packets``: a packet in force and four after the
+       head, with the next footprint beyond the lead bound. ``lead_ring``:
+       a full ring, with the next footprint beyond the lead bound. Each
+       fails when the coarse rasterizer keeps the earlier rules
+       (``+old_rules``).
+   * - V6
+     - The assertion ``one_needed`` checked the queue's needed slots in
+       every cycle, but without a footprint at the head they come from
+       whatever ``fp_data`` carried last, which may change without a
+       transfer. It stopped a simulation of legal input.
+     - Low
+     - The assertion, now among the engine's checks, holds only while a
+       footprint is at the head, the only time the needed slots are used.
+       No other assertion reads an input without its valid.
+     - ``idle_data``: a packet in force and two waiting, with fp_data that
+       puts one after its number and one before while fp_valid is low.
+       Every run drives random fp_data in idle cycles.
    * - L1
      - One M7 corridor over the whole middle of each tile column leaves
        the tiles' M6 strap pins, and the south band below them, fed only

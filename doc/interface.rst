@@ -228,14 +228,34 @@ produces no coverage.
 
 * Footprints and markers arrive with non-decreasing primitive numbers.
 * A footprint or marker never names a primitive more than 2^15 - 1 numbers
-  beyond the last primitive that has entered the stream.
+  beyond the last primitive that has entered the stream (the lead bound).
 * A retire marker is sent whenever 128 primitives have entered the stream
   without a footprint for this engine, and once, each time the coarse
-  rasterizer has handled every primitive that it has received.
+  rasterizer has handled every primitive that it has received. That
+  marker names the primitive that follows the last one received.
+* While its next footprint or marker must wait for the lead bound, the
+  coarse rasterizer sends a retire marker that names the last primitive
+  that has entered the stream plus 2^15 - 1: once as the wait begins, and
+  as every marker that the rule above asks for during the wait. The marker
+  is true, since the next footprint lies beyond it.
+* After each end of ``rst_n`` (7.2) the markers that are sent once are due
+  again: the marker for having handled every primitive received, once the
+  coarse rasterizer has handled them, and the marker of the rule above, at
+  once, while its next footprint or marker waits for the lead bound.
 * Every primitive reaches the coarse rasterizers no later than it enters the
   stream.
 * ``fp_valid`` may fall and ``fp_data`` may change in any cycle without a
   transfer.
+
+Only a footprint or marker moves the head of the read stage (5.3), and
+the ring (5.3) and the configuration queue (5.5) hold the stream while the
+head stays. These rules move the head past everything that holds the
+stream: once the coarse rasterizer has handled the primitives that it has
+received, its marker names a number at or after every primitive and
+packet tag that has entered the stream, since a tag is at most one beyond
+the last primitive to enter; while it waits for the lead bound, its
+markers do the same. A marker lost to ``rst_n`` is sent again after the
+reset.
 
 5.3 Retirement and waiting
 --------------------------
@@ -279,10 +299,10 @@ Any other packet whose tag is after the head's number takes a free place:
 three wait beside the packet in force, four while the reset configuration
 is in force. With four held, such a packet holds the stream until the
 head's number reaches the tag of the second oldest, which lets the oldest
-go. Section 5.2 does not oblige the coarse rasterizer to send that
-footprint or marker, so a stream that brings more packets after the head
-than the free places, before a footprint or marker for this engine moves the
-head, can stop the row.
+go. The coarse rasterizer sends a footprint or marker that reaches that
+tag once it has handled the primitives that it has received, or at once
+when its next footprint or marker must wait for the lead bound (5.2), so
+every hold ends.
 
 Each footprint is evaluated with the configuration that applies to its
 primitive number (4.2), whichever order footprints and packets arrive in.
@@ -400,6 +420,8 @@ After it ends:
   footprint or marker at or after R has been taken.
 * A primitive whose beat arrives in the first cycle after the end, or later,
   is written as usual.
+* Footprints and markers taken before the end are lost, so the coarse
+  rasterizer sends its markers that are due again after the end (5.2).
 * The configuration is the reset one until the next complete packet.
   Configuration beats that arrive after the end with an index other than 0
   (the rest of a packet cut by the reset) are discarded, because a packet is

@@ -105,7 +105,10 @@ Only primitive beats are numbered, so the 256 ring entries hold exactly the
 the last footprint or marker that reached the head of the read stage, and
 the write pointer W is the number of the next primitive to be written. A
 primitive beat with a number before R is skipped. Otherwise it is written
-when ``W - R < 256``, and waits while the ring is full.
+when ``W - R < 256``, and waits while the ring is full. The rules of the
+coarse rasterizer (Interface Description, section 5.2) make a footprint or
+marker due that frees a full ring, whatever footprints it has still to
+send.
 
 Retirement happens at the head of the read stage, after every earlier read
 has been granted, so no entry is freed while a read of it is pending. A
@@ -132,11 +135,12 @@ three such packets wait beside the packet in force, and four while the
 reset configuration is in force. The next such packet, unless it repeats
 the newest tag, holds the stream until the head reaches the tag of the
 second oldest packet. Only a footprint or marker for this engine moves the
-head, and the rules of the coarse rasterizer (Interface Description,
-section 5.2) do not oblige it to send one before more packets arrive, so a
-stream with more packets after the head than the free slots can stop the
-row until one comes. A footprint uses the newest packet whose tag is at or
-before its number, or the reset configuration when there is none.
+head. The coarse rasterizer sends a marker that reaches every tag in the
+stream once it has handled the primitives that it has received, at once
+when its next footprint must wait for the lead bound, and again after each
+end of ``rst_n`` (Interface Description, section 5.2), so every such hold
+ends. A footprint uses the newest packet whose tag is at or before its
+number, or the reset configuration when there is none.
 
 The feeder keeps the last configuration it broadcast. When the footprint at
 its input needs a newer one, it sends that packet (four beats) before the

@@ -20,19 +20,19 @@ run of `make signoff` with the project's checks passing, counts, and no
 such run exists yet. There is no release.
 
 - RTL: the configuration queue keeps four packets in a ring of slots
-  (three after the head beside the packet in force, four after a reset)
-  where it kept two, so that a marker lost to `rst_n` or a coarse
-  rasterizer waiting at the lead bound no longer stops the row (commits
-  f670e91, a714150, 3f8dd5d); the RTL's assertions stop in scan shift and
-  capture. Commit 80e8601 writes a slot's samples in the cycle after the
-  accept, under a registered enable, for the timing of run 24. Commit
-  9a51311 writes a primitive that finds 255 unretired, which waited for
-  the head before (design review V4, found by the testbench's new stall
-  check). The engine's bench passes (15 of 15 at 7bf21fb, with the new
-  cases `queue_drop`, `reset_delivery` and `ring_last`), and so do
-  coverage and mutants. More packets after the head than the free
-  places, before a footprint or marker, still hold the stream: this
-  stays open in the pending list.
+  (three after the head beside the packet in force, four after a reset).
+  A hold of the stream by a full ring or by a fifth packet ends with the
+  next footprint or marker, which the rules of the coarse rasterizer
+  (Interface Description, section 5.2) make due: a marker at the lead
+  bound while the next footprint waits for it, and the once-only markers
+  again after each end of `rst_n` (design review V5). A slot's samples are
+  written in the cycle after the accept, under a registered enable, and a
+  primitive is written with 255 unretired. The assertion `one_needed`
+  holds only while a footprint is at the head (V6). The engine's bench
+  passes 15 of 15 at 8fb5413, with the cases `marker_again`,
+  `lead_packets`, `lead_ring` and `idle_data` and random `fp_data` in idle
+  cycles; the netlist is that of 9a51311, since later RTL commits change
+  only checks.
 - Tile: unchanged by that RTL and signed off. `make signoff` from an empty
   build folder (run 23, flow of commit f1d08eb) rebuilt it to the same
   figures as runs 09 and 16 (+15.9 ps setup, +9.2 ps hold) and ended
@@ -94,8 +94,10 @@ gates' enables behind them (same_tag_in_step holds them equal). Commit
 80e8601 writes the slots' samples a cycle after the accept from a
 registered enable (run 24's first ECO pass, -30.7 ps at the slot gates'
 copies; samples_settled states that no broadcast reads them early), and
-9a51311 mends the ring's room (V4, a failing test). Later RTL changes
-need a reason from a report, a review finding or a failing test.
+9a51311 mends the ring's room (V4, a failing test). Commit 890b801 moves
+the assertion `one_needed` into the engine's checks (V6), which leaves the
+netlist unchanged. Later RTL changes need a reason from a report, a review
+finding or a failing test.
 
 The outlines of the two levels are given below.
 
@@ -140,7 +142,6 @@ its cause, fix and what remains are in the Open items section of the runs
 table.
 
 - No clean `make signoff` has reached both sign-offs, and no layout of the present RTL has reached the engine's final stage: run 25's engine routed clean at -118.2 ps setup and -27.9 ps hold extracted, mostly the feeder's first sums clocked early, with the sample gates' enables at -25.4 ps behind a chain of slew buffers (record 25); its second ECO pass read -47.2 ps setup and -4.0 ps hold on its extraction, at collector and feeder leaves clocked early. Run 22's sign-off and run 23's passes are of the RTL before f670e91. No release.
-- The configuration queue still holds the stream when more packets with tags after the head arrive than it has free places (three, four after a reset) before a footprint or marker for this engine; the coarse rasterizer's rules do not oblige one (Interface Description, section 5.5).
 - Flat timing of two abutted engines has run only on run 23's routed second-pass engine (+315.6 ps setup, +60.8 ps hold across the hop), not on a final engine (record 23).
 - Mutants left alive (in the new queue, one that widens the count code of slot 0 changes no port; only the RTL assertion `count_in_step` sees it, and the mutation run compiles without assertions), the reset lag limit, the engine's chains at the 1,500-flop limit and the duplicate scripts not merged.
 
