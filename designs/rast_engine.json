@@ -57,7 +57,7 @@
       "+test=edges",
       "+test=window",
       "+test=row_reset,engine_reset,reset_delivery",
-      "+test=reset_mix,marker_again,lead_packets,lead_ring,idle_data",
+      "+test=reset_mix,marker_again,lead_packets,lead_ring,idle_data,lead_reset",
       "+test=mixed +seed=1",
       "+test=mixed +seed=2",
       "+test=queue_reset,queue_lead,scan_shift,queue_wrap,queue_dense,queue_drop"

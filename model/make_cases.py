@@ -135,13 +135,14 @@ class Case:
     def marker(self, number, wait=None, gap=0, group=None, kind=KIND_PLAIN):
         self.add_entry(Footprint(number, retire=True), number, wait, gap, group, kind)
 
-    def lead_marker(self, wait, number=0, only=False):
+    def lead_marker(self, wait, number=0, only=False, group=None):
         """A marker at the lead bound, sent while the next other entry waits for that bound.
 
         Its number is taken from the stream when the testbench offers it. Unless only is set, the
-        marker is sent with number when the next entry does not wait, and with +old_rules.
+        marker is sent with number when the next entry does not wait, and with +old_rules. After
+        rst_n, group must be given, since number does not tell when the marker is taken.
         """
-        self.marker(number, wait=wait, kind=KIND_LEAD_ONLY if only else KIND_LEAD)
+        self.marker(number, wait=wait, group=group, kind=KIND_LEAD_ONLY if only else KIND_LEAD)
 
     def idle(self, number, gap=0):
         """fp_data with this number and fp_valid low, until the next entry is offered."""
@@ -1750,9 +1751,72 @@ def idle_data():
     return case
 
 
+def lead_reset():
+    """A lead marker lost to rst_n, with five packets after the retire point.
+
+    Primitives 0 to 9 are read, one footprint each, and marker 10 retires them. The coarse
+    rasterizer then gets primitives 10 to 32,967, with one footprint for 32,967 that it may not
+    send before primitive 200 has entered. It waits for the lead bound once primitive 19 has
+    entered, and its marker there, 32,786, is taken. rst_n follows 40 cycles later, entered with
+    a lone configuration beat, and primitives 20 and 21 arrive in it, so that primitive 22 is the
+    first to arrive after the end (R = 22). Primitive 22, then five packets each followed by a
+    primitive, arrive at one beat per clock from the first cycle after the end. The fresh lead
+    marker that the coarse rasterizer sends at once after the end, 32,788, lets every packet in
+    and leaves packet 27 in force for the footprint. Without it packets 23 to 26 take the four
+    places beside the reset configuration and packet 27 holds the stream for good, because the
+    next marker is due only when primitive 137 has entered, 128 after primitive 9.
+    """
+    case = Case("lead_reset", 125)
+    rng  = case.random
+    case.settings["stall_limit"] = 40
+    center = (-3300.0, 1900.0)
+    for _ in range(10):
+        center = wander(rng, center)
+        add_triangle(case, rng, center, 6)
+    for number in range(10):
+        case.footprint(number, *covered(case, number, Config()), wait=len(case.lines))
+    case.marker(10)
+
+    # Primitives 10 to 19 once coverage has drained, then the wait for the lead bound
+    filler, _ = triangle(rng, *center, 6)
+    case.primitive(filler, gap=60)
+    case.primitive(filler, copies=19 - 10)
+    case.lead_marker(len(case.lines), only=True)
+
+    # rst_n 40 cycles later, with primitives 20 and 21 in it
+    case.engine_reset(minimum=2)
+    case.line(CONFIGURATION, random_config(rng, 3).beat(1), gap=40)
+    case.primitive(filler, copies=2)
+    case.engine_reset_end()
+
+    # Primitive 22, then five packets each followed by a primitive
+    configs = []
+    case.primitive(filler)
+    for _ in range(5):
+        configs.append(random_config(rng, 3))
+        case.packet(configs[-1])
+        case.primitive(filler)
+
+    # The marker due after primitive 137 is a lead marker too
+    far = 200 + LEAD_SPAN
+    target, (fx, fy) = telling(rng, center, [configs[-1], Config()] + configs[:-1])
+    case.primitive(filler, copies=137 + 1 - case.number)
+    case.lead_marker(len(case.lines), number=22, group=1)
+    case.primitive(filler, copies=200 + 1 - case.number)
+    case.footprint(far, fx, fy, wait=len(case.lines))
+
+    # Every primitive received is handled once primitive 201 has entered
+    case.lead_marker(len(case.lines), only=True, group=1)
+    case.primitive(filler)
+    case.marker(far + 1, wait=len(case.lines), kind=KIND_ONCE)
+    markers_after(case, filler, 200, far, far + 1)
+    case.primitive(target)
+    return case
+
+
 TESTS = [workload, markers, ahead, ring, latency, edges, window, row_reset, engine_reset, mixed, reset_mix,
          queue_reset, queue_lead, scan_shift, queue_wrap, queue_dense, queue_drop, reset_delivery, ring_last,
-         marker_again, lead_packets, lead_ring, idle_data]
+         marker_again, lead_packets, lead_ring, idle_data, lead_reset]
 
 
 def main():
