@@ -101,17 +101,29 @@ $(BUILD)/6_2_eco3.odb: $(BUILD)/6_2_eco3.hash
 	$(call run,env ECO_STEP=extract ECO_PASS=3 $(OPENROAD) $(call stage_script,eco),6_2_eco3_extract)
 	$(call run,env ECO_STEP=repair ECO_PASS=3 $(OPENROAD) $(call stage_script,eco),6_2_eco3)
 
+# Late capture clocks on the ECO's routed database, for a level that has
+# the script (flow/DESIGN/capture_skew.tcl), ahead of the threshold swaps
+SKEW_SCRIPT := $(wildcard flow/$(DESIGN)/capture_skew.tcl)
+VT_INPUT    := $(if $(SKEW_SCRIPT),6_2_skew,$(ECO_LAST))
+
+$(BUILD)/6_2_skew.hash: $(BUILD)/$(ECO_LAST).odb FORCE
+	$(call stamp,$< $(SKEW_SCRIPT) flow/$(DESIGN)/wire_cuts.tcl flow/$(DESIGN)/routed_nets.tcl $(SDC) $(COMMON) $(CLOSING_INPUTS),$(CTS_WIRE_LAYER) $(CTS_DELAY_BUFFER) $(ROUTE_END_ITERATION)$(call own_settings,SKEW))
+
+$(BUILD)/6_2_skew.odb: $(BUILD)/6_2_skew.hash
+	$(call run,env SKEW_STEP=extract SKEW_SOURCE=$(ECO_LAST) $(OPENROAD) $(SKEW_SCRIPT),6_2_skew_extract)
+	$(call run,env SKEW_STEP=insert SKEW_SOURCE=$(ECO_LAST) $(OPENROAD) $(SKEW_SCRIPT),6_2_skew)
+
 # Threshold swaps on the ECO's routed database, for a level that has the
 # script (flow/DESIGN/vt_swap.tcl); its final stage fills 6_3_vt
 .PHONY: vt
 vt: $(BUILD)/6_3_vt.odb
 
-$(BUILD)/6_3_vt.hash: $(BUILD)/$(ECO_LAST).odb FORCE
+$(BUILD)/6_3_vt.hash: $(BUILD)/$(VT_INPUT).odb FORCE
 	$(call stamp,$< flow/$(DESIGN)/vt_swap.tcl $(SDC) $(COMMON) $(CLOSING_INPUTS),$(call own_settings,VT))
 
 $(BUILD)/6_3_vt.odb: $(BUILD)/6_3_vt.hash
-	$(call run,env VT_STEP=extract VT_SOURCE=$(ECO_LAST) $(OPENROAD) flow/$(DESIGN)/vt_swap.tcl,6_3_vt_extract)
-	$(call run,env VT_STEP=swap VT_SOURCE=$(ECO_LAST) $(OPENROAD) flow/$(DESIGN)/vt_swap.tcl,6_3_vt)
+	$(call run,env VT_STEP=extract VT_SOURCE=$(VT_INPUT) $(OPENROAD) flow/$(DESIGN)/vt_swap.tcl,6_3_vt_extract)
+	$(call run,env VT_STEP=swap VT_SOURCE=$(VT_INPUT) $(OPENROAD) flow/$(DESIGN)/vt_swap.tcl,6_3_vt)
 
 # Fill, final database, GDS, DEF and netlist
 final: $(BUILD)/6_final.odb
@@ -165,10 +177,10 @@ ifneq ($(strip $(MACRO_LIBS_FINAL_slow)),)
 CLOSING_INPUTS := $(foreach pair,$(MACRO_LEF_PAIRS),$(lastword $(subst :, ,$(pair)))) \
                   $(MACRO_LIBS_FINAL_slow) $(MACRO_LIBS_FINAL_typical) $(MACRO_LIBS_FINAL_fast) \
                   $(MACRO_MIN_LIBS_FINAL) flow/min_views.tcl
-$(BUILD)/6_2_eco.odb $(BUILD)/6_2_eco2.odb $(BUILD)/6_2_eco3.odb $(BUILD)/6_3_vt.odb $(BUILD)/6_final.odb $(FINAL_VIEWS): private MACRO_LIBS_slow    = $(MACRO_LIBS_FINAL_slow)
-$(BUILD)/6_2_eco.odb $(BUILD)/6_2_eco2.odb $(BUILD)/6_2_eco3.odb $(BUILD)/6_3_vt.odb $(BUILD)/6_final.odb $(FINAL_VIEWS): private MACRO_LIBS_typical = $(MACRO_LIBS_FINAL_typical)
-$(BUILD)/6_2_eco.odb $(BUILD)/6_2_eco2.odb $(BUILD)/6_2_eco3.odb $(BUILD)/6_3_vt.odb $(BUILD)/6_final.odb $(FINAL_VIEWS): private MACRO_LIBS_fast    = $(MACRO_LIBS_FINAL_fast)
-$(BUILD)/6_2_eco.odb $(BUILD)/6_2_eco2.odb $(BUILD)/6_2_eco3.odb $(BUILD)/6_3_vt.odb $(BUILD)/6_final.odb $(FINAL_VIEWS): private MACRO_MIN_LIBS     = $(MACRO_MIN_LIBS_FINAL)
+$(BUILD)/6_2_eco.odb $(BUILD)/6_2_eco2.odb $(BUILD)/6_2_eco3.odb $(BUILD)/6_2_skew.odb $(BUILD)/6_3_vt.odb $(BUILD)/6_final.odb $(FINAL_VIEWS): private MACRO_LIBS_slow    = $(MACRO_LIBS_FINAL_slow)
+$(BUILD)/6_2_eco.odb $(BUILD)/6_2_eco2.odb $(BUILD)/6_2_eco3.odb $(BUILD)/6_2_skew.odb $(BUILD)/6_3_vt.odb $(BUILD)/6_final.odb $(FINAL_VIEWS): private MACRO_LIBS_typical = $(MACRO_LIBS_FINAL_typical)
+$(BUILD)/6_2_eco.odb $(BUILD)/6_2_eco2.odb $(BUILD)/6_2_eco3.odb $(BUILD)/6_2_skew.odb $(BUILD)/6_3_vt.odb $(BUILD)/6_final.odb $(FINAL_VIEWS): private MACRO_LIBS_fast    = $(MACRO_LIBS_FINAL_fast)
+$(BUILD)/6_2_eco.odb $(BUILD)/6_2_eco2.odb $(BUILD)/6_2_eco3.odb $(BUILD)/6_2_skew.odb $(BUILD)/6_3_vt.odb $(BUILD)/6_final.odb $(FINAL_VIEWS): private MACRO_MIN_LIBS     = $(MACRO_MIN_LIBS_FINAL)
 endif
 
 # Global-route estimate against the routed extraction of the same netlist

@@ -199,6 +199,19 @@ MACRO_GDS              = build/rast_tile/6_final.gds
 GDS_ALLOW_EMPTY        = fake.*
 FINAL_SETTINGS         = MACRO_GDS GDS_ALLOW_EMPTY
 
+# Late capture clocks after the ECO (flow/rast_engine/capture_skew.tcl):
+# setup margin at SS and hold floor at FF in ps, and at most this many
+# delay buffers ahead of one register. A buffer's gain is the delay buffer's
+# early delay at SS (27.3 ps rise in the library, less 5% derate) and its
+# cost the late delay at FF (15.3 ps, plus 5% and its wire), from the
+# third ECO pass's extraction of run 25.
+SKEW_SETUP_MARGIN      = 10
+SKEW_HOLD_MARGIN       = 3
+SKEW_BUFFER_GAIN       = 25
+SKEW_BUFFER_COST       = 17
+SKEW_MAX_BUFFERS       = 3
+SKEW_SETTINGS          = SKEW_SETUP_MARGIN SKEW_HOLD_MARGIN SKEW_BUFFER_GAIN SKEW_BUFFER_COST SKEW_MAX_BUFFERS
+
 # Threshold swaps on the ECO's routed database (flow/rast_engine/vt_swap.tcl):
 # setup margin at SS and hold floor at FF in ps, and rounds. The final stage
 # fills their database. With a margin of 5 ps, run 19's stream inputs came

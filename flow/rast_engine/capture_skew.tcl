@@ -1,0 +1,238 @@
+# ============================================================================
+# capture_skew.tcl : late capture clocks at the last setup misses
+# ============================================================================
+#
+# The ECO's sizing judges a net that it touches on the placement estimate,
+# and on the collector's long paths that estimate is far too fast: in run 25
+# the data paths into pipe_half_key took 745 to 773 ps on the extraction of
+# the third pass and 628 to 670 ps on the estimate, so each pass undid only
+# part of what it meant to. A delay buffer ahead of a capture register's
+# clock pin touches no data net, and its delay comes from the library. Each
+# register whose input still fails gets a chain of such buffers, sized on
+# the extraction before any edit: enough to reach the margin, and no more
+# than the register's own paths out (setup at SS) and its data input's hold
+# at FF can give up. Scan inputs that lose hold are repaired after.
+
+source flow/common.tcl
+source flow/min_views.tcl
+
+set stage $::env(BUILD)/6_2_skew
+
+# Extraction drops the router's patches from the database in memory, so it
+# runs in a session of its own
+if {$::env(SKEW_STEP) eq "extract"} {
+  open_stage $::env(BUILD)/$::env(SKEW_SOURCE).odb
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef ${stage}_before.spef
+  exit
+}
+
+open_stage $::env(BUILD)/$::env(SKEW_SOURCE).odb
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+foreach corner {slow fast} {
+  read_spef -corner $corner ${stage}_before.spef
+}
+set clock_tree_built 1
+read_constraints
+report_stage ${stage}_before.rpt
+
+# ----------------------------------------------------------------------------
+# Registers and their chains, on the extraction
+# ----------------------------------------------------------------------------
+
+set margin [expr {$::env(SKEW_SETUP_MARGIN) / 1000.0}]
+set floor  [expr {$::env(SKEW_HOLD_MARGIN) / 1000.0}]
+set gain   [expr {$::env(SKEW_BUFFER_GAIN) / 1000.0}]
+set cost   [expr {$::env(SKEW_BUFFER_COST) / 1000.0}]
+
+proc worst_slack {paths} {
+  set worst 1.0
+  foreach path $paths {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+
+set chains {}
+set left   {}
+foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 500 \
+                -endpoint_path_count 1 -slack_max $margin] {
+  set pin  [get_property $path endpoint]
+  set cell [get_cells -of_objects $pin]
+  set name [get_full_name $cell]
+  set slack [get_property $path slack]
+  if {![string match SDFH* [get_property $cell ref_name]]} {
+    lappend left [format "%s %.1f ps (no register)" [get_full_name $pin] [expr {$slack * 1000}]]
+    continue
+  }
+  set out  [worst_slack [find_timing_paths -path_delay max -corner slow -from $cell -group_path_count 1]]
+  set hold [worst_slack [find_timing_paths -path_delay min -corner fast -to [get_pins $name/D] -group_path_count 1]]
+
+  # A later launch costs the late derate over the early one on the paths out
+  set count [expr {int(ceil(($margin - $slack) / $gain))}]
+  set count [expr {min($count, int(floor(($hold - $floor) / $cost)),
+                       int(floor(($out - $margin) / ($gain * 1.1))), $::env(SKEW_MAX_BUFFERS))}]
+  set text [format "%s %.1f ps, out %.1f ps, hold %.1f ps" $name [expr {$slack * 1000}] \
+              [expr {$out * 1000}] [expr {$hold * 1000}]]
+  if {$count <= 0} {
+    lappend left "$text (no room)"
+    continue
+  }
+  dict set chains $name $count
+  utl::info FLW 150 "capture skew: $text, $count buffers"
+}
+foreach text $left {
+  utl::info FLW 151 "capture skew: left to the threshold swaps: $text"
+}
+
+# ----------------------------------------------------------------------------
+# Edits
+# ----------------------------------------------------------------------------
+
+# Each net's pins and their places, to find the nets to route again
+proc net_pins {} {
+  set pins {}
+  foreach net [$::block getNets] {
+    if {[$net isSpecial]} continue
+    set terms {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend terms [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [[$inst getMaster] getName]]
+    }
+    dict set pins [$net getName] [lsort $terms]
+  }
+  return $pins
+}
+
+# Only new cells move in legalisation
+proc legalise {} {
+  set locked {}
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $::new_cells [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# insert_buffer needs parasitics on every net (EST-0104); the untouched
+# nets keep their extraction
+proc reread_parasitics {} {
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner ${::stage}_before.spef
+  }
+}
+
+set before [net_pins]
+set new_cells {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} {
+    dict set new_cells [$inst getName] 1
+  }
+}
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+reread_parasitics
+global_route -start_incremental
+
+set count 0
+dict for {name buffers} $chains {
+  set inst [$block findInst $name]
+  set clock_pin [$inst findITerm CLK]
+  lassign [$inst getLocation] x y
+  for {set index 0} {$index < $buffers} {incr index} {
+    set net [$clock_pin getNet]
+    set held_net [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    insert_buffer \
+      -net         [get_nets [$net getName]] \
+      -load_pins   [get_pins $name/CLK] \
+      -buffer_cell $::env(CTS_DELAY_BUFFER) \
+      -location    [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name clk_skew_delay_$count \
+      -net_name    clk_skew_delay_net_$count
+    set buffer [$block findInst clk_skew_delay_$count]
+    dict set new_cells clk_skew_delay_$count 1
+    $net setDoNotTouch $held_net
+    foreach object [list $buffer [[$buffer findITerm A] getNet] [[$buffer findITerm Y] getNet]] {
+      $object setDoNotTouch 1
+    }
+    foreach object [list [[$buffer findITerm A] getNet] [[$buffer findITerm Y] getNet]] {
+      $object setSigType CLOCK
+    }
+    incr count
+  }
+}
+utl::info FLW 152 "capture skew: [dict size $chains] registers, $count delay buffers"
+legalise
+reread_parasitics
+
+# Hold on the scan inputs, and any other input below its floor, with the
+# enables free
+set existing {}
+foreach inst [$block getInsts] {
+  dict set existing [$inst getName] 1
+}
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_timing -hold -hold_margin $::env(SKEW_HOLD_MARGIN) -verbose
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+foreach inst [$block getInsts] {
+  if {![dict exists $existing [$inst getName]]} {
+    dict set new_cells [$inst getName] 1
+  }
+}
+legalise
+check_placement -verbose
+
+# global_connect skips a cell marked dont_touch (ODB-0383)
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend held $inst
+  }
+}
+global_connect
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
+
+# ----------------------------------------------------------------------------
+# Route
+# ----------------------------------------------------------------------------
+
+# The old wires of every net whose pins changed or moved go
+set after [net_pins]
+set rerouted 0
+dict for {name pins} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+utl::info FLW 153 "capture skew: $rerouted nets to route again"
+
+# Wires cut on their own pin are routed again, as in the ECO (DRT-1231)
+source flow/rast_engine/wire_cuts.tcl
+utl::info FLW 154 "capture skew: [reroute_wire_cuts] nets with a stored wire cut on their own pin to route again"
+
+global_route -end_incremental -allow_congestion -verbose \
+  -congestion_report_file ${stage}_congestion.rpt
+
+detailed_route \
+  -output_drc           ${stage}_drc.rpt \
+  -droute_end_iter      $::env(ROUTE_END_ITERATION) \
+  -drc_report_iter_step 10 \
+  -verbose              1
+
+source flow/rast_engine/routed_nets.tcl
+routed_nets
+write_db $stage.odb
