@@ -42,40 +42,44 @@ report_stage ${stage}_before.rpt
 # Registers and their chains, on the extraction
 # ----------------------------------------------------------------------------
 
-set margin [expr {$::env(SKEW_SETUP_MARGIN) / 1000.0}]
-set floor  [expr {$::env(SKEW_HOLD_MARGIN) / 1000.0}]
-set gain   [expr {$::env(SKEW_BUFFER_GAIN) / 1000.0}]
-set cost   [expr {$::env(SKEW_BUFFER_COST) / 1000.0}]
+# Times in ps, as the timer reports them
+set margin $::env(SKEW_SETUP_MARGIN)
+set floor  $::env(SKEW_HOLD_MARGIN)
+set gain   $::env(SKEW_BUFFER_GAIN)
+set cost   $::env(SKEW_BUFFER_COST)
 
+# A search frees the paths of the one before, so each keeps only numbers
 proc worst_slack {paths} {
-  set worst 1.0
+  set worst 1e9
   foreach path $paths {
     set worst [expr {min($worst, [get_property $path slack])}]
   }
   return $worst
 }
 
-set chains {}
-set left   {}
+set failing {}
 foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 500 \
                 -endpoint_path_count 1 -slack_max $margin] {
-  set pin  [get_property $path endpoint]
-  set cell [get_cells -of_objects $pin]
+  lappend failing [get_full_name [get_property $path endpoint]] [get_property $path slack]
+}
+
+set chains {}
+set left   {}
+foreach {pin_name slack} $failing {
+  set cell [get_cells -of_objects [get_pins $pin_name]]
   set name [get_full_name $cell]
-  set slack [get_property $path slack]
   if {![string match SDFH* [get_property $cell ref_name]]} {
-    lappend left [format "%s %.1f ps (no register)" [get_full_name $pin] [expr {$slack * 1000}]]
+    lappend left [format "%s %.1f ps (no register)" $pin_name $slack]
     continue
   }
   set out  [worst_slack [find_timing_paths -path_delay max -corner slow -from $cell -group_path_count 1]]
   set hold [worst_slack [find_timing_paths -path_delay min -corner fast -to [get_pins $name/D] -group_path_count 1]]
 
   # A later launch costs the late derate over the early one on the paths out
-  set count [expr {int(ceil(($margin - $slack) / $gain))}]
-  set count [expr {min($count, int(floor(($hold - $floor) / $cost)),
+  set count [expr {int(ceil(($margin - $slack) / double($gain)))}]
+  set count [expr {min($count, int(floor(($hold - $floor) / double($cost))),
                        int(floor(($out - $margin) / ($gain * 1.1))), $::env(SKEW_MAX_BUFFERS))}]
-  set text [format "%s %.1f ps, out %.1f ps, hold %.1f ps" $name [expr {$slack * 1000}] \
-              [expr {$out * 1000}] [expr {$hold * 1000}]]
+  set text [format "%s %.1f ps, out %.1f ps, hold %.1f ps" $name $slack $out $hold]
   if {$count <= 0} {
     lappend left "$text (no room)"
     continue
@@ -150,9 +154,10 @@ dict for {name buffers} $chains {
     set net [$clock_pin getNet]
     set held_net [$net isDoNotTouch]
     $net setDoNotTouch 0
+    set pin [sta::find_pin "$name/CLK"]
     insert_buffer \
-      -net         [get_nets [$net getName]] \
-      -load_pins   [get_pins $name/CLK] \
+      -net         [$pin net] \
+      -load_pins   [list $pin] \
       -buffer_cell $::env(CTS_DELAY_BUFFER) \
       -location    [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
       -buffer_name clk_skew_delay_$count \
