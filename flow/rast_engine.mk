@@ -200,17 +200,19 @@ GDS_ALLOW_EMPTY        = fake.*
 FINAL_SETTINGS         = MACRO_GDS GDS_ALLOW_EMPTY
 
 # Late capture clocks after the ECO (flow/rast_engine/capture_skew.tcl):
-# setup margin at SS and hold floor at FF in ps, and at most this many
-# delay buffers ahead of one register. A buffer's gain is the delay buffer's
+# setup margin at SS and hold floor at FF in ps, the hold in ps that a
+# chain may take from a data input below the floor for the hold repair to
+# restore, and at most this many delay buffers ahead of one register. A buffer's gain is the delay buffer's
 # early delay at SS (27.3 ps rise in the library, less 5% derate) and its
 # cost the late delay at FF (15.3 ps, plus 5% and its wire), from the
 # third ECO pass's extraction of run 25.
-SKEW_SETUP_MARGIN      = 10
+SKEW_SETUP_MARGIN      = 5
 SKEW_HOLD_MARGIN       = 3
+SKEW_HOLD_DEBT         = 20
 SKEW_BUFFER_GAIN       = 25
 SKEW_BUFFER_COST       = 17
 SKEW_MAX_BUFFERS       = 3
-SKEW_SETTINGS          = SKEW_SETUP_MARGIN SKEW_HOLD_MARGIN SKEW_BUFFER_GAIN SKEW_BUFFER_COST SKEW_MAX_BUFFERS
+SKEW_SETTINGS          = SKEW_SETUP_MARGIN SKEW_HOLD_MARGIN SKEW_HOLD_DEBT SKEW_BUFFER_GAIN SKEW_BUFFER_COST SKEW_MAX_BUFFERS
 
 # Threshold swaps on the ECO's routed database (flow/rast_engine/vt_swap.tcl):
 # setup margin at SS and hold floor at FF in ps, and rounds. The final stage

@@ -77,7 +77,7 @@ foreach {pin_name slack} $failing {
 
   # A later launch costs the late derate over the early one on the paths out
   set count [expr {int(ceil(($margin - $slack) / double($gain)))}]
-  set count [expr {min($count, int(floor(($hold - $floor) / double($cost))),
+  set count [expr {min($count, int(floor(($hold + $::env(SKEW_HOLD_DEBT) - $floor) / double($cost))),
                        int(floor(($out - $margin) / ($gain * 1.1))), $::env(SKEW_MAX_BUFFERS))}]
   set text [format "%s %.1f ps, out %.1f ps, hold %.1f ps" $name $slack $out $hold]
   if {$count <= 0} {
@@ -162,8 +162,13 @@ dict for {name buffers} $chains {
       -location    [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
       -buffer_name clk_skew_delay_$count \
       -net_name    clk_skew_delay_net_$count
-    set buffer [$block findInst clk_skew_delay_$count]
-    dict set new_cells clk_skew_delay_$count 1
+    set buffer {}
+    foreach iterm [[$clock_pin getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set buffer [$iterm getInst]
+      }
+    }
+    dict set new_cells [$buffer getName] 1
     $net setDoNotTouch $held_net
     foreach object [list $buffer [[$buffer findITerm A] getNet] [[$buffer findITerm Y] getNet]] {
       $object setDoNotTouch 1
@@ -178,8 +183,9 @@ utl::info FLW 152 "capture skew: [dict size $chains] registers, $count delay buf
 legalise
 reread_parasitics
 
-# Hold on the scan inputs, and any other input below its floor, with the
-# enables free
+# Hold on the scan inputs, and on data inputs that the chains took below
+# the floor, with the enables free. The repair keeps setup, so it delays
+# the short branches into such an input, not the failing path.
 set existing {}
 foreach inst [$block getInsts] {
   dict set existing [$inst getName] 1
@@ -194,6 +200,13 @@ foreach inst [$block getInsts] {
 }
 legalise
 check_placement -verbose
+unset_case_analysis [get_ports {scan_en test_mode}]
+set hold [worst_slack [find_timing_paths -path_delay min -corner fast -group_path_count 1]]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+if {$hold < 0} {
+  utl::error FLW 155 [format "capture skew: hold %.1f ps at FF after the repair" $hold]
+}
+utl::info FLW 156 [format "capture skew: hold %.1f ps at FF after the repair" $hold]
 
 # global_connect skips a cell marked dont_touch (ODB-0383)
 set held {}
