@@ -134,6 +134,15 @@ proc reread_parasitics {} {
   }
 }
 
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return {}
+}
+
 set before [net_pins]
 set new_cells {}
 foreach inst [$block getInsts] {
@@ -151,9 +160,15 @@ dict for {name buffers} $chains {
   set clock_pin [$inst findITerm CLK]
   lassign [$inst getLocation] x y
   for {set index 0} {$index < $buffers} {incr index} {
-    set net [$clock_pin getNet]
-    set held_net [$net isDoNotTouch]
-    $net setDoNotTouch 0
+    set net    [$clock_pin getNet]
+    set driver [net_driver $net]
+
+    # insert_buffer leaves a net alone whose driver or load is dont_touch
+    set held {}
+    foreach object [list $net $inst $driver] {
+      lappend held [$object isDoNotTouch]
+      $object setDoNotTouch 0
+    }
     set pin [sta::find_pin "$name/CLK"]
     insert_buffer \
       -net         [$pin net] \
@@ -162,19 +177,18 @@ dict for {name buffers} $chains {
       -location    [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
       -buffer_name clk_skew_delay_$count \
       -net_name    clk_skew_delay_net_$count
-    set buffer {}
-    foreach iterm [[$clock_pin getNet] getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set buffer [$iterm getInst]
-      }
+    foreach object [list $net $inst $driver] flag $held {
+      $object setDoNotTouch $flag
+    }
+    set buffer [net_driver [$clock_pin getNet]]
+    if {[[$buffer getMaster] getName] ne $::env(CTS_DELAY_BUFFER)} {
+      utl::error FLW 157 "capture skew: no delay buffer ahead of $name/CLK"
     }
     dict set new_cells [$buffer getName] 1
-    $net setDoNotTouch $held_net
-    foreach object [list $buffer [[$buffer findITerm A] getNet] [[$buffer findITerm Y] getNet]] {
-      $object setDoNotTouch 1
-    }
+    $buffer setDoNotTouch 1
     foreach object [list [[$buffer findITerm A] getNet] [[$buffer findITerm Y] getNet]] {
       $object setSigType CLOCK
+      $object setDoNotTouch 1
     }
     incr count
   }
