@@ -84,7 +84,7 @@ foreach {pin_name slack} $failing {
     lappend left "$text (no room)"
     continue
   }
-  dict set chains $name $count
+  dict set chains [[sta::sta_to_db_inst $cell] getName] $count
   utl::info FLW 150 "capture skew: $text, $count buffers"
 }
 foreach text $left {
