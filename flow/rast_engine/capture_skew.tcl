@@ -8,10 +8,12 @@
 # the third pass and 628 to 670 ps on the estimate, so each pass undid only
 # part of what it meant to. A delay buffer ahead of a capture register's
 # clock pin touches no data net, and its delay comes from the library. Each
-# register whose input still fails gets a chain of such buffers, sized on
-# the extraction before any edit: enough to reach the margin, and no more
-# than the register's own paths out (setup at SS) and its data input's hold
-# at FF can give up. Scan inputs that lose hold are repaired after.
+# register whose input still fails, and each clock gate of registers whose
+# enable fails, gets a chain of such buffers, sized on the extraction
+# before any edit: enough to reach the margin, and no more than the paths
+# out of the registers that it moves can give up at SS, nor their data
+# inputs' hold at FF beyond what the hold repair after it may restore.
+# Scan inputs that lose hold are repaired there too.
 
 source flow/common.tcl
 source flow/min_views.tcl
@@ -63,17 +65,42 @@ foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 5
   lappend failing [get_full_name [get_property $path endpoint]] [get_property $path slack]
 }
 
+# A clock gate's enable is captured by the gate's clock pin, and a later
+# clock there moves the registers below the gate with it
+proc capture_cells {cell} {
+  set name [get_full_name $cell]
+  if {[string match SDFH* [get_property $cell ref_name]]} {
+    return [list $cell [get_pins $name/D]]
+  }
+  if {![string match ICG* [get_property $cell ref_name]]} {
+    return {}
+  }
+  set from {}
+  set pins [get_pins $name/ENA]
+  foreach load [get_pins -of_objects [get_nets -of_objects [get_pins $name/GCLK]] -filter "direction==input"] {
+    set below [get_cells -of_objects $load]
+    if {![string match SDFH* [get_property $below ref_name]]} {
+      return {}
+    }
+    lappend from $below
+    lappend pins [get_pins [get_full_name $below]/D]
+  }
+  return [list $from $pins]
+}
+
 set chains {}
 set left   {}
 foreach {pin_name slack} $failing {
   set cell [get_cells -of_objects [get_pins $pin_name]]
   set name [get_full_name $cell]
-  if {![string match SDFH* [get_property $cell ref_name]]} {
-    lappend left [format "%s %.1f ps (no register)" $pin_name $slack]
+  set capture [capture_cells $cell]
+  if {![llength $capture]} {
+    lappend left [format "%s %.1f ps (no register or gate of registers)" $pin_name $slack]
     continue
   }
-  set out  [worst_slack [find_timing_paths -path_delay max -corner slow -from $cell -group_path_count 1]]
-  set hold [worst_slack [find_timing_paths -path_delay min -corner fast -to [get_pins $name/D] -group_path_count 1]]
+  lassign $capture from pins
+  set out  [worst_slack [find_timing_paths -path_delay max -corner slow -from $from -group_path_count 1]]
+  set hold [worst_slack [find_timing_paths -path_delay min -corner fast -to $pins -group_path_count 1]]
 
   # A later launch costs the late derate over the early one on the paths out
   set count [expr {int(ceil(($margin - $slack) / double($gain)))}]
