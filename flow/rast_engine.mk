@@ -202,12 +202,15 @@ FINAL_SETTINGS         = MACRO_GDS GDS_ALLOW_EMPTY
 # Late capture clocks after the ECO (flow/rast_engine/capture_skew.tcl):
 # setup margin at SS and hold floor at FF in ps, the hold in ps that a
 # chain may take from a data input below the floor for the hold repair to
-# restore, and at most this many delay buffers ahead of one register. A buffer's gain is the delay buffer's
+# restore, and at most this many delay buffers ahead of one register. The
+# hold margin covers the estimate of the repair's new nets: with 3 ps, run
+# 25's stage ended at +3.2 ps on the estimate and -1.4 ps extracted, at a
+# scan input behind a new hold buffer. A buffer's gain is the delay buffer's
 # early delay at SS (27.3 ps rise in the library, less 5% derate) and its
 # cost the late delay at FF (15.3 ps, plus 5% and its wire), from the
 # third ECO pass's extraction of run 25.
 SKEW_SETUP_MARGIN      = 5
-SKEW_HOLD_MARGIN       = 3
+SKEW_HOLD_MARGIN       = 8
 SKEW_HOLD_DEBT         = 20
 SKEW_BUFFER_GAIN       = 25
 SKEW_BUFFER_COST       = 17
