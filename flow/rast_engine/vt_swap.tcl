@@ -9,7 +9,8 @@
 # routed wires stay as they are and no net is routed again. Each round swaps
 # the cells on the worst setup paths below the margin one flavour faster (R
 # to L, L to SL), on the ECO's extracted parasitics, and keeps a swap only
-# while hold at FF stays at or above its margin. The stage stops with an
+# while hold at FF stays at or above its margin, or where it started when
+# that was lower. The stage stops with an
 # error if setup is still below zero when no swap is left.
 
 source flow/common.tcl
@@ -79,6 +80,9 @@ proc path_cells {margin} {
   }
   return [dict values $cells]
 }
+
+# A hold that starts below the floor may not get worse
+set hold [expr {min($hold, [sta::worst_slack -min -corner fast])}]
 
 set swapped 0
 set reverted 0
