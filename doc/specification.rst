@@ -533,6 +533,19 @@ and the tree builder builds only the small trees at its leaves:
   routed result on its own extraction and leaves the clock as it is (no
   island move, balance or leaf advance), so that only data-path cells
   change and the estimate rests on extracted clock wires.
+- Late capture clocks. The resizer judges each net that it touches on the
+  placement estimate, which on the collector's long paths was 100 to
+  120 ps faster than the extraction (run 26), so the ECO passes close
+  such paths only in part. After the last pass, each register, and each
+  clock gate of registers, whose input is still below a 5 ps margin at SS
+  takes a chain of delay buffers ahead of its clock pin, sized on the
+  extraction before any edit: enough for the margin, at most three, and
+  bounded by the setup slack of the paths out of the registers that it
+  moves and by the hold of their data inputs at FF, at most 20 ps of which
+  a hold repair with an 8 ps margin restores on their short branches. No
+  data net is resized. The stage does not bound the clock spread: the
+  delayed registers must still lie within the 100 ps of both levels,
+  which the clock-tree check measures.
 - Kept from repair. Once balanced, every net and cell of the clock network
   is marked dont_touch for the tree stage's repairs and every later stage,
   since repair had put long-wire buffers into trunk chains and moved trunk
