@@ -215,7 +215,15 @@ SKEW_HOLD_DEBT         = 20
 SKEW_BUFFER_GAIN       = 25
 SKEW_BUFFER_COST       = 17
 SKEW_MAX_BUFFERS       = 3
-SKEW_SETTINGS          = SKEW_SETUP_MARGIN SKEW_HOLD_MARGIN SKEW_HOLD_DEBT SKEW_BUFFER_GAIN SKEW_BUFFER_COST SKEW_MAX_BUFFERS
+# A buffer's late delay at SS with its wire (28.7 ps with the derate), and
+# the most that a moved register's late clock may lie above the earliest
+# engine register, 5 ps inside the 100 ps spread of both levels: in run 26c
+# the chains without this bound took the latest register to 588.5 ps
+# against an earliest of 467.8 ps (120.7 ps, clock-tree check at SS).
+SKEW_BUFFER_LATE       = 30
+SKEW_SPREAD            = 95
+SKEW_SETTINGS          = SKEW_SETUP_MARGIN SKEW_HOLD_MARGIN SKEW_HOLD_DEBT SKEW_BUFFER_GAIN SKEW_BUFFER_COST \
+                         SKEW_MAX_BUFFERS SKEW_BUFFER_LATE SKEW_SPREAD
 
 # Threshold swaps on the ECO's routed database (flow/rast_engine/vt_swap.tcl):
 # setup margin at SS and hold floor at FF in ps, and rounds. The final stage

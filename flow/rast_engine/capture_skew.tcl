@@ -12,7 +12,8 @@
 # enable fails, gets a chain of such buffers, sized on the extraction
 # before any edit: enough to reach the margin, and no more than the paths
 # out of the registers that it moves can give up at SS, nor their data
-# inputs' hold at FF beyond what the hold repair after it may restore.
+# inputs' hold at FF beyond what the hold repair after it may restore, nor
+# their late clock beyond the spread that the registers must lie within.
 # Scan inputs that lose hold are repaired there too.
 
 source flow/common.tcl
@@ -88,6 +89,29 @@ proc capture_cells {cell} {
   return [list $from $pins]
 }
 
+# The registers of both levels must lie within a set spread of late
+# arrivals at SS, and the earliest engine register sets its low end (run
+# 26: 467.8 ps, the tiles' lowest about 478 ps)
+set low 1e9
+foreach pin [all_registers -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  if {![string match SDFH* [get_property $cell ref_name]]} continue
+  set late [get_property $pin arrival_max_rise]
+  if {[string is double -strict $late] && $late < $low} {
+    set low $late
+  }
+}
+utl::info FLW 158 [format "capture skew: earliest register %.1f ps, latest allowed %.1f ps" \
+  $low [expr {$low + $::env(SKEW_SPREAD)}]]
+
+proc latest_clock {cells} {
+  set latest 0.0
+  foreach cell $cells {
+    set latest [expr {max($latest, [get_property [get_pins [get_full_name $cell]/CLK] arrival_max_rise])}]
+  }
+  return $latest
+}
+
 set chains {}
 set left   {}
 foreach {pin_name slack} $failing {
@@ -104,9 +128,11 @@ foreach {pin_name slack} $failing {
 
   # A later launch costs the late derate over the early one on the paths out
   set count [expr {int(ceil(($margin - $slack) / double($gain)))}]
+  set late [latest_clock $from]
   set count [expr {min($count, int(floor(($hold + $::env(SKEW_HOLD_DEBT) - $floor) / double($cost))),
-                       int(floor(($out - $margin) / ($gain * 1.1))), $::env(SKEW_MAX_BUFFERS))}]
-  set text [format "%s %.1f ps, out %.1f ps, hold %.1f ps" $name $slack $out $hold]
+                       int(floor(($out - $margin) / ($gain * 1.1))), $::env(SKEW_MAX_BUFFERS),
+                       int(floor(($low + $::env(SKEW_SPREAD) - $late) / double($::env(SKEW_BUFFER_LATE)))))}]
+  set text [format "%s %.1f ps, out %.1f ps, hold %.1f ps, clock %.1f ps" $name $slack $out $hold $late]
   if {$count <= 0} {
     lappend left "$text (no room)"
     continue
