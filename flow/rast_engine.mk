@@ -222,7 +222,10 @@ SKEW_MAX_BUFFERS       = 3
 # against an earliest of 467.8 ps (120.7 ps, clock-tree check at SS).
 SKEW_BUFFER_LATE       = 30
 SKEW_SPREAD            = 95
-SKEW_SETTINGS          = SKEW_SETUP_MARGIN SKEW_HOLD_MARGIN SKEW_HOLD_DEBT SKEW_BUFFER_GAIN SKEW_BUFFER_COST \
+# The slew at SS above which a clock gate's registers take a larger gate
+# (run 26c: 105.4 ps at SS was 68.7 ps at TT, against 60 ps there)
+SKEW_CLOCK_SLEW        = 85
+SKEW_SETTINGS          = SKEW_CLOCK_SLEW SKEW_SETUP_MARGIN SKEW_HOLD_MARGIN SKEW_HOLD_DEBT SKEW_BUFFER_GAIN SKEW_BUFFER_COST \
                          SKEW_MAX_BUFFERS SKEW_BUFFER_LATE SKEW_SPREAD
 
 # Threshold swaps on the ECO's routed database (flow/rast_engine/vt_swap.tcl):

@@ -144,6 +144,22 @@ foreach text $left {
   utl::info FLW 151 "capture skew: left to the threshold swaps: $text"
 }
 
+# Clock gates whose leaf slews too slowly at the registers take the next
+# larger gate of the same flavour. All gates come out of the tree stage as
+# ICGx4; in run 26c eight of them, each driving 10 to 16 registers spread
+# out, gave 98 clock pins over the sign-off's 60 ps at TT (68.7 ps, 105.4 ps
+# at SS).
+set slow_gates {}
+foreach pin [all_registers -clock_pins] {
+  set slew [get_property $pin slew_max_rise]
+  if {![string is double -strict $slew] || $slew <= $::env(SKEW_CLOCK_SLEW)} continue
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+  set gate [get_cells -of_objects $driver]
+  if {[string match ICGx4_* [get_property $gate ref_name]]} {
+    dict set slow_gates [[sta::sta_to_db_inst $gate] getName] $slew
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Edits
 # ----------------------------------------------------------------------------
@@ -247,6 +263,21 @@ dict for {name buffers} $chains {
   }
 }
 utl::info FLW 152 "capture skew: [dict size $chains] registers, $count delay buffers"
+
+set db [ord::get_db]
+dict for {name slew} $slow_gates {
+  set gate   [$block findInst $name]
+  set master [$db findMaster [string map {ICGx4_ ICGx5_} [[$gate getMaster] getName]]]
+  if {$master eq "NULL"} {
+    utl::error FLW 159 "capture skew: no larger gate for $name"
+  }
+  set held_gate [$gate isDoNotTouch]
+  $gate setDoNotTouch 0
+  $gate swapMaster $master
+  $gate setDoNotTouch $held_gate
+  dict set new_cells $name 1
+  utl::info FLW 160 [format "capture skew: %s to %s, clock pins at %.1f ps" $name [$master getName] $slew]
+}
 legalise
 reread_parasitics
 
