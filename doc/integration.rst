@@ -25,8 +25,11 @@ stopped at the engine's threshold swaps after its second ECO pass (-4.3 ps
 setup, -20.8 ps hold), and a third pass reached the final stage at +10.2 ps
 setup and +10.5 ps hold (run 23b) with no sign-off run on it. The
 configuration queue has since changed (four packets in place of two,
-Specification, section 3.2), and no layout of the present RTL has reached
-the final stage (run 25 reached the engine's third ECO pass).
+Specification, section 3.2). The final engine of the present netlist (run
+26c) failed its sign-off on clock-pin slew at TT (68.7 ps against 60 ps)
+and the clock-tree check on the register spread (120.7 ps against 100 ps);
+its timing, IR drop, DRC, LVS and the timing of two abutted engines
+passed.
 Figures below name the run that made them; those of the engine's layout
 are of run 22 unless another run is named.
 

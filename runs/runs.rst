@@ -58,6 +58,10 @@ Run 25 writes the queue's slot samples from a registered enable: 25a is
 its tree stage for the ring fix of 9a51311 (figures of its placement);
 25b is ``make signoff`` of 9a51311, whose figures are those of the last
 stage that it reached in the session (record 25).
+Run 26 goes on from 25b's build folder with the same netlist: 26a is the
+third ECO pass and its threshold swaps, 26b the first clean start of the
+capture-skew stage, and 26c that stage with an 8 ps hold margin, then
+``make signoff`` of e6010d5 (record 26).
 
 ===  =====================  ===========  ========  ===========  ========  ========  ========  =====  =====  ==========
 No.  Run                    Commit       Level     Stage        WNS       TNS       Hold      Ovfl.  DRC    Cell area
@@ -91,6 +95,9 @@ No.  Run                    Commit       Level     Stage        WNS       TNS   
 24b  Queue RTL, restarted   3f8dd5d      engine    ECO          -30.7     -292.7    -25.2     0      0      --
 25a  Sample write           80e8601      engine    placement    -27.3     -43.5     -34.5     --     --     77,880 um2
 25b  Ring room              9a51311      engine    ECO          -47.2     -357.3    -4.0      0      0      --
+26a  Third ECO pass         8c4fb6b      engine    VT swaps     -38.6     -88.9     +8.8      0      0      79,270 um2
+26b  Capture skew           262df1f      engine    skew         -10.0     -17.6     -1.4      0      0      --
+26c  Skew, 8 ps hold        e6010d5      engine    final        +7.3      0         +1.6      0      0      79,274 um2
 ===  =====================  ===========  ========  ===========  ========  ========  ========  =====  =====  ==========
 
 Open items
@@ -124,8 +131,22 @@ sign-off's pending list with its figure.
   a chain of slew buffers. Its first ECO pass read -81.5 ps and -1.9 ps
   on its extraction and its second -47.2 ps and -4.0 ps, at collector
   leaves clocked early and at the feeder's first sums, none at a slot or
-  sample gate (record 25). The hold that remains with more
-  packets than free places stands in the pending list.
+  sample gate (record 25). The queue's hold of the stream ends under the
+  amended rules of the coarse rasterizer (Interface Description 5.2,
+  design review V5), so it is no longer open.
+
+- Engine of the present netlist (run 26). The third ECO pass read
+  -39.2 ps on its extraction; the ECO's sizing judges the nets that it
+  touches on a placement estimate that was 100 to 120 ps too fast on the
+  collector's long paths. A capture-skew stage after the last pass took
+  the final stage to +7.3 ps setup and +1.6 ps hold (26c). Its sign-off
+  failed on clock-pin slew at TT (68.7 ps against 60, 98 pins below eight
+  slow ``ICGx4`` copies from the tree stage), and the clock-tree check on
+  the spread (120.7 ps against 100, from the stage's chains). Flat
+  timing, pair timing (+301.8 ps and +38.2 ps across the abutment, on a
+  final engine for the first time), models and layout passed. Commits
+  47ccf04 and 6414c40 bound the chains by the spread and enlarge slow
+  gates, with no sign-off yet (record 26).
 
 - Clean ``make signoff`` (run 23). From an empty build folder, the tile
   repeated runs 09 and 16 to the figure and passed its sign-off and
@@ -155,9 +176,12 @@ sign-off's pending list with its figure.
   23's routed second-pass engine it read +315.6 ps setup at SS and
   +60.8 ps hold at FF across the hop; the hop's nets are listed without
   parasitics at the pair's level, so their wires inside each engine may
-  be missing from those paths. It has not run on a final engine.
+  be missing from those paths. On run 26c's final engine it read
+  +301.8 ps setup and +38.2 ps hold (pass).
 
-- Engine clock tree. The project's check reads 75.1 ps spread over all
+- Engine clock tree. On run 26c's final engine the check failed at SS
+  (120.7 ps spread, 588.5 ps latest), from the capture-skew stage's chains
+  (record 26). On run 22's it read 75.1 ps spread over all
   25,308 registers at SS and 553.3 ps latest (pass; run 19: 117.3 ps, run
   20: 120.4 ps), and 58.1 ps at FF. Run 20 had moved clock buffers off the
   channel heads and balanced them on the extraction of their old wires;

@@ -1,0 +1,144 @@
+.. ===========================================================================
+.. 26_capture_skew.rst : late capture clocks after the ECO
+.. ===========================================================================
+
+Run 26: late capture clocks after the ECO
+=========================================
+
+Run 26 continues run 25b in its clone and build folder. The RTL commits of
+this run (890b801 and later) change only checks, and synthesis gave the
+netlist of 9a51311 byte for byte, so every stage up to the second ECO pass
+was found current by its content stamp.
+
+The third ECO pass (26a) read -39.2 ps setup and +8.8 ps hold on its
+extraction, though its sizing had estimated +6.5 ps. The threshold swaps
+reached -38.6 ps and stopped the stage. Sessions on that extraction
+showed the cause of the slow convergence of all three passes: the
+resizer judges each net that it touches on the placement estimate, and on
+the collector's long paths that estimate is 100 to 120 ps too fast.
+
+================================================  ============  ============
+Path (third pass, worst endpoint)                 Extracted ps  Estimate ps
+================================================  ============  ============
+into ``pipe_half_key[164]``, data path            753.5         636.1
+into ``pipe_half_key[72]``, data path             772.5         670.3
+one wire of it (``place13145`` to ``_55102_``)    93            58
+``local_select`` into ``u_ram1`` ``wd_in[11]``    661.9         548.0
+into ``first_sum[0][78]``, data path              685.4         648.6
+================================================  ============  ============
+
+The capture clock of these paths is not early by itself: of the 55 ps
+between the launch (late, 493 ps) and the capture (early, 438 ps), about
+49 ps are the 5% clock derate on each side.
+
+A new stage (26b, ``6_2_skew``, ``flow/rast_engine/capture_skew.tcl``)
+puts delay buffers ahead of the clock pin of each register, and each clock
+gate of registers, whose input is still below a 5 ps margin. It sizes each
+chain on the extraction before any edit: enough for the margin, bounded by
+the setup slack of the paths out of the registers that it moves and by
+the hold of their data inputs (at most 20 ps below the floor, for the hold
+repair after it to restore). No data net is resized. Every failing
+collector and feeder register had 54 ps or more on its paths out; their
+scan inputs had as little as 19.0 ps of hold.
+
+How it ran
+----------
+
+- 26a: ``make signoff`` of 8c4fb6b in run 25's clone. The tile lane
+  repeated ``SIGNOFF PASS rast_tile: 26 passed`` and its checks. The
+  engine ran the third ECO pass (2,532 s, 31.9 GB): its repair began at
+  -47.2 ps on 60 endpoints and estimated +6.5 ps, and its route ended
+  with no violation. The threshold swaps (150 cells) reached -38.6 ps and
+  stopped the stage (FLW-0112).
+- 26b: the capture-skew stage, run alone with ``make DESIGN=rast_engine
+  build/rast_engine/6_2_skew.odb THREADS=12``. Four starts stopped on
+  faults of the new script before any edit was kept (times read as ns,
+  a path of a freed search, dont_touch around the insertion, escaped
+  names), each mended in its own commit. The fifth (hold margin 3 ps)
+  routed clean in 1,849 s; its extraction read -10.0 ps setup at the
+  three SRAM write-data pins and -1.4 ps hold at ``pipe_half_key[163]``'s
+  scan input, behind a new hold buffer that the repair had judged at
+  +3.2 ps. With hold below their floor the swaps kept none of 139 and
+  stopped the stage.
+- 26c: the stage again with an 8 ps hold margin (commit 828c0ca and
+  e6010d5's swap rule), then ``make signoff`` of e6010d5 in the same
+  clone: threshold swaps, final stage, views, sign-off and checks.
+
+Results
+-------
+
+The stage of 26c placed 19 chains (26 delay buffers) and 17 hold
+buffers, and routed 67 nets again (detailed route: 409, 274, 274, 4 and
+0 violations; 1,751 s, 31.8 GB). The chains, from its log::
+
+    pipe_half_key[164]_reg -39.2 ps, out 299.3 ps, hold 22.3 ps, 2 buffers
+    pipe_half_key[72]_reg  -38.7 ps, out  70.7 ps, hold 65.9 ps, 2 buffers
+    pipe_half_key[73]_reg  -28.4 ps, out  54.0 ps, hold 48.6 ps, 1 buffers
+    first_sum[0][78]_reg   -18.2 ps, out 128.4 ps, hold 54.7 ps, 1 buffers
+    u_output_gate.u_icg_t12 -2.4 ps, out 187.6 ps, hold 33.2 ps, 1 buffers
+    ... (19 in all; the SRAM write-data pins left to the swaps)
+
+Engine (setup at SS, hold at FF, each stage's own report):
+
+=====================================  ==========  ==========  ==========
+Stage                                  Setup ps    Hold ps     TNS ps
+=====================================  ==========  ==========  ==========
+Third ECO pass, extracted (26a)        -39.2       +8.8        -324.9
+Swaps on it (26a, stopped)             -38.6       +8.8        -88.9
+Capture skew, 3 ps margin, extracted   -10.0       -1.4        -17.6
+Capture skew, 8 ps margin, extracted   -10.0       +3.2        -17.6
+Threshold swaps (139 cells)            +7.3        +1.6        0
+Final, with fill                       +7.3        +1.6        0
+=====================================  ==========  ==========  ==========
+
+.. image:: img/engine_run26_final.png
+   :width: 600
+   :alt: the final rast_engine of run 26 with fill
+
+Sign-off and checks of 26c
+--------------------------
+
+``make signoff`` of e6010d5 ran the engine's sign-off with ``-j 10``
+beside the engine's checks (four threads each). The tile lane repeated
+``SIGNOFF PASS rast_tile: 26 passed`` and its checks. The engine's
+sign-off took about 2,100 s and ended::
+
+    figures: ... setup_slack_ns=0.007282 hold_slack_ns=0.00165 ... power_mw=210.54 ...
+    SIGNOFF FAIL rast_engine (not signed off): 27 passed; failed: clocks; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Every other check passed, among them slack (36 of 36), corners,
+electrical, parasitics, routing, LVS, DRC (234 of 1,170 windows) and
+IR (VDD 1.08%, VSS 1.11%, limit 1.5%). ``lock`` is not applicable
+because the clone has no locked limits beside it. The ``clocks`` check
+failed on clock-pin slew at TT::
+
+    fail slew/func/TT: 68.707 ps (at most 60), u_collector.pipe_header[5]_reg/CLK; 98 of 14870 pins over
+
+A session on the third ECO pass's extraction, before the capture-skew
+edits, found the same leaves slow: 111 register clock pins over 90 ps at
+SS, below eight ``ICGx4`` copies of the collector's pipe and table gates
+and of the stream's held-beat gates, each driving 10 to 16 registers. The
+slew comes from the tree stage and not from the chains. Every clock gate
+of the engine is an ``ICGx4``.
+
+Project checks (make targets, four threads):
+
+==========================  ======  =========================================
+Check                       Result  Figures
+==========================  ======  =========================================
+flat-timing                 pass    func: +1.0 ps setup at SS, +1.6 ps hold at FF
+flat-timing-shift           pass    shift: +6,341.8 ps setup, +1.6 ps hold
+clock-tree                  fail    SS: 120.7 ps spread (limit 100), latest
+                                    588.5 ps (limit 595); FF: 80.0 ps, pass
+models-engine               pass    worst view difference 9.3, 3.3, 4.4 ps
+pair-timing                 pass    +301.8 ps setup at SS, +38.2 ps hold at FF
+                                    across the abutment
+layout-engine               pass    SLVT 10.2%, M7 free 34.5% (abstract)
+==========================  ======  =========================================
+
+The clock-tree miss is the chains': the engine's registers spread from
+467.8 to 588.5 ps by their late arrivals at SS. The capture-skew stage
+did not bound a moved register's clock. Commit 47ccf04 bounds it (the
+late clock of every moved register within 95 ps of the earliest engine
+register, at 30 ps a buffer), and commit 6414c40 gives each clock gate
+whose registers slew over 85 ps at SS the next larger gate (``ICGx5``).

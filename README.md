@@ -36,41 +36,39 @@ such run exists yet. There is no release.
 - Tile: unchanged by that RTL and signed off. `make signoff` from an empty
   build folder (run 23, flow of commit f1d08eb) rebuilt it to the same
   figures as runs 09 and 16 (+15.9 ps setup, +9.2 ps hold) and ended
-  `SIGNOFF PASS rast_tile: 26 passed`; its own checks passed. Runs 24 and
-  25 repeated its sign-off and checks with the same result.
-- Engine: no layout of the present RTL has reached sign-off. Run 22's
-  layout, of the earlier RTL, passed its sign-off (`SIGNOFF PASS
-  rast_engine: 29 passed`, +11.1 ps setup, +6.9 ps hold, IR 1.08% and
-  1.01%, no DRC marker, record 22), with a first ECO pass taken from an
-  older run's database. Run 23, from an empty build folder, stopped at
-  the threshold swaps after the second ECO pass (-4.3 ps, -20.8 ps); the
-  third ECO pass of commit 876ab7a reached the final stage at +10.2 ps and
-  +10.5 ps (run 23b) with no sign-off run on it.
-- Run 24 (record 24), of the four-packet queue: its first ECO pass read
-  -30.7 ps setup and -25.2 ps hold on extraction, 22 of 29 setup misses
-  at the enables of the slot gates, whose copies spread over the die.
-- Run 25 (record 25), `make signoff` of 9a51311 in run 24's clone: the
-  engine read -0.3 ps after placement, -21.0 ps and -10.5 ps after its
-  tree and -18.8 ps and +13.4 ps at global route with no overflow, and
-  routed with no DRC violation at -118.2 ps setup and -27.9 ps hold
-  extracted. The worst misses are the feeder's first sums, clocked
-  161 ps before their launch; the slot gates' enables of run 24 are gone,
-  and the sample gates' enables read -25.4 ps.
-  Its first ECO pass balanced the clock leaves (groups from 353.0-577.7 ps
-  to 469.1-517.3 ps) and estimated +1.2 ps setup and +12.0 ps hold; its
-  extraction read -81.5 ps and -1.9 ps, at collector leaves clocked 103 ps
-  before their launch and at the feeder's first sums. The second pass's
-  extraction read -47.2 ps and -4.0 ps at 24 endpoints of the same kind.
-  Run 25
-  has not reached the engine's final stage, so there is no engine
-  sign-off or engine check of the present RTL.
+  `SIGNOFF PASS rast_tile: 26 passed`; its own checks passed. Runs 24,
+  25 and 26 repeated its sign-off and checks with the same result.
+- Engine: not signed off. Run 26c (record 26), `make signoff` of e6010d5
+  on run 25's routed engine (the present netlist), reached the final
+  stage at +7.3 ps setup at SS and +1.6 ps hold at FF, with a new
+  capture-skew stage after the third ECO pass. Its sign-off ended
+  `SIGNOFF FAIL rast_engine: 27 passed; failed: clocks`: clock-pin slew at
+  TT 68.7 ps against 60 ps at 98 of 14,870 pins, below eight clock-gate
+  copies that the tree stage left slow. Slack, corners, LVS, DRC, IR
+  (1.08% and 1.11%) and the function checks passed. Of the project's
+  checks, flat timing (+1.0 ps setup, +1.6 ps hold), pair timing
+  (+301.8 ps, +38.2 ps), models and layout passed; the clock tree failed
+  at SS (120.7 ps spread against 100, from the stage's chains). Commits
+  47ccf04 and 6414c40 bound the chains by the spread and enlarge the slow
+  gates; that stage (run 26d) was running when this was written, with no
+  result.
+- Earlier engine layouts: run 22's, of the RTL before f670e91, passed its
+  sign-off (`SIGNOFF PASS rast_engine: 29 passed`, +11.1 ps, +6.9 ps,
+  record 22) with a first ECO pass taken from an older run's database.
+  Run 23, from an empty build folder, stopped at the threshold swaps
+  after its second ECO pass, and its third pass (23b) reached the final
+  stage at +10.2 ps and +10.5 ps with no sign-off. Runs 24 and 25 (records
+  24 and 25) routed the four-packet queue; run 25's ECO passes read
+  -81.5, -47.2 and -39.2 ps on their extractions, because the ECO's sizing
+  judges the nets that it touches on a placement estimate that was 100 to
+  120 ps too fast on the collector's long paths (record 26).
 
 The figures below are those of run 22 for the engine, of the RTL before
 commit f670e91, and of runs 09, 16 and 23 for the tile, unless a row names
-another run. No flow script, setting or ECO script changed for the new
-RTL, since the engine's flow finds the queue's slots and gates by query:
-runs 22 and 23 ran at commits 9f3a049 and 876ab7a with the scripts that
-runs 24 and 25 used, and none of them is left unused.
+another run. The engine's flow finds the queue's slots and gates by
+query, so no ECO script changed for the new RTL; the capture-skew stage
+(flow/rast_engine/capture_skew.tcl, from commit 14d7d43) runs after the
+last ECO pass, and no script is left unused.
 
 The RTL was frozen at commit db34513. Commit 72ccd09 changed the stream,
 the output FIFO and the configuration queue, each for a clock-gate enable
@@ -116,7 +114,7 @@ sign-offs of run 14, d582fd6 in run 17's sign-off and in `make ci`.
 | Target | Specification | Measured | Source | Commit |
 |---|---|---|---|---|
 | Clock at SS, tile | 888.9 ps, slack >= 0 | +15.9 ps setup at SS, +9.2 ps hold at FF, signed off with extracted parasitics (layout repeated in runs 16 and 23, signed off again at 41124db and in run 23's `make signoff`) | runs 09, 16, 23 | f14fea9, 41124db, f1d08eb |
-| Clock at SS, engine | 888.9 ps, slack >= 0 | sign-off slack passes in both modes at SS, TT and FF (+11.1 ps setup, +6.9 ps hold); flat timing with the tiles' netlists +7.6 ps setup at SS, +6.6 ps hold at FF (func and shift) | run 22 | 9f3a049 |
+| Clock at SS, engine | 888.9 ps, slack >= 0 | present netlist: sign-off slack passes (36 of 36; +7.3 ps setup, +1.6 ps hold); flat timing +1.0 ps setup at SS, +1.6 ps hold at FF (func and shift); run 22 (earlier RTL): +11.1 ps, +6.9 ps | runs 26c, 22 | e6010d5, 9f3a049 |
 | Footprint rate | >= 97% | 102.23% (`TILE_PIXELS` = 8) with the ring's 256th write mended (101.07% before) | bench, workload | 7bf21fb (101.07%: 72ccd09, d582fd6, 3f8dd5d) |
 | Footprint to coverage | <= 28 cycles | 17 cycles in the workload, 21 worst over all runs | bench | 72ccd09, d582fd6 |
 | West to east | <= 3 cycles | 3 cycles in every run | bench | 72ccd09, d582fd6 |
@@ -129,11 +127,11 @@ sign-offs of run 14, d582fd6 in run 17's sign-off and in `make ci`.
 | Free M7 tracks | >= 1/3 | 34.5% of the engine's M7 tracks free in its abstract, 80.4% in the final database | run 22 | 9f3a049 |
 | SLVT share | <= 35% each level | tile 0.4%, engine 6.8% | runs 09, 22 | f14fea9, 9f3a049 |
 | Scan chains | <= 1,500 flops, flushed | tile 799 and 800, engine 24 chains of 25,308 flops (16 to 23 at 1,500, reordered along the tree), each flushed on the final netlists | runs 09, 22 | f14fea9, 9f3a049 |
-| Static IR drop | 0.5% tile, 1.5% engine | tile 0.202% VDD, 0.184% VSS; engine 1.08% VDD, 1.01% VSS in the sign-off (run 19: 1.96% and 1.80%) | runs 09, 22 | f14fea9, 9f3a049 |
-| Clock insertion, skew | <= 595 ps, <= 100 ps | tile mean 250.3 ps, port skew 32.7 ps; engine with its tiles 553.3 ps latest and 75.1 ps spread over all 25,308 registers at SS (FF: 58.1 ps); port skew and clock-pin slew pass in the sign-off | runs 09, 22 | f14fea9, 9f3a049 |
+| Static IR drop | 0.5% tile, 1.5% engine | tile 0.202% VDD, 0.184% VSS; engine 1.08% VDD, 1.11% VSS in run 26c's sign-off (run 22: 1.08% and 1.01%; run 19: 1.96% and 1.80%) | runs 09, 22, 26c | f14fea9, 9f3a049, e6010d5 |
+| Clock insertion, skew | <= 595 ps, <= 100 ps | run 26c (present netlist): 588.5 ps latest and 120.7 ps spread at SS (fail), 80.0 ps at FF; tile mean 250.3 ps, port skew 32.7 ps; run 22: engine with its tiles 553.3 ps latest and 75.1 ps spread over all 25,308 registers at SS (FF: 58.1 ps); port skew and clock-pin slew pass in run 22's sign-off, clock-pin slew fails in run 26c's (68.7 ps at TT) | runs 09, 22, 26c | f14fea9, 9f3a049, e6010d5 |
 | Liberty against flat timing | within 10 ps | tile 4.8, 3.0 and 2.2 ps at SS, TT and FF (pass); engine 6.1, 4.5 and 4.8 ps from the flat hierarchy (pass; over the tile's views 10.8 ps at SS) | runs 14, 22 | writer 169a533, flat writer of record 22 |
 | X after reset | no unknown control output | 5 of 5 Icarus runs pass | `make check-xcheck` | not recorded |
-| Sign-off | SIGNOFF PASS at both levels in one `make signoff` | tile SIGNOFF PASS (27 passed, also at 41124db with the outline goal, and 26 in run 23's `make signoff`, where the lock was out of reach, and again in run 24); engine SIGNOFF PASS (29 passed) on a first ECO pass kept from run 20, of the RTL before f670e91; run 23's engine stopped at the threshold swaps (-4.3 ps, -20.8 ps); run 24's engine, of the four-packet queue, passed its first ECO pass (-30.7 ps setup, -25.2 ps hold, extracted) with no sign-off; run 25's engine, of the present RTL, routed clean at -118.2 ps and -27.9 ps extracted (second ECO pass: -47.2 ps and -4.0 ps extracted), with no sign-off | runs 09, 16, 22, 23, 24, 25 | f14fea9, 41124db, 9f3a049, f1d08eb, 3f8dd5d, 9a51311 |
+| Sign-off | SIGNOFF PASS at both levels in one `make signoff` | tile SIGNOFF PASS (27 passed, also at 41124db with the outline goal, and 26 in run 23's `make signoff`, where the lock was out of reach, and again in run 24); engine SIGNOFF PASS (29 passed) on a first ECO pass kept from run 20, of the RTL before f670e91; run 23's engine stopped at the threshold swaps (-4.3 ps, -20.8 ps); run 24's engine, of the four-packet queue, passed its first ECO pass (-30.7 ps setup, -25.2 ps hold, extracted) with no sign-off; run 26c's engine, of the present netlist, SIGNOFF FAIL (27 passed; clocks: clock-pin slew 68.7 ps at TT against 60 ps) with the clock-tree check failing (120.7 ps spread) | runs 09, 16, 22, 23, 24, 26c | f14fea9, 41124db, 9f3a049, f1d08eb, 3f8dd5d, e6010d5 |
 
 ## Open
 
@@ -141,8 +139,8 @@ Each miss stands with its figure in the pending list of the sign-off, and
 its cause, fix and what remains are in the Open items section of the runs
 table.
 
-- No clean `make signoff` has reached both sign-offs, and no layout of the present RTL has reached the engine's final stage: run 25's engine routed clean at -118.2 ps setup and -27.9 ps hold extracted, mostly the feeder's first sums clocked early, with the sample gates' enables at -25.4 ps behind a chain of slew buffers (record 25); its second ECO pass read -47.2 ps setup and -4.0 ps hold on its extraction, at collector and feeder leaves clocked early. Run 22's sign-off and run 23's passes are of the RTL before f670e91. No release.
-- Flat timing of two abutted engines has run only on run 23's routed second-pass engine (+315.6 ps setup, +60.8 ps hold across the hop), not on a final engine (record 23).
+- The engine of the present netlist is not signed off (run 26c, record 26): its sign-off failed on clock-pin slew at TT (68.7 ps against 60 ps, 98 pins below eight `ICGx4` clock-gate copies left slow by the tree stage), and the clock-tree check failed at SS (120.7 ps spread against 100 ps, from the capture-skew stage's chains, which did not bound a register's clock). The fixes (47ccf04, 6414c40) have not reached a sign-off. No clean `make signoff` from an empty build folder has reached both sign-offs; run 26c ran in run 25's build folder. No release.
+- The engine's scan-flush check on run 26c's final netlist had not ended when this was written.
 - Mutants left alive (in the new queue, one that widens the count code of slot 0 changes no port; only the RTL assertion `count_in_step` sees it, and the mutation run compiles without assertions), the reset lag limit, the engine's chains at the 1,500-flop limit and the duplicate scripts not merged.
 
 ## Using the repository
