@@ -142,3 +142,27 @@ did not bound a moved register's clock. Commit 47ccf04 bounds it (the
 late clock of every moved register within 95 ps of the earliest engine
 register, at 30 ps a buffer), and commit 6414c40 gives each clock gate
 whose registers slew over 85 ps at SS the next larger gate (``ICGx5``).
+
+The engine's scan-flush check on 26c's final netlist passed later (24
+chains, 27,662 scan flops with the tiles', 1,896 s).
+
+26d: the spread bound and larger gates
+--------------------------------------
+
+The stage of 6414c40, started alone in a second clone of the same build
+(``make DESIGN=rast_engine build/rast_engine/6_2_skew.odb THREADS=12``),
+read the earliest engine register at 467.9 ps and allowed moved clocks up
+to 562.9 ps. It placed 19 chains of 24 delay buffers, made twelve
+``ICGx4`` gates ``ICGx5`` (their registers at 85.7 to 106.8 ps of slew at
+SS), added 12 hold buffers (8.1 ps on the estimate) and routed 93 nets
+again with no violation (2,594 s). The bound cut the chains of
+``pipe_half_key[72]`` and ``[73]`` (clocks at 514.5 and 514.8 ps) to one
+buffer each. On its extraction setup read -10.0 ps (TNS -26.9 ps) and
+hold +3.5 ps; the threshold swaps (141 cells) left -9.3 ps at
+``pipe_half_key[72]`` (from ``gather_valid[2]``) and stopped the stage.
+
+That register needs a later clock than the 95 ps spread lets one buffer
+more give it, or a shorter path. Neither was tried in the session: moving
+the earliest registers later would raise the spread's low end, and the
+path itself runs about 250 um from the gather registers to the pipe
+registers, which placement spread over the die.

@@ -60,8 +60,9 @@ its tree stage for the ring fix of 9a51311 (figures of its placement);
 stage that it reached in the session (record 25).
 Run 26 goes on from 25b's build folder with the same netlist: 26a is the
 third ECO pass and its threshold swaps, 26b the first clean start of the
-capture-skew stage, and 26c that stage with an 8 ps hold margin, then
-``make signoff`` of e6010d5 (record 26).
+capture-skew stage, 26c that stage with an 8 ps hold margin, then
+``make signoff`` of e6010d5, and 26d the stage with the spread bound and
+larger clock gates of 6414c40, in a second clone (record 26).
 
 ===  =====================  ===========  ========  ===========  ========  ========  ========  =====  =====  ==========
 No.  Run                    Commit       Level     Stage        WNS       TNS       Hold      Ovfl.  DRC    Cell area
@@ -98,6 +99,7 @@ No.  Run                    Commit       Level     Stage        WNS       TNS   
 26a  Third ECO pass         8c4fb6b      engine    VT swaps     -38.6     -88.9     +8.8      0      0      79,270 um2
 26b  Capture skew           262df1f      engine    skew         -10.0     -17.6     -1.4      0      0      --
 26c  Skew, 8 ps hold        e6010d5      engine    final        +7.3      0         +1.6      0      0      79,274 um2
+26d  Skew bounded, ICGx5    6414c40      engine    VT swaps     -9.3      -9.3      +1.6      0      0      --
 ===  =====================  ===========  ========  ===========  ========  ========  ========  =====  =====  ==========
 
 Open items
@@ -146,7 +148,8 @@ sign-off's pending list with its figure.
   timing, pair timing (+301.8 ps and +38.2 ps across the abutment, on a
   final engine for the first time), models and layout passed. Commits
   47ccf04 and 6414c40 bound the chains by the spread and enlarge slow
-  gates, with no sign-off yet (record 26).
+  gates; with them (26d) the swaps left -9.3 ps at ``pipe_half_key[72]``,
+  whose chain the bound cut to one buffer (record 26).
 
 - Clean ``make signoff`` (run 23). From an empty build folder, the tile
   repeated runs 09 and 16 to the figure and passed its sign-off and

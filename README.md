@@ -47,11 +47,12 @@ such run exists yet. There is no release.
   copies that the tree stage left slow. Slack, corners, LVS, DRC, IR
   (1.08% and 1.11%) and the function checks passed. Of the project's
   checks, flat timing (+1.0 ps setup, +1.6 ps hold), pair timing
-  (+301.8 ps, +38.2 ps), models and layout passed; the clock tree failed
+  (+301.8 ps, +38.2 ps), models, layout and scan flush passed; the clock tree failed
   at SS (120.7 ps spread against 100, from the stage's chains). Commits
   47ccf04 and 6414c40 bound the chains by the spread and enlarge the slow
-  gates; that stage (run 26d) was running when this was written, with no
-  result.
+  gates. With them (run 26d) the threshold swaps left -9.3 ps setup at
+  `pipe_half_key[72]`, whose chain the bound cut to one buffer, and the
+  stage stopped before the final stage.
 - Earlier engine layouts: run 22's, of the RTL before f670e91, passed its
   sign-off (`SIGNOFF PASS rast_engine: 29 passed`, +11.1 ps, +6.9 ps,
   record 22) with a first ECO pass taken from an older run's database.
@@ -139,8 +140,7 @@ Each miss stands with its figure in the pending list of the sign-off, and
 its cause, fix and what remains are in the Open items section of the runs
 table.
 
-- The engine of the present netlist is not signed off (run 26c, record 26): its sign-off failed on clock-pin slew at TT (68.7 ps against 60 ps, 98 pins below eight `ICGx4` clock-gate copies left slow by the tree stage), and the clock-tree check failed at SS (120.7 ps spread against 100 ps, from the capture-skew stage's chains, which did not bound a register's clock). The fixes (47ccf04, 6414c40) have not reached a sign-off. No clean `make signoff` from an empty build folder has reached both sign-offs; run 26c ran in run 25's build folder. No release.
-- The engine's scan-flush check on run 26c's final netlist had not ended when this was written.
+- The engine of the present netlist is not signed off (run 26c, record 26): its sign-off failed on clock-pin slew at TT (68.7 ps against 60 ps, 98 pins below eight `ICGx4` clock-gate copies left slow by the tree stage), and the clock-tree check failed at SS (120.7 ps spread against 100 ps, from the capture-skew stage's chains, which did not bound a register's clock). The fixes (47ccf04, 6414c40) left -9.3 ps setup at the threshold swaps (run 26d) and have not reached a sign-off. No clean `make signoff` from an empty build folder has reached both sign-offs; run 26c ran in run 25's build folder. No release.
 - Mutants left alive (in the new queue, one that widens the count code of slot 0 changes no port; only the RTL assertion `count_in_step` sees it, and the mutation run compiles without assertions), the reset lag limit, the engine's chains at the 1,500-flop limit and the duplicate scripts not merged.
 
 ## Using the repository
