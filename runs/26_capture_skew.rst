@@ -166,3 +166,22 @@ more give it, or a shorter path. Neither was tried in the session: moving
 the earliest registers later would raise the spread's low end, and the
 path itself runs about 250 um from the gather registers to the pipe
 registers, which placement spread over the die.
+
+To see what the stage of 6414c40 does to the clock, 26d's capture-skew
+database was filled as the final one without the swaps (``make
+DESIGN=rast_engine final-views rast_engine_FINAL_SOURCE=6_2_skew``, a
+diagnostic run, not a candidate for sign-off), and then checked:
+
+==============================================  =========================================
+Check on that database                          Result
+==============================================  =========================================
+``signoff run ... --only clocks,slack``         clocks 10 of 10 pass (clock-pin slew
+                                                included); slack fails, -10.0 ps at an
+                                                SRAM write-data pin (no swaps)
+``make check-clock-tree``                       pass: SS 92.7 ps spread, 560.6 ps latest;
+                                                FF 80.7 ps
+==============================================  =========================================
+
+The larger gates clear the slew miss of 26c and the bound keeps the
+spread within 100 ps, so what stands between this layout and sign-off
+is the -9.3 ps left at ``pipe_half_key[72]`` after the swaps.

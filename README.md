@@ -52,7 +52,10 @@ such run exists yet. There is no release.
   47ccf04 and 6414c40 bound the chains by the spread and enlarge the slow
   gates. With them (run 26d) the threshold swaps left -9.3 ps setup at
   `pipe_half_key[72]`, whose chain the bound cut to one buffer, and the
-  stage stopped before the final stage.
+  stage stopped before the final stage. A diagnostic final database of
+  26d without the swaps passed the sign-off's clocks check (10 of 10) and
+  the clock-tree check (92.7 ps spread at SS), so that setup miss is what
+  remains.
 - Earlier engine layouts: run 22's, of the RTL before f670e91, passed its
   sign-off (`SIGNOFF PASS rast_engine: 29 passed`, +11.1 ps, +6.9 ps,
   record 22) with a first ECO pass taken from an older run's database.
