@@ -31,8 +31,10 @@ such run exists yet. There is no release.
   holds only while a footprint is at the head (V6). The engine's bench
   passes 15 of 15 at 8fb5413, with the cases `marker_again`,
   `lead_packets`, `lead_ring` and `idle_data` and random `fp_data` in idle
-  cycles; the netlist is that of 9a51311, since later RTL commits change
-  only checks.
+  cycles; coverage and mutants (the same six survivors) pass at 76ecf5c
+  and again in run 26c's sign-off at e6010d5. The netlist is that of
+  9a51311, since later RTL commits change only checks. CI passed on clean
+  clones at 0993c04 and ba243da.
 - Tile: unchanged by that RTL and signed off. `make signoff` from an empty
   build folder (run 23, flow of commit f1d08eb) rebuilt it to the same
   figures as runs 09 and 16 (+15.9 ps setup, +9.2 ps hold) and ended
