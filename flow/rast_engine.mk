@@ -225,7 +225,13 @@ SKEW_SPREAD            = 95
 # The slew at SS above which a clock gate's registers take a larger gate
 # (run 26c: 105.4 ps at SS was 68.7 ps at TT, against 60 ps there)
 SKEW_CLOCK_SLEW        = 85
-SKEW_SETTINGS          = SKEW_CLOCK_SLEW SKEW_SETUP_MARGIN SKEW_HOLD_MARGIN SKEW_HOLD_DEBT SKEW_BUFFER_GAIN SKEW_BUFFER_COST \
+# A data wire on a failing path slower than this at SS (ps) gets a
+# repeater halfway to its slowest load, driving the loads within the reach
+# (um) of that one (run 26d: one wire of 93.3 ps, the next 65.1 ps)
+SKEW_WIRE_DELAY        = 80
+SKEW_WIRE_REACH        = 15
+SKEW_WIRE_BUFFER       = BUFx6f_ASAP7_75t_SL
+SKEW_SETTINGS          = SKEW_WIRE_DELAY SKEW_WIRE_REACH SKEW_WIRE_BUFFER SKEW_CLOCK_SLEW SKEW_SETUP_MARGIN SKEW_HOLD_MARGIN SKEW_HOLD_DEBT SKEW_BUFFER_GAIN SKEW_BUFFER_COST \
                          SKEW_MAX_BUFFERS SKEW_BUFFER_LATE SKEW_SPREAD
 
 # Threshold swaps on the ECO's routed database (flow/rast_engine/vt_swap.tcl):

@@ -144,6 +144,60 @@ foreach text $left {
   utl::info FLW 151 "capture skew: left to the threshold swaps: $text"
 }
 
+# A wire on a failing path whose delay at SS exceeds a set share of the
+# cycle gets a repeater halfway to its far end. In run 26d one net of the
+# collector (a BUFx12f at x = 318 um driving two gates at x = 183 um over
+# 180 um of wire, much of it on M2 to M4) took 93.3 ps, with 282 ps of slew
+# at the far gates, on the paths into pipe_half_key[72] to [76]; the next
+# slowest wire on a failing path took 65.1 ps. The ECO's sizing saw this
+# net on the placement estimate. The repeater drives the loads within
+# reach of the slowest one, and the rest stay on the old driver.
+proc pin_place {pin} {
+  lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+  return [list $x $y]
+}
+set wires {}
+foreach {pin_name slack} $failing {
+  set path [lindex [find_timing_paths -path_delay max -corner slow -to [get_pins $pin_name] -group_path_count 1] 0]
+  set previous {}
+  foreach point [get_property $path points] {
+    set pin     [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {[llength $previous] && [get_property $pin direction] eq "input"} {
+      lassign $previous driver_pin driver_arrival
+      set delay [expr {$arrival - $driver_arrival}]
+      set net_name [[sta::sta_to_db_net [get_nets -of_objects $pin]] getName]
+      if {$delay > $::env(SKEW_WIRE_DELAY) && ![dict exists $wires $net_name]} {
+        dict set wires $net_name [list [get_full_name $driver_pin] [get_full_name $pin] $delay]
+      }
+    }
+    set previous [list $pin $arrival]
+  }
+}
+set repeaters {}
+dict for {net_name row} $wires {
+  lassign $row driver_name far_name delay
+  lassign [pin_place [get_pins $far_name]] far_x far_y
+  set reach [expr {$::env(SKEW_WIRE_REACH) * $dbu}]
+  set loads {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach load [get_pins -of_objects [get_nets -of_objects [get_pins $far_name]] -filter "direction==input"] {
+    lassign [pin_place $load] x y
+    if {abs($x - $far_x) + abs($y - $far_y) <= $reach} {
+      lappend loads [get_full_name $load]
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+  }
+  lassign [pin_place [get_pins $driver_name]] driver_x driver_y
+  set x [expr {($driver_x + $sum_x / [llength $loads]) / 2.0 / $dbu}]
+  set y [expr {($driver_y + $sum_y / [llength $loads]) / 2.0 / $dbu}]
+  dict set repeaters $net_name [list $loads $x $y]
+  utl::info FLW 161 [format "capture skew: wire %s %.1f ps from %s to %s, repeater at (%.1f, %.1f) um for %d loads" \
+    $net_name $delay $driver_name $far_name $x $y [llength $loads]]
+}
+
 # Clock gates whose leaf slews too slowly at the registers take the next
 # larger gate of the same flavour. All gates come out of the tree stage as
 # ICGx4; in run 26c eight of them, each driving 10 to 16 registers spread
@@ -278,6 +332,38 @@ dict for {name slew} $slow_gates {
   dict set new_cells $name 1
   utl::info FLW 160 [format "capture skew: %s to %s, clock pins at %.1f ps" $name [$master getName] $slew]
 }
+set count 0
+dict for {net_name row} $repeaters {
+  lassign $row loads x y
+  set net    [$block findNet $net_name]
+  set driver [net_driver $net]
+  set held   {}
+  set objects [list $net $driver]
+  foreach load $loads {
+    lappend objects [sta::sta_to_db_inst [get_cells -of_objects [get_pins $load]]]
+  }
+  foreach object $objects {
+    lappend held [$object isDoNotTouch]
+    $object setDoNotTouch 0
+  }
+  insert_buffer \
+    -net         [get_nets -of_objects [get_pins [lindex $loads 0]]] \
+    -load_pins   [get_pins $loads] \
+    -buffer_cell $::env(SKEW_WIRE_BUFFER) \
+    -location    [list $x $y] \
+    -buffer_name wire_repeater_$count \
+    -net_name    wire_repeater_net_$count
+  foreach object $objects flag $held {
+    $object setDoNotTouch $flag
+  }
+  set repeater [$block findInst wire_repeater_$count]
+  if {$repeater eq "NULL" || [[$repeater getMaster] getName] ne $::env(SKEW_WIRE_BUFFER)} {
+    utl::error FLW 162 "capture skew: no repeater on $net_name"
+  }
+  dict set new_cells wire_repeater_$count 1
+  incr count
+}
+utl::info FLW 163 "capture skew: $count wire repeaters"
 legalise
 reread_parasitics
 
