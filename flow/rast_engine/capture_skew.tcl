@@ -356,11 +356,15 @@ dict for {net_name row} $repeaters {
   foreach object $objects flag $held {
     $object setDoNotTouch $flag
   }
-  set repeater [$block findInst wire_repeater_$count]
-  if {$repeater eq "NULL" || [[$repeater getMaster] getName] ne $::env(SKEW_WIRE_BUFFER)} {
+  # insert_buffer may number the name that it is given
+  set first [lindex $loads 0]
+  set load_inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $first]]]
+  set repeater [net_driver [[$load_inst findITerm [string range $first [expr {[string last / $first] + 1}] end]] getNet]]
+  if {$repeater eq "" || [[$repeater getMaster] getName] ne $::env(SKEW_WIRE_BUFFER)} {
     utl::error FLW 162 "capture skew: no repeater on $net_name"
   }
-  dict set new_cells wire_repeater_$count 1
+  dict set new_cells [$repeater getName] 1
+  utl::info FLW 164 "capture skew: [$repeater getName] on $net_name"
   incr count
 }
 utl::info FLW 163 "capture skew: $count wire repeaters"
