@@ -543,9 +543,16 @@ and the tree builder builds only the small trees at its leaves:
   bounded by the setup slack of the paths out of the registers that it
   moves and by the hold of their data inputs at FF, at most 20 ps of which
   a hold repair with an 8 ps margin restores on their short branches. No
-  data net is resized. The stage does not bound the clock spread: the
-  delayed registers must still lie within the 100 ps of both levels,
-  which the clock-tree check measures.
+  data net is resized by the chains. Each chain also keeps the delayed
+  registers' late clock at SS within 95 ps of the earliest engine
+  register, inside the 100 ps spread of both levels that the clock-tree
+  check measures (30 ps a buffer). The same stage gives each clock gate
+  whose registers' clock pins slew over 85 ps at SS the next larger gate
+  (``ICGx5``), since the tree stage leaves every gate an ``ICGx4``, and
+  puts a repeater halfway along each data wire of a failing path that is
+  slower than 80 ps at SS on the extraction, driving the loads within
+  15 um of its slowest one (run 26d: one wire of 93.3 ps, 180 um from a
+  ``BUFx12f`` to two gates of the collector).
 - Kept from repair. Once balanced, every net and cell of the clock network
   is marked dont_touch for the tree stage's repairs and every later stage,
   since repair had put long-wire buffers into trunk chains and moved trunk
