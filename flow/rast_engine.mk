@@ -225,13 +225,18 @@ SKEW_SPREAD            = 95
 # The slew at SS above which a clock gate's registers take a larger gate
 # (run 26c: 105.4 ps at SS was 68.7 ps at TT, against 60 ps there)
 SKEW_CLOCK_SLEW        = 85
+# Above this slew at SS (ps), at a gate's slowest register, the gate takes
+# ICGx8DC. In run 26e, which read the slew at one register over the first
+# bound, the gates read at 99.5 to 106.8 ps gave 57.8 to 71.7 ps at TT as
+# ICGx5, those read at 85.7 to 95.0 ps under 57 ps.
+SKEW_CLOCK_SLEW_LARGE  = 95
 # A data wire on a failing path slower than this at SS (ps) gets a
 # repeater halfway to its slowest load, driving the loads within the reach
 # (um) of that one (run 26d: one wire of 93.3 ps, the next 65.1 ps)
 SKEW_WIRE_DELAY        = 80
 SKEW_WIRE_REACH        = 15
 SKEW_WIRE_BUFFER       = BUFx6f_ASAP7_75t_SL
-SKEW_SETTINGS          = SKEW_WIRE_DELAY SKEW_WIRE_REACH SKEW_WIRE_BUFFER SKEW_CLOCK_SLEW SKEW_SETUP_MARGIN SKEW_HOLD_MARGIN SKEW_HOLD_DEBT SKEW_BUFFER_GAIN SKEW_BUFFER_COST \
+SKEW_SETTINGS          = SKEW_WIRE_DELAY SKEW_WIRE_REACH SKEW_WIRE_BUFFER SKEW_CLOCK_SLEW SKEW_CLOCK_SLEW_LARGE SKEW_SETUP_MARGIN SKEW_HOLD_MARGIN SKEW_HOLD_DEBT SKEW_BUFFER_GAIN SKEW_BUFFER_COST \
                          SKEW_MAX_BUFFERS SKEW_BUFFER_LATE SKEW_SPREAD
 
 # Threshold swaps on the ECO's routed database (flow/rast_engine/vt_swap.tcl):

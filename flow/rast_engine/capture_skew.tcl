@@ -198,19 +198,24 @@ dict for {net_name row} $wires {
     $net_name $delay $driver_name $far_name $x $y [llength $loads]]
 }
 
-# Clock gates whose leaf slews too slowly at the registers take the next
-# larger gate of the same flavour. All gates come out of the tree stage as
-# ICGx4; in run 26c eight of them, each driving 10 to 16 registers spread
-# out, gave 98 clock pins over the sign-off's 60 ps at TT (68.7 ps, 105.4 ps
-# at SS).
+# Clock gates whose leaf slews too slowly at the registers take a larger
+# gate of the same flavour, judged by their slowest register. All gates
+# come out of the tree stage as ICGx4; in run 26c eight of them, each
+# driving 10 to 16 registers spread out, gave 98 clock pins over the
+# sign-off's 60 ps at TT (68.7 ps, 105.4 ps at SS). As ICGx5, the slowest
+# (106.8 ps at SS) still gave 71.7 ps at TT in run 26e, 60.7 ps of it at
+# the gate's output, so gates over a second bound take ICGx8DC, the kit's
+# strongest gate (about 0.6 of ICGx5's output slew at the same load).
 set slow_gates {}
 foreach pin [all_registers -clock_pins] {
   set slew [get_property $pin slew_max_rise]
   if {![string is double -strict $slew] || $slew <= $::env(SKEW_CLOCK_SLEW)} continue
   set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
   set gate [get_cells -of_objects $driver]
-  if {[string match ICGx4_* [get_property $gate ref_name]]} {
-    dict set slow_gates [[sta::sta_to_db_inst $gate] getName] $slew
+  set gate_name [[sta::sta_to_db_inst $gate] getName]
+  if {[string match ICGx4_* [get_property $gate ref_name]] &&
+      (![dict exists $slow_gates $gate_name] || [dict get $slow_gates $gate_name] < $slew)} {
+    dict set slow_gates $gate_name $slew
   }
 }
 
@@ -321,7 +326,8 @@ utl::info FLW 152 "capture skew: [dict size $chains] registers, $count delay buf
 set db [ord::get_db]
 dict for {name slew} $slow_gates {
   set gate   [$block findInst $name]
-  set master [$db findMaster [string map {ICGx4_ ICGx5_} [[$gate getMaster] getName]]]
+  set size   [expr {$slew > $::env(SKEW_CLOCK_SLEW_LARGE) ? "ICGx8DC_" : "ICGx5_"}]
+  set master [$db findMaster [string map [list ICGx4_ $size] [[$gate getMaster] getName]]]
   if {$master eq "NULL"} {
     utl::error FLW 159 "capture skew: no larger gate for $name"
   }
