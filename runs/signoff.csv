@@ -15,7 +15,7 @@ rast_engine,synth_cells,45716
 rast_engine,timed_endpoints,59910
 rast_engine,wire_length_um,687231
 rast_tile,bench_footprint_latency_cycles,17
-rast_tile,bench_footprint_rate_pct,101.07
+rast_tile,bench_footprint_rate_pct,102.23
 rast_tile,bench_stream_latency_cycles,3
 rast_tile,cell_area_um2,4618.75
 rast_tile,core_area_um2,7464.96
@@ -24,7 +24,7 @@ rast_tile,excepted_endpoints,0
 rast_tile,exceptions,4
 rast_tile,hold_slack_ns,0.009241
 rast_tile,period_ns,0.8889
-rast_tile,power_mw,15.6777
+rast_tile,power_mw,15.7887
 rast_tile,setup_slack_ns,0.015855
 rast_tile,synth_cells,34108
 rast_tile,timed_endpoints,7082
