@@ -185,3 +185,143 @@ Check on that database                          Result
 The larger gates clear the slew miss of 26c and the bound keeps the
 spread within 100 ps, so what stands between this layout and sign-off
 is the -9.3 ps left at ``pipe_half_key[72]`` after the swaps.
+
+26e: a repeater on the slowest wire
+-----------------------------------
+
+On 26d's extraction the path into ``pipe_half_key[72]`` spends 93.3 ps
+in one wire: a ``BUFx12f`` (``place13145``) at x = 318 um drives two
+gates of the collector at x = 183 um over 180 um of wire (M2 10.8 um, M3
+34.3, M4 34.8, M5 9.9, M6 91.6), and the far gates see 282 ps of slew at
+SS. The ECO passes judged that net on the placement estimate (58 ps, the
+table above). Of the wires on the worst paths of the 24 endpoints under
+the 5 ps margin, the next slowest took 65.1 ps, on a net of about 40
+loads. Commit acd3ca0 (with 596e99f's fix to find the new cell) makes
+the capture-skew stage put a ``BUFx6f`` halfway along each data wire of a
+failing path slower than 80 ps at SS, driving the loads within 15 um of
+its slowest one.
+
+Run 26e is the stage of that commit in 26d's clone, then ``make
+DESIGN=rast_engine final-views`` (threshold swaps, final stage, views)
+and the engine's sign-off and checks. The sign-off ran in the main
+checkout with ``build`` linked to the clone's build folder, so that the
+locked limits were compared.
+
+- Stage: the same 19 chains (24 delay buffers) and twelve ``ICGx5`` gates
+  as 26d, one repeater (``wire_repeater_024980`` on ``net13144``, at
+  (250.7, 22.2) um), hold buffers to 8.1 ps on the estimate, 95 nets
+  routed again (violations 843, 295, 276, 4, 0; 2,469 s, 32.5 GB).
+- Extraction: -10.0 ps setup (TNS -17.6 ps, at the SRAM write-data pins)
+  and +1.3 ps hold. The threshold swaps (142 cells) gave +6.0 ps and
+  +1.3 ps, the final stage the same.
+
+Sign-off of 26e (``signoff run signoff/rast_engine.toml -j 10``, about 2,290 s)::
+
+    figures: ... cell_area_um2=11036 ... power_mw=84.229 ... setup_slack_ns=0.005966 hold_slack_ns=0.001265 ...
+    SIGNOFF FAIL rast_engine (not signed off): 27 passed; failed: levels, record; open: clocks; not applicable: frozen, antenna, rebuilt, faults
+
+- ``lock`` passed (2 of 2), and so did slack (36 of 36), corners, LVS,
+  DRC, IR, routing and the function checks.
+- ``clocks`` (open, under its pending row): clock-pin slew at TT 71.7 ps
+  against 60 ps at 10 of 14,870 pins, all below
+  ``u_collector.u_pipe_gate.u_icg_t4``, an ``ICGx5`` whose output itself
+  slewed 60.7 ps at TT (13 loads over 37 um, 110 um of wire). Three more
+  gates' registers lay at 57.6 to 58.2 ps.
+- ``levels``: the clone's build folder held no sign-off of the tile on
+  the same GDS (26d's clone had been copied without it). ``record``: the
+  engine's figures differ from the recorded ones of run 22 (cell area
+  11,036 against 9,383 um2, 54,266 synthesised cells against 45,716), and
+  without the tile's run its power (84.2 mW) left out the tiles'.
+
+Project checks on 26e's final engine (``make check-NAME
+TIMING_THREADS=4``):
+
+==========================  ======  =========================================
+Check                       Result  Figures
+==========================  ======  =========================================
+clock-tree                  pass    SS: 95.3 ps spread, 563.1 ps latest;
+                                    FF: 80.8 ps, 364.3 ps
+flat-timing                 pass    func: +1.1 ps setup at SS, +1.3 ps hold
+flat-timing-shift           pass    +6,341.9 ps setup, +1.3 ps hold
+models-engine               pass    worst view difference 9.3, 3.3, 4.4 ps
+pair-timing                 pass    +301.8 ps setup, +38.2 ps hold
+layout-engine               pass    M7 free 34.5% (abstract)
+scan-flush-engine           fail    the clone's build folder had no chain
+                                    report (not copied); not a scan fault
+==========================  ======  =========================================
+
+26f: the strongest gate at the slowest leaves
+---------------------------------------------
+
+The stage kept, for each slow gate, the slew of the last register that it
+read rather than the slowest one. Commit 5484c27 keeps the slowest, and
+gives each gate over 95 ps at SS an ``ICGx8DC``, the kit's strongest
+clock gate (2.592 um wide, about 0.6 of ``ICGx5``'s output slew at the
+same load), and the others over 85 ps an ``ICGx5`` as before. Run 26f is
+that stage in the same clone, then the threshold swaps, final stage and
+views, the engine's sign-off and checks.
+
+- Stage: five gates to ``ICGx8DC`` (``u_pipe_gate.u_icg_t4`` 107.7 ps,
+  three collector table gates at 100.7 to 102.3 ps and
+  ``g_held[1].u_icg_t6`` at 95.6 ps), seven to ``ICGx5``, the same 19
+  chains and one repeater, hold to 8.1 ps on the estimate, 107 nets routed
+  again (violations 997, 334, 309, 21, 0; 2,033 s, 32.2 GB).
+- Extraction: -11.8 ps setup (TNS -29.5 ps) and +1.3 ps hold. The
+  threshold swaps (148 cells in two rounds) gave +6.0 ps and +1.3 ps, the
+  final stage the same (cell area before fill 79,276.3 um2, SLVT 10.2% of
+  the engine's own cells).
+
+.. image:: img/engine_run26f_final.png
+   :width: 600
+   :alt: the final rast_engine of run 26f with fill
+
+The first sign-off of 26f passed every item of ``clocks`` and failed that
+check only because the pending row for the clock-pin slew had nothing
+left under it. That run was stopped, the engine's two clock rows were
+removed from the pending list, and the sign-off was run again with
+``--record``.
+
+Sign-off of 26f (``signoff run signoff/rast_engine.toml -j 10 --record``
+in the main checkout with the pending list of 55916a9, about 1,940 s)::
+
+    figures: ... synth_cells=54266 ... cell_area_um2=11038 wire_length_um=1.021e+06 power_mw=210.55 period_ns=0.8889 setup_slack_ns=0.005978 hold_slack_ns=0.001265 timed_endpoints=69682 exceptions=6 excepted_endpoints=48
+    SIGNOFF PASS rast_engine: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+- ``lock`` (2 of 2) and ``levels`` (1 of 1) passed: the tile's own
+  sign-off on the same build folder, run from the main checkout while
+  26f's stage ran, ended ``SIGNOFF PASS rast_tile: 27 passed`` and
+  recorded its figures (commit 6329fec).
+- ``clocks`` 10 of 10: clock-pin slew at TT 56.7 ps (limit 60), skew
+  89.0 ps, latency 459.0 ps, port skew 41.7 ps (the sign-off's own
+  figures, registers of the engine alone).
+- ``ir``: VDD 1.08%, VSS 1.11% (limit 1.5%). ``slack`` 36 of 36, setup
+  +6.0 ps at SS and hold +1.3 ps at FF. DRC passed on 234 of 1,170
+  windows, LVS, routing, mutants (the same survivors) and every function
+  check passed.
+- ``record`` wrote the engine's 15 figures to ``runs/signoff.csv``, in
+  place of run 22's.
+
+Project checks on 26f's final engine (``make check-NAME
+TIMING_THREADS=4``, beside the first sign-off):
+
+==========================  ======  =========================================
+Check                       Result  Figures
+==========================  ======  =========================================
+clock-tree                  pass    SS: 92.3 ps spread, 560.2 ps latest;
+                                    FF: 80.8 ps, 364.3 ps
+flat-timing                 pass    func: +5.9 ps setup at SS, +1.3 ps hold
+flat-timing-shift           pass    +6,346.7 ps setup, +1.3 ps hold
+models-engine               pass    worst view difference 9.3, 3.3, 4.4 ps
+pair-timing                 pass    +301.8 ps setup, +38.2 ps hold
+layout-engine               pass    SLVT 10.2%, M7 free 34.5% (abstract),
+                                    78.5% (database)
+scan-flush-engine           pass    24 chains, 1,265 s (chain reports of
+                                    the tree stage copied from run 26c's
+                                    build folder, the same stage database)
+==========================  ======  =========================================
+
+So the present netlist is signed off at both levels on one build folder.
+That folder's stages up to the third ECO pass come from run 25b's
+``make signoff`` in run 24's clone and were found current by their
+content stamps; no ``make signoff`` from an empty build folder has yet
+reached both sign-offs (pending row ``clean-make-signoff``).
