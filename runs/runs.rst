@@ -62,7 +62,10 @@ Run 26 goes on from 25b's build folder with the same netlist: 26a is the
 third ECO pass and its threshold swaps, 26b the first clean start of the
 capture-skew stage, 26c that stage with an 8 ps hold margin, then
 ``make signoff`` of e6010d5, and 26d the stage with the spread bound and
-larger clock gates of 6414c40, in a second clone (record 26).
+larger clock gates of 6414c40, in a second clone; 26e adds a repeater on
+the slowest data wire (acd3ca0) and 26f the strongest clock gate at the
+slowest leaves (5484c27), each with the threshold swaps, final stage,
+views, the engine's sign-off and checks in that clone (record 26).
 
 ===  =====================  ===========  ========  ===========  ========  ========  ========  =====  =====  ==========
 No.  Run                    Commit       Level     Stage        WNS       TNS       Hold      Ovfl.  DRC    Cell area
@@ -100,13 +103,16 @@ No.  Run                    Commit       Level     Stage        WNS       TNS   
 26b  Capture skew           262df1f      engine    skew         -10.0     -17.6     -1.4      0      0      --
 26c  Skew, 8 ps hold        e6010d5      engine    final        +7.3      0         +1.6      0      0      79,274 um2
 26d  Skew bounded, ICGx5    6414c40      engine    VT swaps     -9.3      -9.3      +1.6      0      0      --
+26e  Wire repeater          596e99f      engine    final        +6.0      0         +1.3      0      0      79,276 um2
+26f  ICGx8DC, sign-off      5484c27      engine    final        +6.0      0         +1.3      0      0      79,276 um2
 ===  =====================  ===========  ========  ===========  ========  ========  ========  =====  =====  ==========
 
 Open items
 ----------
 
-The engine passed its sign-off on run 22's layout, which the committed
-flow has not yet reproduced from an empty build folder (run 23). The specification, the interface description
+The engine of the present netlist passed its sign-off on run 26f's
+layout, and the tile on the same build folder; the committed flow has not
+yet reproduced both from an empty build folder (run 23). The specification, the interface description
 and the design review's table (R1 to R9, S1 to S5, V1, L1 and L2) are
 complete, and so are the reference model and the self-checking testbench.
 All of the testbench's runs pass at both levels (15 of 15 in the engine's
@@ -149,7 +155,15 @@ sign-off's pending list with its figure.
   final engine for the first time), models and layout passed. Commits
   47ccf04 and 6414c40 bound the chains by the spread and enlarge slow
   gates; with them (26d) the swaps left -9.3 ps at ``pipe_half_key[72]``,
-  whose chain the bound cut to one buffer (record 26).
+  whose chain the bound cut to one buffer. That path spent 93.3 ps in one
+  wire, which the stage now drives from a repeater halfway along (26e:
+  +6.0 ps, +1.3 ps); 26e's sign-off still found 10 clock pins at 71.7 ps
+  at TT below one ``ICGx5``, and gates over 95 ps at SS now take an
+  ``ICGx8DC`` (26f). Run 26f's engine ended ``SIGNOFF PASS rast_engine:
+  29 passed`` (+6.0 ps setup, +1.3 ps hold, clock-pin slew 56.7 ps at TT,
+  IR 1.08% and 1.11%), with the tile's ``SIGNOFF PASS rast_tile: 27
+  passed`` on the same build folder and every project check passing
+  (record 26).
 
 - Clean ``make signoff`` (run 23). From an empty build folder, the tile
   repeated runs 09 and 16 to the figure and passed its sign-off and
@@ -179,12 +193,13 @@ sign-off's pending list with its figure.
   23's routed second-pass engine it read +315.6 ps setup at SS and
   +60.8 ps hold at FF across the hop; the hop's nets are listed without
   parasitics at the pair's level, so their wires inside each engine may
-  be missing from those paths. On run 26c's final engine it read
-  +301.8 ps setup and +38.2 ps hold (pass).
+  be missing from those paths. On the final engines of runs 26c and 26f
+  it read +301.8 ps setup and +38.2 ps hold (pass).
 
-- Engine clock tree. On run 26c's final engine the check failed at SS
-  (120.7 ps spread, 588.5 ps latest), from the capture-skew stage's chains
-  (record 26). On run 22's it read 75.1 ps spread over all
+- Engine clock tree. On run 26f's final engine the check passed: 92.3 ps
+  spread and 560.2 ps latest at SS, 80.8 ps at FF. On run 26c's it failed
+  at SS (120.7 ps spread, 588.5 ps latest), from the capture-skew stage's
+  chains before they were bounded (record 26). On run 22's it read 75.1 ps spread over all
   25,308 registers at SS and 553.3 ps latest (pass; run 19: 117.3 ps, run
   20: 120.4 ps), and 58.1 ps at FF. Run 20 had moved clock buffers off the
   channel heads and balanced them on the extraction of their old wires;
@@ -192,7 +207,8 @@ sign-off's pending list with its figure.
   back two of the tree stage's delay buffers ahead of one late leaf of
   ``clk_tap10``.
 
-- Flat timing. Run 22: func SS setup +7.6 ps, FF hold +6.6 ps; shift SS
+- Flat timing. Run 26f (present netlist): func SS setup +5.9 ps, FF hold
+  +1.3 ps; shift SS setup +6,346.7 ps, FF hold +1.3 ps (pass). Run 22: func SS setup +7.6 ps, FF hold +6.6 ps; shift SS
   setup +6,492.1 ps, FF hold +6.6 ps (pass; run 19 missed FF hold by
   2.1 ps on six endpoints into tiles 1 and 3, with an ECO hold margin of
   8 ps against 12 now).
@@ -200,7 +216,8 @@ sign-off's pending list with its figure.
 - Liberty views. The tile's views from ``flow/timing_views.tcl`` measured
   4.8, 3.0 and 2.2 ps at SS, TT and FF (run 14, pass). The engine's, now
   written from the flat hierarchy (``flow/rast_engine/flat_views.tcl``),
-  measure 6.1, 4.5 and 4.8 ps on run 22's final database (pass); written
+  measure 6.1, 4.5 and 4.8 ps on run 22's final database and 9.3, 3.3
+  and 4.4 ps on run 26f's (pass); written
   over the tile's views they measured 10.8, 7.6 and 5.4 ps, SS failing on
   tile 7's scan outputs, whose clock pin slews 74 ps while a tile view's
   clock-to-output follows the load alone (record 22). ``signoff`` times a
