@@ -325,3 +325,8 @@ That folder's stages up to the third ECO pass come from run 25b's
 ``make signoff`` in run 24's clone and were found current by their
 content stamps; no ``make signoff`` from an empty build folder has yet
 reached both sign-offs (pending row ``clean-make-signoff``).
+
+``make handoff`` in 26f's clone at commit 7ab77e4 (clean tree) then
+wrote both levels' hand-off folders from these final databases and
+views; the engine's ``MANIFEST`` names ``6_3_vt.odb`` as the database
+that the final stage filled.

@@ -9,15 +9,24 @@ hardened on ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C) as an arrayable hard
 macro: eight `rast_tile` partitions, one per sample index, under the
 `rast_engine` top with seven SRAMs.
 
-<img src="runs/img/engine_run22_final.png" width="480" alt="final rast_engine">
+<img src="runs/img/engine_run26f_final.png" width="480" alt="final rast_engine">
 
-*The final `rast_engine` with fill, 441.1 x 259.5 um, with its eight tiles and seven SRAMs (run 22, commit 9f3a049).*
+*The final `rast_engine` with fill, 441.1 x 259.5 um, with its eight tiles and seven SRAMs (run 26f, commit 5484c27).*
 
 ## Status
 
-**The design is not signed off.** Only SIGNOFF PASS at every level, in one
-run of `make signoff` with the project's checks passing, counts, and no
-such run exists yet. There is no release.
+**The present netlist is signed off at both levels on one build folder,
+but not yet by one `make signoff` from an empty build folder**, which is
+what counts as the design's sign-off (pending row `clean-make-signoff`).
+Run 26f's engine ended `SIGNOFF PASS rast_engine: 29 passed` and the tile,
+on the same build folder, `SIGNOFF PASS rast_tile: 27 passed`, both with
+the locked limits compared (record 26). Every engine check passed on run
+26f's engine; the tile's own checks last ran in run 26c's `make signoff`,
+on a tile layout byte for byte the same (GDS and netlist compared).
+That folder's stages up to the engine's third ECO pass were built by
+earlier `make signoff` runs (runs 24 to 26) and found current by their
+content stamps. There is no release. This README's figures come from the
+runs that each row names; its text is that of commit 3edd958 and later.
 
 - RTL: the configuration queue keeps four packets in a ring of slots
   (three after the head beside the packet in force, four after a reset).
@@ -39,25 +48,25 @@ such run exists yet. There is no release.
   build folder (run 23, flow of commit f1d08eb) rebuilt it to the same
   figures as runs 09 and 16 (+15.9 ps setup, +9.2 ps hold) and ended
   `SIGNOFF PASS rast_tile: 26 passed`; its own checks passed. Runs 24,
-  25 and 26 repeated its sign-off and checks with the same result.
-- Engine: not signed off. Run 26c (record 26), `make signoff` of e6010d5
-  on run 25's routed engine (the present netlist), reached the final
-  stage at +7.3 ps setup at SS and +1.6 ps hold at FF, with a new
-  capture-skew stage after the third ECO pass. Its sign-off ended
-  `SIGNOFF FAIL rast_engine: 27 passed; failed: clocks`: clock-pin slew at
-  TT 68.7 ps against 60 ps at 98 of 14,870 pins, below eight clock-gate
-  copies that the tree stage left slow. Slack, corners, LVS, DRC, IR
-  (1.08% and 1.11%) and the function checks passed. Of the project's
-  checks, flat timing (+1.0 ps setup, +1.6 ps hold), pair timing
-  (+301.8 ps, +38.2 ps), models, layout and scan flush passed; the clock tree failed
-  at SS (120.7 ps spread against 100, from the stage's chains). Commits
-  47ccf04 and 6414c40 bound the chains by the spread and enlarge the slow
-  gates. With them (run 26d) the threshold swaps left -9.3 ps setup at
-  `pipe_half_key[72]`, whose chain the bound cut to one buffer, and the
-  stage stopped before the final stage. A diagnostic final database of
-  26d without the swaps passed the sign-off's clocks check (10 of 10) and
-  the clock-tree check (92.7 ps spread at SS), so that setup miss is what
-  remains.
+  25 and 26 repeated its sign-off and checks with the same result, and
+  its sign-off beside run 26f, with the locked limits compared, ended
+  `SIGNOFF PASS rast_tile: 27 passed` and recorded its figures (6329fec).
+- Engine: signed off on run 26f's layout (record 26), the present
+  netlist, `SIGNOFF PASS rast_engine: 29 passed` at +6.0 ps setup at SS
+  and +1.3 ps hold at FF, clock-pin slew 56.7 ps at TT (limit 60), IR
+  1.08% VDD and 1.11% VSS, with its figures recorded in
+  `runs/signoff.csv`. The capture-skew stage after the third ECO pass
+  (flow/rast_engine/capture_skew.tcl) delays the clocks of the last
+  failing capture registers within a 95 ps spread (47ccf04), gives the
+  slowest clock gates `ICGx5` or, over 95 ps of slew at SS, `ICGx8DC`
+  (6414c40, 5484c27), and puts a repeater on a data wire of a failing
+  path slower than 80 ps (acd3ca0; one wire of 93.3 ps). The project's
+  checks on that engine passed: flat timing (+5.9 ps, +1.3 ps; shift
+  +1.3 ps hold), clock tree (92.3 ps spread, 560.2 ps latest at SS),
+  models (9.3, 3.3, 4.4 ps), pair timing (+301.8 ps, +38.2 ps), layout
+  (SLVT 10.2%, M7 free 34.5%) and scan flush (24 chains). Runs 26c to 26e
+  before it failed, in turn, on clock-pin slew and spread, on -9.3 ps
+  setup, and on clock-pin slew below one `ICGx5` (record 26).
 - Earlier engine layouts: run 22's, of the RTL before f670e91, passed its
   sign-off (`SIGNOFF PASS rast_engine: 29 passed`, +11.1 ps, +6.9 ps,
   record 22) with a first ECO pass taken from an older run's database.
@@ -69,12 +78,12 @@ such run exists yet. There is no release.
   judges the nets that it touches on a placement estimate that was 100 to
   120 ps too fast on the collector's long paths (record 26).
 
-The figures below are those of run 22 for the engine, of the RTL before
-commit f670e91, and of runs 09, 16 and 23 for the tile, unless a row names
-another run. The engine's flow finds the queue's slots and gates by
+The figures below are those of run 26f for the engine (the present
+netlist) and of runs 09, 16, 23 and 26f's tile sign-off for the tile,
+unless a row names another run. The engine's flow finds the queue's slots and gates by
 query, so no ECO script changed for the new RTL; the capture-skew stage
-(flow/rast_engine/capture_skew.tcl, from commit 14d7d43) runs after the
-last ECO pass, and no script is left unused.
+(flow/rast_engine/capture_skew.tcl, from commit 14d7d43, as of 5484c27)
+runs after the last ECO pass, and no script is left unused.
 
 The RTL was frozen at commit db34513. Commit 72ccd09 changed the stream,
 the output FIFO and the configuration queue, each for a clock-gate enable
@@ -120,7 +129,7 @@ sign-offs of run 14, d582fd6 in run 17's sign-off and in `make ci`.
 | Target | Specification | Measured | Source | Commit |
 |---|---|---|---|---|
 | Clock at SS, tile | 888.9 ps, slack >= 0 | +15.9 ps setup at SS, +9.2 ps hold at FF, signed off with extracted parasitics (layout repeated in runs 16 and 23, signed off again at 41124db and in run 23's `make signoff`) | runs 09, 16, 23 | f14fea9, 41124db, f1d08eb |
-| Clock at SS, engine | 888.9 ps, slack >= 0 | present netlist: sign-off slack passes (36 of 36; +7.3 ps setup, +1.6 ps hold); flat timing +1.0 ps setup at SS, +1.6 ps hold at FF (func and shift); run 22 (earlier RTL): +11.1 ps, +6.9 ps | runs 26c, 22 | e6010d5, 9f3a049 |
+| Clock at SS, engine | 888.9 ps, slack >= 0 | present netlist: +6.0 ps setup at SS, +1.3 ps hold at FF, signed off (36 of 36 slack items); flat timing +5.9 ps setup at SS, +1.3 ps hold at FF (func; shift +1.3 ps hold); run 22 (earlier RTL): +11.1 ps, +6.9 ps | runs 26f, 22 | 5484c27, 9f3a049 |
 | Footprint rate | >= 97% | 102.23% (`TILE_PIXELS` = 8) with the ring's 256th write mended (101.07% before) | bench, workload | 7bf21fb (101.07%: 72ccd09, d582fd6, 3f8dd5d) |
 | Footprint to coverage | <= 28 cycles | 17 cycles in the workload, 21 worst over all runs | bench | 72ccd09, d582fd6 |
 | West to east | <= 3 cycles | 3 cycles in every run | bench | 72ccd09, d582fd6 |
@@ -130,14 +139,14 @@ sign-offs of run 14, d582fd6 in run 17's sign-off and in `make ci`.
 | Engine outline | about 1.7:1 | 441.126 x 259.470 um (1.70:1) | run 11 | f43560c |
 | Channels between tiles | <= 10 um | 6.048 um between columns, 6.000 between rows, 6.048 east to the core edge | run 14 | 25e1a30 |
 | Identical pin offsets | stream west/east, broadcast south/north | 335 of 335 stream pairs (routed engine and its abstract), 313 of 313 broadcast pairs | runs 14, 09 | 25e1a30, f14fea9 |
-| Free M7 tracks | >= 1/3 | 34.5% of the engine's M7 tracks free in its abstract, 80.4% in the final database | run 22 | 9f3a049 |
-| SLVT share | <= 35% each level | tile 0.4%, engine 6.8% | runs 09, 22 | f14fea9, 9f3a049 |
-| Scan chains | <= 1,500 flops, flushed | tile 799 and 800, engine 24 chains of 25,308 flops (16 to 23 at 1,500, reordered along the tree), each flushed on the final netlists | runs 09, 22 | f14fea9, 9f3a049 |
-| Static IR drop | 0.5% tile, 1.5% engine | tile 0.202% VDD, 0.184% VSS; engine 1.08% VDD, 1.11% VSS in run 26c's sign-off (run 22: 1.08% and 1.01%; run 19: 1.96% and 1.80%) | runs 09, 22, 26c | f14fea9, 9f3a049, e6010d5 |
-| Clock insertion, skew | <= 595 ps, <= 100 ps | run 26c (present netlist): 588.5 ps latest and 120.7 ps spread at SS (fail), 80.0 ps at FF; tile mean 250.3 ps, port skew 32.7 ps; run 22: engine with its tiles 553.3 ps latest and 75.1 ps spread over all 25,308 registers at SS (FF: 58.1 ps); port skew and clock-pin slew pass in run 22's sign-off, clock-pin slew fails in run 26c's (68.7 ps at TT) | runs 09, 22, 26c | f14fea9, 9f3a049, e6010d5 |
-| Liberty against flat timing | within 10 ps | tile 4.8, 3.0 and 2.2 ps at SS, TT and FF (pass); engine 6.1, 4.5 and 4.8 ps from the flat hierarchy (pass; over the tile's views 10.8 ps at SS) | runs 14, 22 | writer 169a533, flat writer of record 22 |
+| Free M7 tracks | >= 1/3 | 34.5% of the engine's M7 tracks free in its abstract, 78.5% in the final database | run 26f | 5484c27 |
+| SLVT share | <= 35% each level | tile 0.4%, engine 10.2% | runs 09, 26f | f14fea9, 5484c27 |
+| Scan chains | <= 1,500 flops, flushed | tile 799 and 800, engine 24 chains (the engine's own eight at 1,500, the rest reordered along the tree), each flushed on the final netlists | runs 09, 26f | f14fea9, 5484c27 |
+| Static IR drop | 0.5% tile, 1.5% engine | tile 0.202% VDD, 0.184% VSS; engine 1.08% VDD, 1.11% VSS in run 26f's sign-off (run 22: 1.08% and 1.01%; run 19: 1.96% and 1.80%) | runs 09, 26f | f14fea9, 5484c27 |
+| Clock insertion, skew | <= 595 ps, <= 100 ps | run 26f (present netlist): engine with its tiles 560.2 ps latest and 92.3 ps spread at SS, 80.8 ps at FF (project check); sign-off: clock-pin slew 56.7 ps at TT (limit 60), skew 89.0 ps, port skew 41.7 ps; tile mean 250.3 ps, port skew 32.7 ps | runs 09, 26f | f14fea9, 5484c27 |
+| Liberty against flat timing | within 10 ps | tile 4.8, 3.0 and 2.2 ps at SS, TT and FF (pass); engine 9.3, 3.3 and 4.4 ps from the flat hierarchy (pass; run 22: 6.1, 4.5 and 4.8 ps) | runs 14, 26f | writer 169a533, flat writer of record 22 |
 | X after reset | no unknown control output | 5 of 5 Icarus runs pass | `make check-xcheck` | not recorded |
-| Sign-off | SIGNOFF PASS at both levels in one `make signoff` | tile SIGNOFF PASS (27 passed, also at 41124db with the outline goal, and 26 in run 23's `make signoff`, where the lock was out of reach, and again in run 24); engine SIGNOFF PASS (29 passed) on a first ECO pass kept from run 20, of the RTL before f670e91; run 23's engine stopped at the threshold swaps (-4.3 ps, -20.8 ps); run 24's engine, of the four-packet queue, passed its first ECO pass (-30.7 ps setup, -25.2 ps hold, extracted) with no sign-off; run 26c's engine, of the present netlist, SIGNOFF FAIL (27 passed; clocks: clock-pin slew 68.7 ps at TT against 60 ps) with the clock-tree check failing (120.7 ps spread) | runs 09, 16, 22, 23, 24, 26c | f14fea9, 41124db, 9f3a049, f1d08eb, 3f8dd5d, e6010d5 |
+| Sign-off | SIGNOFF PASS at both levels in one `make signoff` | present netlist on one build folder: tile SIGNOFF PASS (27 passed, lock compared), engine SIGNOFF PASS (29 passed, lock compared); not yet from one `make signoff` from an empty build folder, whose last try (run 23) stopped at the engine's threshold swaps; earlier: tile SIGNOFF PASS in runs 09, 16, 23 and 24, engine SIGNOFF PASS (29 passed) in run 22 of the RTL before f670e91 | runs 26f, 23, 22 | 5484c27, f1d08eb, 9f3a049 |
 
 ## Open
 
@@ -145,7 +154,7 @@ Each miss stands with its figure in the pending list of the sign-off, and
 its cause, fix and what remains are in the Open items section of the runs
 table.
 
-- The engine of the present netlist is not signed off (run 26c, record 26): its sign-off failed on clock-pin slew at TT (68.7 ps against 60 ps, 98 pins below eight `ICGx4` clock-gate copies left slow by the tree stage), and the clock-tree check failed at SS (120.7 ps spread against 100 ps, from the capture-skew stage's chains, which did not bound a register's clock). The fixes (47ccf04, 6414c40) left -9.3 ps setup at the threshold swaps (run 26d) and have not reached a sign-off. No clean `make signoff` from an empty build folder has reached both sign-offs; run 26c ran in run 25's build folder. No release.
+- No `make signoff` from an empty build folder has reached both sign-offs (pending row `clean-make-signoff`). The present netlist's sign-offs (run 26f) ran on a build folder whose stages up to the engine's third ECO pass came from runs 24 to 26. A run from an empty folder takes about eight hours, longer than a session. No release.
 - Mutants left alive (in the new queue, one that widens the count code of slot 0 changes no port; only the RTL assertion `count_in_step` sees it, and the mutation run compiles without assertions), the reset lag limit, the engine's chains at the 1,500-flop limit and the duplicate scripts not merged.
 
 ## Using the repository
@@ -184,10 +193,11 @@ at a fixed `THREADS`.
 
 `make handoff` copies what the final stage and views wrote, rebuilds
 nothing, and stops when an input is missing or older than the final
-database. The engine's hand-off was last built from run 22's signed-off
-final database and its flat-hierarchy views in the clean tree of commit
-f1d08eb (record 22), the tile's from a clean checkout of commit 0313726
-(record 19). Neither is a release. Each level's folder holds:
+database. Both levels' hand-offs were last built from run 26f's
+signed-off final databases and views, in the clean clone of that run at
+commit 7ab77e4 (`make handoff`, record 26); the engine's filled database
+is that of its threshold-swap stage. Neither is a release. Each level's
+folder holds:
 
 - the GDS with fill and the LEF abstract
 - the final netlist without and with supply pins (`<level>.v`, `<level>_pg.v`)
