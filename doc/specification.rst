@@ -547,8 +547,9 @@ and the tree builder builds only the small trees at its leaves:
   registers' late clock at SS within 95 ps of the earliest engine
   register, inside the 100 ps spread of both levels that the clock-tree
   check measures (30 ps a buffer). The same stage gives each clock gate
-  whose registers' clock pins slew over 85 ps at SS the next larger gate
-  (``ICGx5``), since the tree stage leaves every gate an ``ICGx4``, and
+  whose registers' clock pins slew over 85 ps at SS a larger gate
+  (``ICGx5``, or ``ICGx8DC`` over 95 ps, judged at its slowest register),
+  since the tree stage leaves every gate an ``ICGx4``, and
   puts a repeater halfway along each data wire of a failing path that is
   slower than 80 ps at SS on the extraction, driving the loads within
   15 um of its slowest one (run 26d: one wire of 93.3 ps, 180 um from a
