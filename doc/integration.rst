@@ -17,21 +17,16 @@ passes from engine to engine. Ports, formats and port rules are given in the
 Cahors-RAST Engine Interface Description, and the structure behind them in
 the Cahors-RAST Engine Specification.
 
-The engine is not signed off. The tile passed its sign-off (runs 09, 16
-and 23, SIGNOFF PASS, 26 passed in run 23). Run 22's engine passed its
-sign-off (SIGNOFF PASS, 29 passed, record 22), with a first ECO pass kept
-from an earlier run. From an empty build folder ``make signoff`` (run 23)
-stopped at the engine's threshold swaps after its second ECO pass (-4.3 ps
-setup, -20.8 ps hold), and a third pass reached the final stage at +10.2 ps
-setup and +10.5 ps hold (run 23b) with no sign-off run on it. The
-configuration queue has since changed (four packets in place of two,
-Specification, section 3.2). The final engine of the present netlist (run
-26c) failed its sign-off on clock-pin slew at TT (68.7 ps against 60 ps)
-and the clock-tree check on the register spread (120.7 ps against 100 ps);
-its timing, IR drop, DRC, LVS and the timing of two abutted engines
-passed.
-Figures below name the run that made them; those of the engine's layout
-are of run 22 unless another run is named.
+The present netlist is signed off at both levels on one build folder (run
+26f): ``SIGNOFF PASS rast_engine: 29 passed`` at +6.0 ps setup at SS and
++1.3 ps hold at FF, and ``SIGNOFF PASS rast_tile: 27 passed``, both with
+the locked limits compared. The stages of that folder up to the engine's
+third ECO pass were built by earlier runs and found current by their
+content stamps; no single ``make signoff`` from an empty build folder has
+yet passed at both levels, so there is no release. The project's checks
+on run 26f's engine (flat timing, clock tree, models, two abutted engines,
+layout and scan flush) passed. Figures below name the run that made them;
+those of the engine's layout are of run 26f unless another run is named.
 
 The macro's main figures are listed below.
 
@@ -84,9 +79,9 @@ the west engine and the input register of the east engine. Each side keeps
 engines' clock arrivals and their own variation (Specification, section 8).
 Section 5 gives what this asks of the chip's clock tree. ``make
 check-pair-timing`` times two abutted engines with their tiles flat, with
-one clock port for both. On run 23's routed second-pass engine, which is
-not a final database, it read +315.6 ps setup at SS and +60.8 ps hold at
-FF across the stream hop (record 23).
+one clock port for both. On run 26f's final engine it read +301.8 ps
+setup at SS and +38.2 ps hold at FF across the abutment (record 26); on
+run 23's routed second-pass engine +315.6 ps and +60.8 ps (record 23).
 
 2.2 Ends of a row
 -----------------
@@ -146,8 +141,9 @@ Tiles   West half (um)       Spine (um)           East half (um)
 ======  ===================  ===================  ===================
 
 The eight halves total 153.728 um, 34.8% of the die width, against the
-specification's third of the M7 tracks. In run 22's routed engine 80.4% of
-the M7 tracks were free in the final database and 34.5% in the abstract.
+specification's third of the M7 tracks. In run 26f's final engine 78.5% of
+the M7 tracks were free in the final database and 34.5% in the abstract
+(run 22: 80.4% and 34.5%).
 
 4. Supply pins
 ==============
@@ -182,20 +178,21 @@ plan puts the mean at about 515 ps.
 
 The measured figures are listed below, from the project's clock-tree
 check on the final database with its extracted parasitics and the tiles'
-routed netlists (run 22, the signed-off engine), and from the tile's own
-run.
+routed netlists (run 26f, the signed-off engine of the present netlist),
+and from the tile's own run.
 
 ===========================  ==============================  ===============
 Figure                       Value at SS                     Run
 ===========================  ==============================  ===============
 Tile, mean register arrival  250.3 ps behind its pin         09
 Tile, port register skew     32.7 ps                         09
-Engine, latest register      553.3 ps, limit 595             22, routed
-Engine, spread, both levels  75.1 ps, limit 100 (FF:         22, routed
-                             58.1 ps)
-Engine, top's registers      mean 507.7 ps, late arrivals    22, routed
-                             spread 59.6 ps
-Engine, tiles' registers     means 517.4 to 538.8 ps         22, routed
+Engine, latest register      560.2 ps, limit 595             26f, final
+Engine, spread, both levels  92.3 ps, limit 100 (FF:         26f, final
+                             80.8 ps)
+Engine, top's registers      mean 495.3 ps, late arrivals    26f, final
+                             397.8 to 560.2 ps
+Engine, tiles' registers     means 511.4 to 527.3 ps         26f, final
+Engine, SRAM clock pins      395.3 to 529.1 ps               26f, final
 Engine, tile clock pins      288.4 to 304.5 ps, slew 22 to   22, routed,
                              74 ps                           scratch session
 ===========================  ==============================  ===============
@@ -213,11 +210,11 @@ that reaches the east engine later than the west one takes from that
 margin. The project's check of two abutted engines reports both slacks
 across the hop with no skew between the engines' ``clk`` pins: the setup
 slack is what an east engine clocked early may take, the hold slack what
-one clocked late may take. On run 23's routed second-pass engine it read
-+315.6 ps and +60.8 ps (+399.1 and +144.9 ps on the credit return); the
-wires of the hop's nets inside each engine may be missing from those
-paths, since the timer lists them without parasitics at the pair's level
-(record 23). A final engine has not been measured.
+one clocked late may take. On run 26f's final engine it read +301.8 ps
+and +38.2 ps; on run 23's routed second-pass engine +315.6 ps and
++60.8 ps (+399.1 and +144.9 ps on the credit return). The wires of the
+hop's nets inside each engine may be missing from those paths, since the
+timer lists them without parasitics at the pair's level (record 23).
 
 6. Port budgets
 ===============
@@ -347,8 +344,8 @@ Both             ``shift``   Not measured                                 none
 
 The static IR-drop limit of 2% per rail is shared as 0.5% in the tile and
 1.5% in the engine (Specification, section 7.3). The tile's drop was 0.202%
-on VDD and 0.184% on VSS (run 09). The engine's was 1.08% on VDD and 1.01%
-on VSS (run 22).
+on VDD and 0.184% on VSS (run 09). The engine's was 1.08% on VDD and 1.11%
+on VSS (run 26f; run 22: 1.08% and 1.01%).
 
 10. Views
 =========
@@ -360,11 +357,10 @@ final database, and writes ``MANIFEST`` there with the commit,
 whether the checkout was clean, the database that the final stage filled
 (after the ECO or, where the ECO could not end, the routed one) and the
 SHA-256 and size of every file. It rebuilds nothing and stops when a view
-is missing or older than the final database. The engine's hand-off was
-built from run 22's final database in a clean checkout of commit f1d08eb
-(record 22); the tile's was built in run 19 from its final database of run
-16 (record 19), whose layout later runs repeated. Neither is a release,
-since no single ``make signoff`` has passed at both levels.
+is missing or older than the final database. Both levels' hand-offs were
+last built from run 26f's signed-off databases and views in a clean clone
+at commit 7ab77e4 (record 26). Neither is a release, since no single
+``make signoff`` from an empty build folder has passed at both levels.
 
 The files of each level are listed below.
 
@@ -419,10 +415,11 @@ check arcs. No model is written for ``shift``.
 The specification asks the models to agree with flat timing of the routed
 macros within 10 ps on every port path. The tile's models written by the
 current view writer from run 09's routed tile differed by at most 4.8, 3.0
-and 2.2 ps at SS, TT and FF (run 14). The engine's models of run 22's
-final database, written from the flat hierarchy (record 22), differ by at
-most 6.1, 4.5 and 4.8 ps; written over the tile's models they differed by
-10.8 ps at SS, on the scan outputs of tile 7.
+and 2.2 ps at SS, TT and FF (run 14). The engine's models of run 26f's
+final database, written from the flat hierarchy, differ by at most 9.3,
+3.3 and 4.4 ps (run 22's: 6.1, 4.5 and 4.8 ps, record 22); written over the
+tile's models they differed by 10.8 ps at SS in run 22, on the scan
+outputs of tile 7.
 
 The committed constraints count the port budgets from the register
 nearest the mean clock arrival, which a helper of the sign-off installation
