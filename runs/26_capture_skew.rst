@@ -330,3 +330,9 @@ reached both sign-offs (pending row ``clean-make-signoff``).
 wrote both levels' hand-off folders from these final databases and
 views; the engine's ``MANIFEST`` names ``6_3_vt.odb`` as the database
 that the final stage filled.
+
+The tile's own checks and the self-tests then ran in 26f's clone (``make
+check-NAME TIMING_THREADS=3``): scan-flush-tile (2 chains, 29 s),
+layout-tile (SLVT 0.4%), models-tile (4.8, 3.0 and 2.2 ps), xcheck (5 of
+5), and the timing, pair, layout, scan and xcheck self-tests, each
+catching its broken input. All passed.

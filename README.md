@@ -20,9 +20,8 @@ but not yet by one `make signoff` from an empty build folder**, which is
 what counts as the design's sign-off (pending row `clean-make-signoff`).
 Run 26f's engine ended `SIGNOFF PASS rast_engine: 29 passed` and the tile,
 on the same build folder, `SIGNOFF PASS rast_tile: 27 passed`, both with
-the locked limits compared (record 26). Every engine check passed on run
-26f's engine; the tile's own checks last ran in run 26c's `make signoff`,
-on a tile layout byte for byte the same (GDS and netlist compared).
+the locked limits compared (record 26). Every project check of both
+levels and every self-test passed on that build folder (record 26).
 That folder's stages up to the engine's third ECO pass were built by
 earlier `make signoff` runs (runs 24 to 26) and found current by their
 content stamps. There is no release. This README's figures come from the
@@ -43,7 +42,7 @@ runs that each row names; its text is that of commit 3edd958 and later.
   cycles; coverage and mutants (the same six survivors) pass at 76ecf5c
   and again in run 26c's sign-off at e6010d5. The netlist is that of
   9a51311, since later RTL commits change only checks. CI passed on clean
-  clones at 0993c04 and ba243da.
+  clones at 6329fec and 0fd326e (7 of 7 each).
 - Tile: unchanged by that RTL and signed off. `make signoff` from an empty
   build folder (run 23, flow of commit f1d08eb) rebuilt it to the same
   figures as runs 09 and 16 (+15.9 ps setup, +9.2 ps hold) and ended
