@@ -40,7 +40,7 @@ runs that each row names; its text is that of commit 3edd958 and later.
   passes 15 of 15 at 8fb5413, with the cases `marker_again`,
   `lead_packets`, `lead_ring` and `idle_data` and random `fp_data` in idle
   cycles; coverage and mutants (the same six survivors) pass at 76ecf5c
-  and again in run 26c's sign-off at e6010d5. The netlist is that of
+  and again in the sign-offs of runs 26c (e6010d5) and 26f (55916a9). The netlist is that of
   9a51311, since later RTL commits change only checks. CI passed on clean
   clones at 6329fec and 0fd326e (7 of 7 each).
 - Tile: unchanged by that RTL and signed off. `make signoff` from an empty
