@@ -42,7 +42,7 @@ runs that each row names; its text is that of commit 3edd958 and later.
   cycles; coverage and mutants (the same six survivors) pass at 76ecf5c
   and again in the sign-offs of runs 26c (e6010d5) and 26f (55916a9). The netlist is that of
   9a51311, since later RTL commits change only checks. CI passed on clean
-  clones at 6329fec and 0fd326e (7 of 7 each).
+  clones at 6329fec, 0fd326e and 33b0ac1 (7 of 7 each).
 - Tile: unchanged by that RTL and signed off. `make signoff` from an empty
   build folder (run 23, flow of commit f1d08eb) rebuilt it to the same
   figures as runs 09 and 16 (+15.9 ps setup, +9.2 ps hold) and ended
